@@ -1,0 +1,507 @@
+Bromo-PEC interface
+===================
+
+Bromo-PEC takes rasterized pattern density for one column group of a
+multi-beam mask writer, corrects it for short-range proximity, backscatter
+and heating, scales it by each beamlet's gain, and dithers the result to
+4-bit dose levels. This document specifies what is seen at the ports and
+in the registers. It is the reference for the bit-exact model and for the
+testbench. ``LANES`` is 8 throughout; widths that follow it are given at 8.
+
+Ports
+-----
+
+All ports are synchronous to the clock named in the table. Every output is
+driven from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Compute clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Compute reset, active low, asynchronous at the pin
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - Fabric reset, active low, released on an ``hclk`` edge
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``clk``
+     - Density beat: row ``r`` in bits ``[8r+7:8r]``
+   * - ``s_axis_tuser``
+     - in
+     - 3
+     - ``clk``
+     - Bit 0 header beat, bit 1 first band of a frame, bit 2 last band of a frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - Last column beat of a band
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - AXI4-Stream valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - AXI4-Stream ready
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk``
+     - Dose beat: lane ``r`` level in bits ``[4r+3:4r]``
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of an output band
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - AXI4-Stream valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - AXI4-Stream ready
+   * - ``ahb_hsel`` ... ``ahb_hresp``
+     - 
+     - 
+     - ``hclk``
+     - AHB-Lite slave: ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+       ``hwdata[31:0]``, ``hready`` in; ``hreadyout``, ``hrdata[31:0]``,
+       ``hresp`` out
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - Interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 9
+     - both
+     - Chain inputs; chains 0 to 7 on ``clk``, chain 8 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 9
+     - both
+     - Chain outputs
+
+Data flow
+---------
+
+Coordinates
+~~~~~~~~~~~
+
+A frame is a stripe of the pattern, 1024 columns wide and ``8 N`` rows
+high, sent as ``N`` bands of 8 rows. Input band ``b`` (``b = 0 .. N-1``)
+holds rows ``8b`` to ``8b+7``. Row ``y`` and column ``x`` are counted from
+the frame's top left corner. Density ``D(y, x)`` is unsigned Q0.8 (0 to
+255). Outside the frame (``y < 0``, ``y >= 8N``, ``x < 0`` or ``x > 1023``)
+density is 0.
+
+The coarse grid has cells of 8 by 8 pixels. Coarse row ``c`` and coarse
+column ``k`` (``k = 0 .. 127``) hold the coarse density ``C(c, k)``,
+unsigned Q0.8, which the rasterizer computes and sends. ``C`` is 0 for
+``c < 0`` and for ``k`` outside 0 to 127.
+
+Input stream
+~~~~~~~~~~~~
+
+Each band is a sequence of header beats (``s_axis_tuser[0]`` = 1) followed
+by exactly 1024 column beats (``s_axis_tuser[0]`` = 0). Column beat ``x``
+carries ``D(8b+r, x)`` in byte ``r``. ``s_axis_tlast`` is 1 on column beat
+1023 and 0 on every other beat.
+
+A header carries coarse rows, 16 beats a row. Beat ``j`` of a row carries
+coarse columns ``8j`` to ``8j+7``, column ``8j+i`` in byte ``i``. The first
+band of a frame carries coarse rows 0, 1 and 2 (48 beats). Every later band
+``b`` carries coarse row ``b+2`` (16 beats). Rows from ``N`` onwards lie
+below the frame and must be sent as zeros for the frame to be corrected
+as a stripe of its own; the block uses whatever is sent.
+
+``s_axis_tuser[1]`` and ``s_axis_tuser[2]`` are read on the first beat of a
+band and ignored on its other beats. Bit 1 marks the first band of a frame
+and bit 2 its last; a one-band frame has both.
+
+Output stream
+~~~~~~~~~~~~~
+
+The output band ``b`` holds rows ``8b-1`` to ``8b+6``: lane ``r`` carries
+row ``8b+r-1``. It has 1024 beats, beat ``x`` holding the dose levels of
+column ``x``, lane ``r`` in bits ``[4r+3:4r]``. ``m_axis_tlast`` is 1 on
+beat 1023. Every band that the block starts, including the closing band
+below, produces exactly one output band, in order.
+
+After the last band of a frame the block inserts a closing band ``N`` of
+zero density with a header of one zero coarse row, without reading the
+input. Its lane 0 carries the frame's last row ``8N-1``. A level is forced
+to 0 for every row outside the frame: row ``-1`` (lane 0 of band 0) and
+rows ``8N`` to ``8N+6`` (lanes 1 to 7 of the closing band).
+
+Arithmetic
+----------
+
+Every operation below is exact integer arithmetic. ``floor`` rounds
+toward minus infinity, and ``>>`` is an arithmetic shift with the same
+rounding. The model and the RTL must agree bit for bit.
+
+Fine convolution
+~~~~~~~~~~~~~~~~
+
+The 3x3 kernel has three unsigned Q0.10 taps: centre ``tc``, edge ``te``
+and corner ``tk``. For the output pixel ``(y, x)``::
+
+    E = D(y-1,x) + D(y+1,x) + D(y,x-1) + D(y,x+1)                 (10 bits)
+    K = D(y-1,x-1) + D(y-1,x+1) + D(y+1,x-1) + D(y+1,x+1)         (10 bits)
+    F = tc * D(y,x) + te * E + tk * K                             (22 bits, Q4.18)
+
+Coarse convolution
+~~~~~~~~~~~~~~~~~~
+
+The symmetric 5x5 kernel has six unsigned Q0.10 taps, selected by the
+offsets ``(|dc|, |dk|)``: ``t0`` (0,0), ``t1`` (0,1) and (1,0), ``t2``
+(1,1), ``t3`` (0,2) and (2,0), ``t4`` (1,2) and (2,1), ``t5`` (2,2). For
+every coarse row ``c`` and coarse column ``k`` = 0 to 127::
+
+    S(c, k) = sum over dc, dk in -2..2 of tap(|dc|,|dk|) * C(c+dc, k+dk)    (23 bits, Q5.18)
+
+``S(c, k)`` is computed with the coarse taps in force for the band whose
+header carried coarse row ``c+2`` (band 0 for ``c`` = -2, -1 and 0).
+
+Interpolation
+~~~~~~~~~~~~~
+
+Each pixel takes a value ``I`` between four coarse points with weights
+that are multiples of 1/8. Vertically, row ``y`` uses coarse rows
+``cv - 1`` and ``cv`` with ``cv = floor((y+1)/8)`` and weight
+``wv = (y+1) mod 8``. Horizontally, column ``x`` uses coarse columns ``ch``
+and ``ch + 1`` with ``ch = floor(x/8)`` and weight ``wh = x mod 8``; coarse
+column 128 is taken equal to column 127::
+
+    V(k) = (8 - wv) * S(cv-1, k) + wv * S(cv, k)                            (26 bits)
+    I    = floor(((8 - wh) * V(ch) + wh * V(ch+1)) / 64)                    (23 bits, Q5.18)
+
+In band ``b`` every row of lane ``r`` has ``cv = b`` and ``wv = r``.
+
+Modulation factor
+~~~~~~~~~~~~~~~~~
+
+Three coefficients set the factor: ``mb`` unsigned Q2.10 (12 bits), and
+``mf`` and ``mc`` signed Q1.10 (12 bits, two's complement)::
+
+    P = mf * F + mc * I                                                     (signed, 37 bits)
+    A = floor((mb * 2^18 - P) / 2^18)
+    M = min(max(A, 0), 4095)                                                (Q2.10)
+
+Dose
+~~~~
+
+``G(x, r)`` is the unsigned Q1.11 gain of lane ``r`` at column ``x``. The
+dose of pixel ``(y, x)`` in lane ``r`` is rounded half up to Q4.8::
+
+    Q = floor((D(y,x) * M * G(x,r) + 2^20) / 2^21)                          (12 bits, 0 to 4095)
+
+Requantization
+~~~~~~~~~~~~~~
+
+Rows are scanned left to right. Each pixel carries a signed error ``e`` in
+1/256 of a dose level (-128 to 127). Errors outside the frame, left of
+column 0 and right of column 1023 are 0. For pixel ``(y, x)``::
+
+    s     = 7 * e(y,x-1) + 3 * e(y-1,x+1) + 5 * e(y-1,x) + 1 * e(y-1,x-1)
+    v     = Q + (s >> 4)                                                    (-128 to 4222)
+    level = min(max(floor((v + 128) / 256), 0), 15)
+    e     = min(max(v - 256 * level, -128), 127)
+
+The output is ``level``. For a row outside the frame both ``level`` and
+``e`` are 0.
+
+Throughput and flow control
+---------------------------
+
+Backpressure on ``m_axis_tready`` and gaps in ``s_axis_tvalid`` within a
+band freeze the whole pipeline; neither changes any output value.
+``s_axis_tready`` can be low in any cycle, and is low while the input
+skid buffer is full, while the coarse unit still uses the previous header
+row, during the closing band, and during reset.
+
+With the output always ready and the input always valid, a band after the
+first of a frame takes 1040 cycles (16 header beats and 1024 columns),
+measured between the acceptance of the first column beats of consecutive
+bands. The first band of a frame needs three coarse passes of about 260
+cycles each before its columns start, and the closing band takes about
+1040 cycles in which no input is read. These are frame overheads; a frame
+of many bands stays close to 1040 cycles a band.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``haddr[15:0]``. Only word accesses are
+supported (``hsize`` = 2, ``haddr[1:0]`` = 0). ``hburst`` and ``hprot``
+are ignored, so every beat of a burst is an independent access. Unused bits
+read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Side
+     - Description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x42504543
+     - fabric
+     - Block identifier
+   * - 0x0004
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - fabric
+     - Event flags, bits below
+   * - 0x0008
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - fabric
+     - ``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero
+   * - 0x0100
+     - ``FINE_TAP_CENTRE``
+     - RW
+     - 0
+     - compute
+     - ``tc``, bits [9:0]
+   * - 0x0104
+     - ``FINE_TAP_EDGE``
+     - RW
+     - 0
+     - compute
+     - ``te``, bits [9:0]
+   * - 0x0108
+     - ``FINE_TAP_CORNER``
+     - RW
+     - 0
+     - compute
+     - ``tk``, bits [9:0]
+   * - 0x0110 + 4n
+     - ``COARSE_TAP_n``
+     - RW
+     - 0
+     - compute
+     - ``tn`` for n = 0 to 5, bits [9:0]
+   * - 0x0130
+     - ``MOD_BASE``
+     - RW
+     - 0x400
+     - compute
+     - ``mb``, bits [11:0]
+   * - 0x0134
+     - ``MOD_FINE``
+     - RW
+     - 0
+     - compute
+     - ``mf``, bits [11:0]
+   * - 0x0138
+     - ``MOD_COARSE``
+     - RW
+     - 0
+     - compute
+     - ``mc``, bits [11:0]
+   * - 0x0140
+     - ``BAND_COUNT``
+     - RO
+     - 0
+     - compute
+     - Bands started since ``rst_n``, closing bands included, bits [15:0], wrapping
+   * - 0x0144
+     - ``STATUS``
+     - RO
+     - 0
+     - compute
+     - Bit 0 a frame is open, bit 1 the pipeline holds pixels
+   * - 0x8000 + 4(8x + r)
+     - ``GAIN``
+     - RW
+     - none
+     - compute
+     - ``G(x, r)``, bits [11:0], for column ``x`` and lane ``r``
+
+``IRQ_STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``FRAME_DONE``
+     - The last beat of a closing band leaves on ``m_axis``
+   * - 1
+     - ``HDR_SHORT``
+     - A column beat arrived while header beats were due
+   * - 2
+     - ``HDR_LONG``
+     - A header beat arrived after the header was complete
+   * - 3
+     - ``LAST_EARLY``
+     - ``s_axis_tlast`` came on a column beat before column 1023
+   * - 4
+     - ``LAST_LATE``
+     - Column beat 1023 came without ``s_axis_tlast``
+   * - 5
+     - ``FRAME_ERR``
+     - A band opened a frame without ``s_axis_tuser[1]``, or had it set
+       while a frame was open
+
+Any other address, a narrow or unaligned access, and any compute-side
+access while the compute side is in reset ends with a two-cycle ERROR
+response and has no effect. A write to a read-only register is ignored
+and answered OKAY.
+
+Access timing
+~~~~~~~~~~~~~
+
+A write to a fabric-side register completes with no wait state. A read
+of a fabric-side register has one wait state. A compute-side access is
+passed to the ``clk`` domain through a request and acknowledge handshake
+and completes after it returns, typically 6 to 10 ``hclk`` cycles. A gain
+access also waits while the pipeline reads the same bank (about 256 cycles
+of each band per bank) unless the pipeline is frozen. Only one access is
+outstanding at a time.
+
+Taps and coefficients
+~~~~~~~~~~~~~~~~~~~~~
+
+The tap and coefficient registers are double-buffered. A write goes to a
+pending copy that reads back at once. When a band starts, the pending copy
+is loaded into the set that the band uses, and every stage that works on
+that band's pixels, and the coarse passes that its header triggers, uses
+that set while a stage working on the previous band keeps its own. A band
+starts when the first beat of the band is accepted on ``s_axis``, and a
+closing band when the last column beat of the band before it is accepted.
+
+A write that completes on AHB before a band starts is used by that band
+and all later ones until the next write. A write that completes after the
+band starts is used from that band or the next one; the order is free for
+a write whose transfer overlaps the start, because the write reaches the
+compute side a few cycles before its AHB response. ``BAND_COUNT`` read after
+the write completes tells which band starts next.
+
+Gains
+~~~~~
+
+The pipeline reads the gains of column ``x`` for all lanes in one access,
+when lane 0 reaches column ``x``. A gain write is a read-modify-write of
+that column's word. A band sees a gain that was written before the
+pipeline read that column, and does not see one written after. A gain write
+that completes before a band starts is seen by the whole band. The gain
+memory is not reset and its contents are undefined until written; every
+gain must be written before the first band.
+
+Frames and malformed streams
+----------------------------
+
+The band sequencer keeps every band at its stated shape, so that the
+pipeline always sees whole bands. Each error sets its ``IRQ_STATUS`` bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A band with ``s_axis_tuser[1]`` while a frame is open
+     - ``FRAME_ERR``. The open frame ends without a closing band, so its
+       last row is never sent. The band starts a new frame.
+   * - A band without ``s_axis_tuser[1]`` while no frame is open
+     - ``FRAME_ERR``. The band starts a frame as if the bit were set, and
+       48 header beats are expected.
+   * - A column beat while header beats are due
+     - ``HDR_SHORT``. The missing header bytes are taken as 0 and the
+       beat is column 0.
+   * - A header beat once the band's columns have begun
+     - ``HDR_LONG``. The beat is dropped.
+   * - ``s_axis_tlast`` on column ``x < 1023``
+     - ``LAST_EARLY``. Columns ``x+1`` to 1023 are taken as density 0;
+       the next beat starts the next band.
+   * - Column 1023 without ``s_axis_tlast``
+     - ``LAST_LATE``. The band ends with column 1023. Later beats are
+       dropped up to and including the next beat with ``s_axis_tlast``.
+   * - ``s_axis_tlast`` on a header beat
+     - Ignored.
+
+A frame is open from its first band until the last column beat of its
+last band is accepted; the closing band then runs. ``FRAME_DONE`` is set
+when the closing band's last beat leaves on ``m_axis``.
+
+Resets
+------
+
+``rst_n`` resets the compute side. It is synchronized into ``clk`` by two
+flip-flops, so it acts two to three ``clk`` cycles after it falls and
+the compute side leaves reset two to three cycles after it rises. While it
+acts, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, every pixel in the
+pipeline is dropped, no frame is open, the taps and coefficients (pending
+and both sets) return to their reset values and ``BAND_COUNT`` to 0. The
+gain memory keeps its contents. The fabric side sees a synchronized copy of
+``rst_n``: from then until that copy is released, about three ``hclk``
+cycles after ``rst_n`` rises, every compute-side access ends with ERROR,
+and an access that was waiting for the compute side is ended with ERROR
+whether or not it had been performed. ``IRQ_STATUS`` and ``IRQ_ENABLE``
+keep their values.
+
+``hresetn`` resets the fabric side directly: ``IRQ_STATUS``,
+``IRQ_ENABLE``, ``hreadyout`` = 1, ``hresp`` = OKAY and ``irq`` = 0. An
+access in the first ``hclk`` cycle after ``hresetn`` rises is taken and
+answered; a compute-side access then waits until the compute side has
+seen the release, about three ``clk`` cycles. The compute side keeps
+streaming throughout. An access that had not yet reached the compute side
+when ``hresetn`` fell is dropped. One that had is performed: a write takes
+effect and a read has no effect. Events that occur while ``hresetn`` is
+low are not recorded in ``IRQ_STATUS``.
+
+Either reset clears both ends of the register handshake, so that a reset
+of one side can neither repeat an earlier access nor start one that was
+never requested.
+
+Scan
+----
+
+With ``scan_en`` = 1 both clocks shift the chains at 10 ns. Chains 0 to 7
+hold the ``clk`` registers, balanced to within 5% of each other, and chain
+8 the ``hclk`` registers. Every clock gate passes the clock while
+``scan_en`` is 1. The chains are inserted in layout; in the RTL
+``scan_out`` is 0.
