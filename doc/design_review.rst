@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it: ordinary operation, limits and mode
+changes, and budgets. Each finding below was shown with a failing case and
+fixed in the plan. The last column names the testbench run (``+test=NAME``)
+or flow run that covers it; the run records in ``runs/`` give the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM models OR each write into the old word and start
+       unknown, and ``fakeram7_128x64`` has no model. Band 0 writes
+       line-buffer word 0 from an unknown array, so band 1 reads unknown
+       data for rows 7 and 8; even from zero, 0xF0 then 0x0F reads back as
+       0xFF in band 2.
+     - High
+     - The project's own model for each of the four macro types, in which
+       a write replaces the word, checked against the LEF pins and named in
+       the sign-off configuration.
+     - ``workload`` and ``stalls``: frames of three or more bands whose
+       carried rows, edge errors and gains change every band
+   * - R2
+     - A freeze right after a macro read loses the read data. The gain bank
+       reads column x, the address moves to x+1, backpressure freezes the
+       gated registers for three cycles while the macro keeps reading x+1,
+       and column x is scaled by column x+1's gains.
+     - High
+     - Chip enables qualified by the same advance copy as the registers;
+       read data captured only after a performed access and held.
+     - ``stalls``: random output backpressure and input gaps at every
+       phase of the band, gains that differ per column
+   * - R3
+     - One kernel load per band mixes two kernels. At a band seam lane 7
+       still processes band b while lane 0 starts b+1, and the coarse pass
+       for b+1 starts during b's last columns.
+     - Medium
+     - Double-buffered taps and coefficients selected by a band-parity bit
+       carried with each pixel and with the coarse pass.
+     - ``kernels``: tap and coefficient writes during streaming, checked
+       bit-exact across the seam
+   * - R4
+     - The coarse grid was tied to the band height. At 6 lanes band 4 used
+       coarse row 4 instead of 3; at 10 lanes a band spans 1.25 coarse rows
+       but received one.
+     - High
+     - Coarse row indexed by absolute row / 8, vertical weight from the row
+       modulo 8, header carrying the coarse rows a band newly needs.
+     - ``workload`` at 8 lanes against the model, whose interpolation is
+       written from absolute rows. Not covered: a run at 6 and 10 lanes,
+       because the coarse unit supports 8 lanes only
+   * - R5
+     - A reset of one domain corrupts the register handshake. After a
+       write, ``hresetn`` alone returns the request toggle to 0 and the
+       compute side repeats the last write; ``rst_n`` alone leaves ``hclk``
+       waiting, then replays the old write.
+     - High
+     - Each reset synchronized into the other domain, both handshake ends
+       cleared by either reset, ERROR while the synchronized ``rst_n`` is
+       active.
+     - ``resets``: each reset alone in mid-traffic with AHB traffic, and an
+       access in the first cycle after each reset ends
+   * - R6
+     - A synchronous reset does not reach registers behind closed clock
+       gates. Backpressure freezes the lanes at column 500, ``rst_n``
+       asserts and the advance stays 0, so counters keep their values and
+       the next band's tlast falls at the wrong count.
+     - High
+     - Every clock-gate enable forced on during reset and for the advance
+       latency after it.
+     - ``resets``: reset during an output stall and during an input gap;
+       the four-state reset simulation
+   * - R7
+     - The first AHB access after ``hresetn`` was lost, because a two-flop
+       chain still held the slave in reset while the bus issued a write.
+     - High
+     - ``hresetn`` used directly as a synchronous reset and timed as an
+       ``hclk`` input.
+     - ``resets``: an access in the first cycle after ``hresetn`` rises,
+       write then read back
+   * - R8
+     - A frame's last row waits for the next frame. A two-band frame then
+       idle: row 15 needs an output band that only a new input band would
+       start, so the last beats and tlast never leave.
+     - High
+     - The last-band flag, a closing zero band inserted by the sequencer,
+       and lanes that drain between bands.
+     - ``frames``: a frame followed by idle input, every output beat and
+       tlast checked
+   * - R9
+     - Static IR drop misses 3% with point feeds and clustered gain banks:
+       one point per 50 um bump gives 4.9%, abutted gain pairs 3.3%.
+     - High
+     - Gain banks spread singly, wide M8 and M9 straps, feed modelled as
+       16 um pads on a 50 um pitch, drop checked at the floorplan.
+     - Floorplan drop check and the sign-off ``ir`` check
+   * - R10
+     - Lane stripes crowded above an 84 um macro row start at 62% before
+       repair and the tree, while the south band stays nearly empty.
+     - Medium
+     - Gain banks spread with full-height logic between them.
+     - Placement density map and global-route overflow of the first placed
+       run
+   * - R11
+     - The loop adder was sized at 13 bits: dose 4095 plus a correction of
+       127 wraps to level 0 with error -128.
+     - Medium
+     - 18-bit adder (14 integer and 4 fraction bits).
+     - ``saturation``: saturation corners; the loop-slack script at SS
+   * - R12
+     - The M7 reservation lost its phase across abutted copies: a 200 um
+       die is 1,041.67 periods of three tracks.
+     - Medium
+     - Die width a multiple of 0.192 um; copies placed on a 0.192 um grid
+       in x.
+     - The floorplan check and, after routing, the M7 reservation script on
+       the layout and the LEF abstract

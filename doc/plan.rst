@@ -1,0 +1,283 @@
+Bromo-PEC implementation plan
+=============================
+
+Bromo-PEC modulates the exposure dose of one column group of a multi-beam
+mask writer. Density enters from the rasterizer on the west edge, is
+corrected for short-range proximity, backscatter and heating, scaled by
+each beamlet's gain, dithered to 4-bit dose levels by Floyd-Steinberg error
+diffusion, and leaves on the east edge toward the blanker serializer. The
+data chip carries 16 copies. The block is implemented flat on ASAP7 as one
+level, ``bromo_pec``, and signed off at 1.0 GHz with the error-diffusion
+loop in one cycle.
+
+What the block does at its ports is specified in *Bromo-PEC interface*.
+This document covers how it is built: units, pipeline, memories, clocks,
+floorplan, power and the budgets behind them.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Derivation
+   * - ``LANES``
+     - 8
+     - Rows per band and per input beat
+   * - Band width
+     - 1024 columns
+     - Four gain banks of 256 columns
+   * - Coarse grid
+     - 8 x 8 pixels, 128 columns
+     - Coarse row = row / 8, independent of ``LANES``
+   * - Input beat
+     - 64 bits
+     - 8 bits a lane
+   * - Output beat
+     - 32 bits
+     - 4 bits a lane
+   * - Gain word
+     - 96 of 128 bits
+     - 8 lanes of Q1.11
+   * - Band time
+     - 1040 cycles
+     - 1024 columns and 16 header beats, against a limit of 1071
+
+The lane count was planned at 8 from an estimate of about 5,000 cells a
+lane and 10,000 shared. The coarse unit's row schedule (one new coarse row
+a band, one pair of coarse results a band) holds only at 8 lanes, because
+a band of 8 rows then spans exactly one coarse row. The trial synthesis
+count and the decision are recorded in the run records.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Function
+     - Memory
+   * - ``u_stream_in``
+     - Input skid buffer, band sequencer, header routing, lane skew
+     -
+   * - ``u_fine``
+     - Symmetric 3x3 convolver, pre-add then multiply, one per lane
+     - ``u_line_buffer`` (``fakeram_256x64``)
+   * - ``u_coarse``
+     - Time-shared symmetric 5x5 coarse pass and per-lane interpolator
+     - ``u_coarse_rows`` (``fakeram7_128x64``)
+   * - ``u_scale``
+     - Modulation factor, gain read and dose multiply, one per lane
+     - ``u_gain_map_0`` to ``u_gain_map_3`` (``fakeram_256x128``)
+   * - ``u_requant``
+     - Floyd-Steinberg requantizer, one per lane
+     - ``u_edge_errors`` (``fakeram7_256x32``)
+   * - ``u_stream_out``
+     - Lane deskew, output buffer, packer, global advance
+     -
+   * - ``u_regs``
+     - AHB-Lite slave, register crossing, taps, coefficients, interrupt
+     -
+
+Pipeline
+--------
+
+Lane ``r`` handles row ``r`` of the output band and takes column ``x``
+two slots after lane ``r-1``. The skew is applied once on 8-bit density at
+the input and removed once on 4-bit levels at the output. With this skew
+the upper-right error that lane ``r`` needs in a slot is exactly the value
+that lane ``r-1`` wrote into its loop register in the slot before, so the
+right-neighbour carry and the row-above carry both close in one cycle.
+Adjacent lanes exchange only their neighbours' density (fine convolver)
+and errors (requantizer).
+
+The whole pipeline moves by one global advance. It is computed from the
+input skid buffer, the coarse credit and the output buffer's fill,
+registered, and fanned out through one more register level to the enables
+of the clock gates. A slot within a band always carries the next column,
+so a mid-band input gap or output backpressure freezes every lane. Between
+bands the lanes keep advancing with empty slots, which drains the skew
+while the header beats go to the coarse unit. The output buffer holds the
+beats in flight during the advance latency.
+
+Kernel taps and coefficients are double-buffered. A band-parity bit
+travels with every pixel and with the coarse pass, and each stage selects
+the set that its bit names, because at a band seam the skewed lanes and the
+stages hold two bands at once.
+
+The coarse pass runs on the ungated clock. For each coarse column it reads
+the row-store word (four stored coarse rows and the previous coarse
+result), takes the newest row from the header buffer, computes the 5x5 sum
+from six pre-added tap groups, and writes the word back with the rows
+shifted and the new result. A read and a write per column give two cycles
+a column, 256 cycles a pass, well inside a band. The pass pushes result
+pairs into a small FIFO; lane 0's interpolator pops a pair every eight
+columns, and each lower lane copies its pair window from the lane above two
+slots later. The sequencer issues column ``x`` to lane 0 only when the
+current pass has produced the pairs that column needs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+     - Accesses per band
+   * - ``u_line_buffer``
+     - Last two input rows of the previous band, 4 columns a word
+     - 256 reads and 256 writes
+   * - ``u_coarse_rows``
+     - Four coarse rows and the previous coarse result a coarse column
+     - 128 reads and 128 writes
+   * - ``u_gain_map_0..3``
+     - Gains of 256 columns, 8 lanes a word
+     - 256 reads from one bank at a time
+   * - ``u_edge_errors``
+     - Errors of the previous band's last row, 4 columns a word
+     - 256 reads and 256 writes
+
+Each macro sits behind a wrapper that registers its read data next to its
+pins. The macros run on the ungated clock, so each chip enable is qualified
+by the same advance copy as the registers around it, and read data is
+captured only in the cycle after a performed access and then held. A write
+is never performed while the compute reset is active, so the gain map keeps
+its contents over ``rst_n``. The kit's behavioural models OR a write into
+the old word and one macro type has none, so simulation uses the project's
+own models, in which a write replaces the word.
+
+The fakeram timing views are typical only. Every figure that rests on
+them is an estimate, and sign-off applies a 10% derate to them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Setup and hold uncertainty
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 and 8 ps
+   * - ``hclk``
+     - 2.0 ns
+     - 10 ns
+     - 60 and 8 ps
+
+The clocks are asynchronous. The register access path crosses from
+``hclk`` to ``clk`` through a request and acknowledge handshake, and the
+interrupt events cross back as toggles. Every crossing goes through a
+two-flop synchronizer wrapper and is bounded by a maximum delay of 1.0 ns
+that ignores clock latency, with hold checks removed.
+
+Resets act synchronously, because ASAP7's scan flip-flops have no
+asynchronous reset. ``rst_n`` is synchronized by two plain flip-flops.
+``hresetn`` is released on an ``hclk`` edge by the AHB system, so the
+fabric side uses it directly and the constraints time it as an ``hclk``
+input. Each domain also receives a synchronized copy of the other's reset,
+and either reset clears both ends of the handshake. While a reset acts,
+and for the advance latency after it, every clock-gate enable is forced on
+so that every gated register sees its reset.
+
+The modes are ``func`` and ``shift``. In ``shift`` the scan enable is 1 by
+case analysis and both clocks run at 10 ns. Chains 0 to 7 hold the ``clk``
+registers, balanced within 5%, and chain 8 the ``hclk`` registers, so no
+chain crosses a clock. Every clock gate is a kit ICG behind a wrapper whose
+test enable is the scan enable.
+
+Timing budgets
+--------------
+
+The loop has 1000 ps less 30 ps of setup uncertainty, about 25 ps of clock
+OCV, about 90 ps of scan flip-flop clock-to-output and 30 ps of setup,
+which leaves about 825 ps of logic at SS. The carried-error sum is three
+carry-save levels (about 270 ps), the 18-bit adder of 14 integer and 4
+fraction bits (about 270 ps), and saturation and rounding (about 120 ps),
+about 700 ps in LVT with the 5% derate, leaving about 125 ps before wires.
+The loop gets SLVT first. SLVT is used only by timing repair and is kept
+under 25% of cells against the cap of 35%.
+
+Multiplies are pipelined to the same per-stage budget, since only the
+requantizer has a loop. Inputs are registered at the port and outputs
+leave from registers, so the 400 ps density budget leaves about 500 ps for
+the input register's path and the 500 ps dose budget leaves about 400 ps.
+The AHB read data is registered in ``hclk``.
+
+Floorplan
+---------
+
+The first estimate is 50,000 cells of about 7,500 um2 with scan and
+7,032 um2 of macros, so the core is about 27,400 um2 at 53% utilization,
+near 203 by 135 um at 1.5 to 1. The outline is computed by the floorplan
+script from the synthesized area and is fixed at RTL freeze. Its width is a
+multiple of 0.192 um (three M7 tracks of 0.064 um), so that the reserved
+tracks of abutted copies line up when copies are placed on a 0.192 um grid
+in x.
+
+All seven macros stand along the south edge in data-flow order, flush with
+the edge, on the manufacturing grid and unrotated (R0 or MY), because their
+pins are on M4 along one long side. From the west: the line buffer with the
+coarse row store above it in the south-west corner (mirrored, pins facing
+east), then the four gain banks standing singly with about 20 um of logic
+between neighbours, each with its pins facing the logic on its west, and
+the edge-error memory at the south-east corner (pins facing west). Spreading
+the gain banks keeps each 8 mW bank in its own bump cell and leaves
+full-height logic between them. The lanes run as horizontal stripes, lane 0
+at the north, each flowing west to east. Over the macros the stripes narrow
+to the 50 um above them. The unpacker and coarse unit sit at the west end,
+the deskew and output buffer at the east end, and the register block at
+the north centre under the AHB pins. Macro halos leave room for the hold
+buffers that the fakeram pins need.
+
+Density pins are on the west edge and dose pins on the east edge, on M4 and
+M6. AHB, interrupt, clocks, resets and scan pins are on the north edge on
+M5. No pin is on M7.
+
+Signals route on M2 to M7. Every third M7 track, counted from the first
+track at the die's west edge, is reserved for the chip's band-data bus and
+carries a routing obstruction over the whole height, so one third of M7 is
+unavailable to the block.
+
+Power grid
+----------
+
+The grid is M1 and M2 rails, M5 and M6 straps, and wide M8 and M9 straps
+(about 1.6 um), with M4 to M5 connections to the macros' rails. M6 to M8
+via stacks stand only on free M7 tracks, at most one in each group of three
+tracks, because V6 cuts on two adjacent tracks break the cut spacing.
+
+Static IR drop is limited to 3% per rail. The macros are taken at 5 mW for
+each 256x64, 128x64 and 256x32 macro and 8 mW for each 256x128 macro, 47 mW
+in all, and the logic at about 30 mW, about 2.9 W/mm2 over the core. The
+feed is modelled as the chip's bump pads, 16 um squares on a 50 um pitch
+for each rail, with source points on the M9 straps under each pad. The
+grid is checked for drop at the floorplan stage. On the chip, the block's
+drop adds to that of the chip grid above it, so the chip grid's budget is
+what remains of the chip's total after this block's measured drop.
+
+Clock tree
+----------
+
+``clk`` drives about 12,000 registers, the clock gates and the seven
+macros. The tree is built on M5 and M6 wire estimates, with the macros'
+clock pins taken off before tree synthesis and hung on the register tree
+after it, so that no macro is clocked ahead of its registers. The targets
+are 300 ps of insertion, 30 ps of skew at the port registers and 60 ps of
+clock slew at typical. ``hclk`` is a small tree under the register block.
+
+Scan
+----
+
+Flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by location after the first global placement. ASAP7's scan
+flip-flop has only an inverted output, so the chains invert at every
+stage; the shift test accounts for it. No chain ends on a synchronizer's
+first stage.
