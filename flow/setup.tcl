@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+# a stage may be given extra steps by the tool that runs it
+proc stage_hook {stage} {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
+}
+
+# technology and cells
+source [file join [file dirname [info script]] lefs.tcl]
+
+# timing views, the slow corner unless a step asks for another
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach flavor $cell_flavors {
+    set vt [dict get {L LVT SL SLVT R RVT} $flavor]
+    foreach group {AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+                   OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib
+                   SIMPLE_${vt}_${corner}_nldm_211120.lib.gz} {
+        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+    }
+}
+foreach master $sram_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+}
+set_dont_use $dont_use_cells
+
+# every endpoint must be timed and every input delayed
+proc check_constraints {} {
+    with_output_to_variable findings {check_setup -verbose}
+    if {[string trim $findings] ne ""} {
+        puts $findings
+        error "constraints leave paths untimed"
+    }
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}
+
+proc load_stage {name} {
+    global build_dir platform_dir
+    read_db $build_dir/$name.odb
+    read_sdc $::env(SDC)
+    source $platform_dir/setRC.tcl
+}
+
+proc scan_twin_of {master_name} {
+    global scan_twin
+    if {![regexp {^(.*)(_ASAP7_75t_[A-Z]+)$} $master_name -> base flavor] || ![dict exists $scan_twin $base]} {
+        return ""
+    }
+    return [dict get $scan_twin $base]$flavor
+}
+
+# an SRAM must be placed inside the die, unturned or mirrored about y, on the
+# manufacturing grid and clear of every other SRAM
+proc check_srams_legal {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [expr {round([[$block getTech] getManufacturingGrid])}]
+    set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    set faults {}
+    foreach inst $srams {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed"
+        }
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend faults "$name is turned [$inst getOrient]"
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend faults "$name leaves the die"
+        }
+        if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        foreach other $srams {
+            if {$other eq $inst} continue
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "illegal SRAM placement: [join $faults {; }]"
+    }
+}
+
+# every supply pin must sit on its net, and each net must be one connected grid
+proc check_supplies {args} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins are unconnected, such as [lindex $open 0]"
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$args
+    }
+}
