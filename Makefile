@@ -17,10 +17,32 @@ ci:
 	$(MAKE) --no-print-directory place check-floorplan check-floorplan-fault eqcheck
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_detail_place.def
 
+# the routed block with its hand-off views, and the project's own checks of
+# it. each check is also run once on an input spoiled on purpose, where it
+# must fail.
+.PHONY: layout routed-checks fault-checks signoff
+layout: gds views
+routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt
+fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault
+
+# the whole flow to GDS, every check of the sign-off command, then the
+# project's own checks, which run whatever the command found
+SIGNOFF_LOG := build/signoff/bromo_pec_run.log
+signoff:
+	$(MAKE) --no-print-directory flow layout
+	@cmp -s $(FLOW_DIR)/power_sources.toml signoff/bromo_pec_power.toml || \
+	    { echo "signoff/bromo_pec_power.toml differs from the bump sources of this floorplan in $(FLOW_DIR)/power_sources.toml" >&2; exit 1; }
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory -k routed-checks fault-checks sim-4state || status=1; \
+	exit $$status
+
 # simulation rules come from tools/sim.mk
 ifeq ($(wildcard tools/sim.mk),)
-.PHONY: sim bench
-sim bench:
+.PHONY: sim bench sim-4state
+sim bench sim-4state:
 	@echo "$@: tools/sim.mk is missing, so nothing can be simulated" >&2
 	@exit 1
 endif

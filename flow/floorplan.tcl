@@ -92,7 +92,7 @@ foreach bank {0 1 2 3} {
 
 lassign [master_size $line_buffer] line_width line_height
 place_macro -macro_name [$line_buffer getName] -location {0 0} -orientation MY
-place_macro -macro_name [$coarse_rows getName] -location [list 0 $line_height] -orientation MY
+place_macro -macro_name [$coarse_rows getName] -location [list 0 [expr {$line_height + $sram_stack_gap}]] -orientation MY
 
 lassign [master_size $edge_errors] edge_width edge_height
 place_macro -macro_name [$edge_errors getName] -location [list [expr {$die_width - $edge_width}] 0] -orientation R0

@@ -20,6 +20,11 @@ set aspect_ratio 1.5
 set width_step 0.192
 set row_height 0.270
 set gain_bank_gap 20.0
+# the coarse row store stands this far above the line buffer. its lowest pins
+# sit 48 nm over its edge, and a wire into them breaks the M4 spacing to the
+# line buffer below when the two abut. the gap is whole M4 pitches, so that
+# the pins stay on their tracks.
+set sram_stack_gap 0.48
 set row_halo 1.0
 set pin_side_halo 4.0
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -50,11 +55,44 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set reserved_layer M7
 set reserved_track_step 3
+set routing_adjustment 0.25
+
+# fill
+# each threshold flavor needs fillers of its own implant
+set fill_cells {}
+foreach fill_flavor {L SL} {
+    foreach fill_cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${fill_cell}_ASAP7_75t_$fill_flavor
+    }
+}
 
 # placement
 set place_density 0.65
 set cell_padding 1
 set slvt_cells *_ASAP7_75t_SL
+set slvt_share_ceiling 0.35
+
+# clock tree
+# wires are estimated on M5 and M6, where the tree is routed. the slew aim at
+# the slow corner keeps the clock pins under 60 ps at the typical one.
+set clock_wire_layers {M5 M6}
+set clock_insertion_target 300
+set clock_skew_target 30
+set clock_slew_target 60
+set clock_tree_slew 60
+set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set sram_clock_offset 2.0
+set sram_clock_candidates 12
+
+# timing repair
+# the repair stages load the slow and the fast corner, so that setup is
+# repaired at SS and hold at both. the hold margin covers the later stages and
+# the few ps that flat timing of the chip reads lower than the block alone.
+set setup_margin 0
+set hold_margin 5
+# the kit's hold buffers fall under the xp pattern of the cells not used, and
+# are freed for hold repair alone. they took a sixth fewer buffers than BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # scan
 set clk_chains 8

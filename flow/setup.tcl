@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
+file mkdir $build_dir/reports
 
 # a stage may be given extra steps by the tool that runs it
 proc stage_hook {stage} {}
@@ -10,25 +11,58 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 # technology and cells
 source [file join [file dirname [info script]] lefs.tcl]
 
-# timing views, the slow corner unless a step asks for another
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach flavor $cell_flavors {
-    set vt [dict get {L LVT SL SLVT R RVT} $flavor]
-    foreach group {AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-                   OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib
-                   SIMPLE_${vt}_${corner}_nldm_211120.lib.gz} {
-        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+# timing views, the slow corner unless a step asks for others. with several
+# corners each gets its own views, and the SRAMs' typical view serves all.
+set corners SS
+foreach variable {CORNER CORNERS} {
+    if {[info exists ::env($variable)]} {
+        set corners $::env($variable)
     }
 }
-foreach master $sram_masters {
-    read_liberty $platform_dir/lib/NLDM/$master.lib
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach view_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach flavor $cell_flavors {
+        set vt [dict get {L LVT SL SLVT R RVT} $flavor]
+        foreach group [list AO_${vt}_${view_corner}_nldm_211120.lib.gz INVBUF_${vt}_${view_corner}_nldm_220122.lib.gz \
+                           OA_${vt}_${view_corner}_nldm_211120.lib.gz SEQ_${vt}_${view_corner}_nldm_220123.lib \
+                           SIMPLE_${vt}_${view_corner}_nldm_211120.lib.gz] {
+            read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    foreach master $sram_masters {
+        read_liberty {*}$corner_option $platform_dir/lib/NLDM/$master.lib
+    }
 }
 set_dont_use $dont_use_cells
 
 # every endpoint must be timed and every input delayed
+# once the port delays follow the tree, an input port that drives nothing (an
+# AHB field that the slave ignores) is listed as an unconstrained endpoint. it
+# has no path to time, so it is left out here.
+proc idle_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
+}
+
 proc check_constraints {} {
     with_output_to_variable findings {check_setup -verbose}
-    if {[string trim $findings] ne ""} {
+    set kept {}
+    foreach section [regexp -all -inline {Warning:[^\n]*(?:\n[ \t]+[^\n]*)*} $findings] {
+        set lines [split $section "\n"]
+        set items [lmap line [lrange $lines 1 end] { expr {[idle_input [string trim $line]] ? [continue] : $line} }]
+        if {[llength $items] || [llength $lines] == 1} {
+            lappend kept [join [concat [lrange $lines 0 0] $items] "\n"]
+        }
+    }
+    if {[llength $kept] || ![regexp {Warning:} $findings] && [string trim $findings] ne ""} {
         puts $findings
         error "constraints leave paths untimed"
     }

@@ -89,7 +89,7 @@ foreach {inst orient place} $roles {
     verdict sram/orientation [expr {[$inst getOrient] eq $orient}] "$name is [$inst getOrient], planned $orient"
     verdict sram/grid [expr {$grid <= 0 || ([$box xMin] % $grid == 0 && [$box yMin] % $grid == 0)}] "$name at [microns [$box xMin]] [microns [$box yMin]]"
     switch $place {
-        above-line-buffer { set ok [expr {$line_buffer ne "" && [$box yMin] == [[$line_buffer getBBox] yMax] && [$box xMin] == [$die xMin]}] }
+        above-line-buffer { set ok [expr {$line_buffer ne "" && [$box yMin] == [[$line_buffer getBBox] yMax] + round($sram_stack_gap * $dbu) && [$box xMin] == [$die xMin]}] }
         south-west { set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] == [$die xMin]}] }
         south-east { set ok [expr {[$box yMin] == [$die yMin] && [$box xMax] == [$die xMax]}] }
         south { set ok [expr {[$box yMin] == [$die yMin]}] }

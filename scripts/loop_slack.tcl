@@ -1,12 +1,16 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 read_db $::env(DB)
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+if {$routed} {
     set_propagated_clock [all_clocks]
     read_spef $::env(SPEF)
-    set parasitics "extracted"
+    set parasitics "extracted, propagated clocks"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement, ideal clocks"
