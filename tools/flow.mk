@@ -76,6 +76,153 @@ $(FLOW_DIR)/4_detail_place.sha256: FORCE $(FLOW_DIR)/3_scan_stitch.odb
 $(FLOW_DIR)/4_detail_place.odb: $(FLOW_DIR)/4_detail_place.sha256
 	$(call run_logged,env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/detail_place.tcl,$(FLOW_DIR)/logs/4_detail_place.log)
 
+# clock tree, timing repair at both corners and detailed placement
+REPAIR_CORNERS := SS FF
+
+$(FLOW_DIR)/5_cts.sha256: FORCE $(FLOW_DIR)/4_detail_place.odb
+	$(call content_stamp,$(FLOW_DIR)/4_detail_place.odb $(FLOW_COMMON) flow/cts.tcl,laypnr --version)
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha256
+	$(call run_logged,env $(LAYOUT_ENV) CORNERS='$(REPAIR_CORNERS)' $(LAYOUT_TOOL) -exit flow/cts.tcl,$(FLOW_DIR)/logs/5_cts.log)
+
+# global route, with repair on its estimates
+$(FLOW_DIR)/6_global_route.sha256: FORCE $(FLOW_DIR)/5_cts.odb
+	$(call content_stamp,$(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) flow/global_route.tcl,laypnr --version)
+
+$(FLOW_DIR)/6_global_route.odb: $(FLOW_DIR)/6_global_route.sha256
+	$(call run_logged,env $(LAYOUT_ENV) CORNERS='$(REPAIR_CORNERS)' $(LAYOUT_TOOL) -exit flow/global_route.tcl,$(FLOW_DIR)/logs/6_global_route.log)
+
+# detailed route
+$(FLOW_DIR)/7_detail_route.sha256: FORCE $(FLOW_DIR)/6_global_route.odb
+	$(call content_stamp,$(FLOW_DIR)/6_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl,laypnr --version)
+
+$(FLOW_DIR)/7_detail_route.odb: $(FLOW_DIR)/7_detail_route.sha256
+	$(call run_logged,env $(LAYOUT_ENV) CORNERS='$(REPAIR_CORNERS)' $(LAYOUT_TOOL) -exit flow/detail_route.tcl,$(FLOW_DIR)/logs/7_detail_route.log)
+
+# fillers and the final database, DEF and netlist
+$(FLOW_DIR)/8_fill.sha256: FORCE $(FLOW_DIR)/7_detail_route.odb
+	$(call content_stamp,$(FLOW_DIR)/7_detail_route.odb $(FLOW_COMMON) flow/fill.tcl,laypnr --version)
+
+$(FLOW_DIR)/8_fill.odb $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/8_fill.sha256
+	$(call run_logged,env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/fill.tcl,$(FLOW_DIR)/logs/8_fill.log)
+
+# extraction, routed timing at both corners and the written constraints
+$(FLOW_DIR)/final.sha256: FORCE $(FLOW_DIR)/final.odb
+	$(call content_stamp,$(FLOW_DIR)/final.odb $(FLOW_COMMON) flow/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules,laypnr --version)
+
+$(FLOW_DIR)/final.spef $(FLOW_DIR)/final.sdc $(FLOW_DIR)/reports/final_timing.rpt &: $(FLOW_DIR)/final.sha256
+	$(call run_logged,env $(LAYOUT_ENV) CORNERS='$(REPAIR_CORNERS)' $(LAYOUT_TOOL) -exit flow/extract.tcl,$(FLOW_DIR)/logs/9_extract.log)
+
+# GDS, the kit's cells merged into the routed DEF by KLayout
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+              $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_CELLS = $(foreach flavor,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+SRAM_MASTERS := fakeram_256x64 fakeram7_128x64 fakeram_256x128 fakeram7_256x32
+
+$(FLOW_DIR)/final_gds.sha256: FORCE $(FLOW_DIR)/final.def
+	$(call content_stamp,$(FLOW_DIR)/final.def flow/stream_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(STREAM_LEFS) $(STREAM_CELLS),klayout -v)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_gds.sha256
+	$(call run_logged,klayout -zz -r flow/stream_gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$@ -rd top_name=bromo_pec \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lefs=$(STREAM_LEFS)" -rd "cells=$(STREAM_CELLS)" \
+	    -rd "blocks=$(SRAM_MASTERS)",$(FLOW_DIR)/logs/10_gds.log)
+
+# hand-off views
+VIEW_DIR = $(FLOW_DIR)/views
+
+$(VIEW_DIR)/bromo_pec.lef: $(FLOW_DIR)/final.odb flow/abstract.tcl flow/settings.tcl flow/lefs.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(call run_logged,env $(LAYOUT_ENV) LEF=$(abspath $@) laypnr -exit flow/abstract.tcl,$(FLOW_DIR)/logs/view_lef.log)
+
+# each corner's timing view is written in a session of its own
+$(VIEW_DIR)/bromo_pec_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/timing_model.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_DIR)
+	$(call run_logged,env $(LAYOUT_ENV) CORNER=$* LIB=$(abspath $@) laypnr -exit flow/timing_model.tcl,$(FLOW_DIR)/logs/view_lib_$*.log)
+
+$(VIEW_DIR)/bromo_pec.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(VIEW_DIR) && cp $< $@
+$(VIEW_DIR)/bromo_pec.spef: $(FLOW_DIR)/final.spef
+	@mkdir -p $(VIEW_DIR) && cp $< $@
+$(VIEW_DIR)/bromo_pec.sdc: $(FLOW_DIR)/final.sdc
+	@mkdir -p $(VIEW_DIR) && cp $< $@
+$(VIEW_DIR)/bromo_pec.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR) && cp $< $@
+
+VIEWS = $(addprefix $(VIEW_DIR)/bromo_pec,.gds .lef _SS.lib _FF.lib .v .spef .sdc)
+
+# clock trees at each corner in a session of its own, after the tree on
+# estimates and on the routed block with its parasitics. $(1) is the
+# database and $(2) the variables that the script takes besides.
+define clock_report
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	@rm -f $@.new
+	@for corner in SS TT FF; do \
+	    env $(LAYOUT_ENV) DB=$(abspath $(1)) $(2) CORNER=$$corner REPORT=$(abspath $@).$$corner \
+	        laypnr -exit scripts/clock_report.tcl > $(FLOW_DIR)/logs/$(notdir $(basename $@))_$$corner.log 2>&1; status=$$?; \
+	    cat $@.$$corner >> $@.new; rm -f $@.$$corner; \
+	    if [ $$status -ne 0 ]; then tail -15 $(FLOW_DIR)/logs/$(notdir $(basename $@))_$$corner.log; exit $$status; fi; done
+	@mv $@.new $@
+	@grep -E '^(pass|FAIL)' $@
+endef
+
+$(FLOW_DIR)/reports/clock_report.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_report.tcl $(FLOW_COMMON)
+	$(call clock_report,$(FLOW_DIR)/5_cts.odb)
+
+$(FLOW_DIR)/reports/routed_clock_report.rpt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/clock_report.tcl $(FLOW_COMMON)
+	$(call clock_report,$(FLOW_DIR)/final.odb,SPEF=$(abspath $(FLOW_DIR)/final.spef))
+
+# the routed design's own checks
+$(FLOW_DIR)/reports/routed_timing.rpt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/loop_slack.tcl $(FLOW_COMMON)
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) SPEF=$(abspath $(FLOW_DIR)/final.spef) REPORT=$(abspath $@).new \
+	    laypnr -exit scripts/loop_slack.tcl,$(FLOW_DIR)/logs/routed_timing.log)
+	@mv $@.new $@
+
+$(FLOW_DIR)/reports/m7_reservation.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/bromo_pec.lef scripts/check_m7_reservation.tcl flow/settings.tcl
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) REPORT=$(abspath $@).new \
+	    laypnr -exit scripts/check_m7_reservation.tcl,$(FLOW_DIR)/logs/m7_reservation.log)
+	@mv $@.new $@
+
+$(FLOW_DIR)/reports/vt_share.rpt: $(FLOW_DIR)/final.odb scripts/vt_share.tcl flow/settings.tcl
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) REPORT=$(abspath $@).new \
+	    laypnr -exit scripts/vt_share.tcl,$(FLOW_DIR)/logs/vt_share.log)
+	@mv $@.new $@
+
+# each check on an input spoiled on purpose must fail, and name every fault
+# that was planted. the arguments are the case, the variables of the case, the
+# check, the variables of the check and the report.
+define spoiled_check
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/fault $(FLOW_DIR)/reports
+	env $(LAYOUT_ENV) $(2) laypnr -exit $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $(1))).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/$(notdir $(basename $(1))).log; exit 1; }
+	@if env $(LAYOUT_ENV) $(4) REPORT=$(abspath $(5)).new laypnr -exit $(3) > $(FLOW_DIR)/logs/$(notdir $(basename $(5))).log 2>&1; then \
+	    echo "$(notdir $(5)): the check passed a spoiled input" >&2; exit 1; fi
+	@for fault in $$(sed -n 's/^# expect: //p' $(1)); do \
+	    grep -q -- "$$fault" $(5).new || { echo "$(notdir $(5)): the check missed $$fault" >&2; exit 1; }; done
+	@mv $(5).new $(5)
+	@echo "$(notdir $(basename $(1))): the check failed on the spoiled input, as it must"
+endef
+
+$(FLOW_DIR)/reports/m7_fault.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/bromo_pec.lef scripts/check_m7_reservation.tcl tests/cases/m7_faults.tcl
+	$(call spoiled_check,tests/cases/m7_faults.tcl,\
+	    DB=$(abspath $(FLOW_DIR)/final.odb) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) \
+	    FAULTY_DB=$(abspath $(FLOW_DIR)/fault/m7.odb) FAULTY_LEF=$(abspath $(FLOW_DIR)/fault/m7.lef),\
+	    scripts/check_m7_reservation.tcl,DB=$(abspath $(FLOW_DIR)/fault/m7.odb) LEF=$(abspath $(FLOW_DIR)/fault/m7.lef),$@)
+
+$(FLOW_DIR)/reports/vt_fault.rpt: $(FLOW_DIR)/final.odb scripts/vt_share.tcl tests/cases/slvt_faults.tcl
+	$(call spoiled_check,tests/cases/slvt_faults.tcl,\
+	    DB=$(abspath $(FLOW_DIR)/final.odb) FAULTY_DB=$(abspath $(FLOW_DIR)/fault/slvt.odb),\
+	    scripts/vt_share.tcl,DB=$(abspath $(FLOW_DIR)/fault/slvt.odb),$@)
+
+$(FLOW_DIR)/reports/loop_fault.rpt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/loop_slack.tcl tests/cases/loop_faults.tcl
+	$(call spoiled_check,tests/cases/loop_faults.tcl,\
+	    DB=$(abspath $(FLOW_DIR)/final.odb) FAULTY_DB=$(abspath $(FLOW_DIR)/fault/loop.odb),\
+	    scripts/loop_slack.tcl,DB=$(abspath $(FLOW_DIR)/fault/loop.odb) SPEF=$(abspath $(FLOW_DIR)/final.spef),$@)
+
+$(FLOW_DIR)/reports/clock_fault.rpt: $(FLOW_DIR)/5_cts.odb scripts/clock_report.tcl tests/cases/clock_faults.tcl
+	$(call spoiled_check,tests/cases/clock_faults.tcl,\
+	    DB=$(abspath $(FLOW_DIR)/5_cts.odb) FAULTY_DB=$(abspath $(FLOW_DIR)/fault/clock.odb),\
+	    scripts/clock_report.tcl,DB=$(abspath $(FLOW_DIR)/fault/clock.odb) CORNER=SS,$@)
+
 # placed timing and the loop slack of every lane
 $(FLOW_DIR)/reports/placed_timing.sha256: FORCE $(FLOW_DIR)/4_detail_place.odb
 	$(call content_stamp,$(FLOW_DIR)/4_detail_place.odb $(FLOW_COMMON) scripts/loop_slack.tcl,laypnr --version)
@@ -132,6 +279,8 @@ $(FLOW_DIR)/reports/eqcheck.rpt: $(FLOW_DIR)/eq.sha256
 	@grep -h 'Verdict' $(EQ_DIR)/eqcheck.log > $@
 
 .PHONY: synth floorplan floorplan-ir place placed-timing check-floorplan check-floorplan-fault eqcheck flow-clean
+.PHONY: cts global-route detail-route fill extract gds views clock-report routed-clock-report routed-timing check-m7 check-vt
+.PHONY: check-m7-fault check-vt-fault loop-slack-fault clock-report-fault
 synth: $(SYNTH_DIR)/bromo_pec.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 floorplan-ir: $(FLOW_DIR)/reports/floorplan_ir.rpt
@@ -140,5 +289,21 @@ placed-timing: $(FLOW_DIR)/reports/placed_timing.rpt
 check-floorplan: $(FLOW_DIR)/reports/floorplan_check.rpt
 check-floorplan-fault: $(FLOW_DIR)/reports/floorplan_fault.rpt
 eqcheck: $(FLOW_DIR)/reports/eqcheck.rpt
+cts: $(FLOW_DIR)/5_cts.odb
+global-route: $(FLOW_DIR)/6_global_route.odb
+detail-route: $(FLOW_DIR)/7_detail_route.odb
+fill: $(FLOW_DIR)/final.odb
+extract: $(FLOW_DIR)/final.spef
+gds: $(FLOW_DIR)/final.gds
+views: $(VIEWS)
+clock-report: $(FLOW_DIR)/reports/clock_report.rpt
+routed-clock-report: $(FLOW_DIR)/reports/routed_clock_report.rpt
+routed-timing: $(FLOW_DIR)/reports/routed_timing.rpt
+check-m7: $(FLOW_DIR)/reports/m7_reservation.rpt
+check-vt: $(FLOW_DIR)/reports/vt_share.rpt
+check-m7-fault: $(FLOW_DIR)/reports/m7_fault.rpt
+check-vt-fault: $(FLOW_DIR)/reports/vt_fault.rpt
+loop-slack-fault: $(FLOW_DIR)/reports/loop_fault.rpt
+clock-report-fault: $(FLOW_DIR)/reports/clock_fault.rpt
 flow-clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

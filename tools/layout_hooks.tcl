@@ -1,10 +1,31 @@
 # the checks by which each stage's run ends under --no-guess
+# once the port delays follow the tree, the AHB inputs that drive nothing are
+# counted as ends that are not timed (STA-9764, and the check timed). those
+# stages leave that check to the flow's own check of the constraints, which
+# passes exactly those ports and stops on any other. the stages that load the
+# slow and the fast corner let the last checks time the first corner where
+# they name none (STA-1556). the router warns of the rails and M9 straps that
+# reach 9 nm past the die's south and north edges (GRT-0041), which it leaves
+# out of its capacity. the router also notes that no step meets the density
+# rules of M5 in the technology LEF (DRT-9890), because metal fill is left to
+# the chip.
 proc stage_hook {stage} {
+    set after_tree [list STA-9764 STA-1556]
+    set routing [concat $after_tree GRT-0041 DRT-9890]
     switch $stage {
         floorplan { check_run {clocked power_grid} }
         floorplan_ir { check_run power_grid }
         global_place { check_run {clocked timed} }
         detail_place { check_run {clocked timed placement power_grid} }
+        cts { check_run -allow $after_tree {clocked placement power_grid} }
+        global_route { check_run -allow $routing {clocked placement power_grid} }
+        detail_route { check_run -allow $routing {clocked placement power_grid routed} }
+        fill { check_run -allow $routing {placement power_grid routed} }
+        extract { check_run -allow $routing clocked }
         default { error "no hook for stage $stage" }
     }
 }
+
+# the SRAMs' one typical view serves every corner of a session, so a session
+# with two corners reads it twice
+check_run -allow STA-1140
