@@ -56,8 +56,11 @@ set_output_delay {*}$hclk_edge -max 1000 $ahb_out
 set_output_delay {*}$hclk_edge -min 0 $ahb_out
 
 # the AHB system releases hresetn on an hclk edge, and the fabric domain uses
-# it directly as a synchronous reset, so it is timed like the other AHB inputs.
-set_input_delay {*}$hclk_edge -max 900 [get_ports hresetn]
+# it directly as a synchronous reset, so it is timed as an hclk input. its
+# budget is 800 ps, not the 900 ps of the bus signals, because it also feeds
+# the compute side's synchronizer under the 1 ns crossing bound, which counts
+# the input delay and the hclk tree's mean arrival.
+set_input_delay {*}$hclk_edge -max 800 [get_ports hresetn]
 set_input_delay {*}$hclk_edge -min 0 [get_ports hresetn]
 
 # rst_n is asynchronous and enters only a two-flop synchronizer. it gets an

@@ -31,7 +31,7 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "hresetn"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.9]
+input_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
@@ -97,8 +97,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped after the floorplan and stitched by location after global placement"
 
-# asynchronous inputs
+# bus fields that the slave does not decode
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "bursts are taken beat by beat, protection is not decoded, NONSEQ and SEQ are alike, and no writable register is wider than 12 bits"
+
+# asynchronous inputs and clock-domain crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "the compute reset is asynchronous at the pin and enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_regs.u_hresetn_sync.stage_q"]
+reason = "the fabric reset reaches the compute side only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_h_q", "u_regs.ack_c_q", "u_regs.event_toggle_q"]
+reason = "request and acknowledge toggles of the register handshake and the interrupt event toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.address_q", "u_regs.write_q", "u_regs.wdata_q"]
+reason = "the request fields are held from the request toggle until the acknowledge returns, and the compute side reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_c_q", "u_regs.err_c_q"]
+reason = "the response is held from the acknowledge toggle until the next request, and the fabric side reads it only after the synchronized acknowledge"
