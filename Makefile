@@ -1,5 +1,6 @@
 include tools/flow.mk
 -include tools/sim.mk
+-include tools/scan.mk
 
 .DEFAULT_GOAL := flow
 
@@ -7,23 +8,40 @@ include tools/flow.mk
 .PHONY: flow
 flow: place floorplan-ir placed-timing check-floorplan
 
-# continuous integration: the RTL and bench checks of sign-off, the flow
-# through placement with its floorplan check, the placed netlist against the
-# RTL, and the early sign-off run on the placed design
+# continuous integration: the RTL and bench checks of sign-off with
+# mutants, the model's self-test, the flow through placement with its
+# floorplan check and that check's fault run, the placed netlist against the
+# RTL, and the early sign-off run on the placed design. every step runs, and
+# the last line counts the steps that passed and failed.
 SIGNOFF_CONFIG ?= signoff/bromo_pec.toml
-.PHONY: ci
+CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early
+.PHONY: ci $(CI_STEPS)
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) --no-print-directory place check-floorplan check-floorplan-fault eqcheck
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_detail_place.def
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+ci-model: model-test
+ci-place: place
+ci-floorplan: check-floorplan
+ci-floorplan-fault: check-floorplan-fault
+ci-equivalence: eqcheck
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_detail_place.def --out build/signoff/ci-early
 
 # the routed block with its hand-off views, and the project's own checks of
 # it. each check is also run once on an input spoiled on purpose, where it
 # must fail.
 .PHONY: layout routed-checks fault-checks signoff
 layout: gds views
-routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt
-fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault
+routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt scan-shift
+fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault scan-shift-fault
 
 # the whole flow to GDS, every check of the sign-off command, then the
 # project's own checks, which run whatever the command found
@@ -47,10 +65,24 @@ sim bench sim-4state:
 	@exit 1
 endif
 
-# a picture of the placed block for the documents
+# the scan shift test comes from tools/scan.mk
+ifeq ($(wildcard tools/scan.mk),)
+.PHONY: scan-shift scan-shift-fault
+scan-shift scan-shift-fault:
+	@echo "$@: tools/scan.mk is missing, so the chains cannot be shifted" >&2
+	@exit 1
+endif
+
+# a picture of the placed block, and the routed one for the README
 $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/4_detail_place.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(FLOW_DIR)) DEF=$(FLOW_DIR)/4_detail_place.def PICTURE=$@ \
-	    openroad -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
+	    WIDTH=1200 HIDE_WIRING=1 openroad -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
 
-.PHONY: picture
+doc/images/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(FLOW_DIR)) DEF=$(FLOW_DIR)/final.def PICTURE=$@ \
+	    WIDTH=600 openroad -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/readme_picture.log 2>&1
+
+.PHONY: picture readme-picture
 picture: $(FLOW_DIR)/reports/layout.png
+readme-picture: doc/images/layout.png

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates unless a column says otherwise.
+Timing before the clock tree uses ideal clocks and wires estimated from
+placement. The fakeram views are typical only, so every figure that
+involves a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`r01_trial_synthesis`
+     - 261f96a
+     - Synthesis
+     - -88
+     - -11,844
+     -
+     -
+     -
+     - 51,814
+     - 14,619
+   * - :doc:`r02_trial_placement`
+     - 261f96a
+     - Detailed placement
+     - +24.8
+     - 0
+     - +16.5
+     - 0.0996 (global placement)
+     -
+     - 53,249
+     - 15,895
+   * - :doc:`r03_routed`
+     - 1921ed1
+     - GDS and views
+     - +49.3
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 57,947
+     - 16,155
