@@ -281,3 +281,17 @@ stitched by location after the first global placement. ASAP7's scan
 flip-flop has only an inverted output, so the chains invert at every
 stage; the shift test accounts for it. No chain ends on a synchronizer's
 first stage.
+
+The shift test runs the final netlist with ``scan_en`` at 1 and both
+clocks at the 10 ns shift period, starting from unknown register contents.
+Each chain receives alternating bits, then a one that walks across the nine
+chains, then a random sequence with a seed of its own, for about twice the
+length of the longest chain. A chain passes when its ``scan_out`` repeats
+its ``scan_in`` uninverted, exactly as many cycles later as the flow's
+chain list gives it flip-flops, in every cycle after the first flush. A
+broken, shortened, lengthened, crossed or inverted chain therefore fails.
+Every register of the netlist must stand in exactly one chain of the list,
+because the test cannot see a register outside the chains. ``make
+scan-shift`` runs the test. ``make scan-shift-fault`` runs it on a copy of
+the netlist in which two flip-flops of chain 3 have traded scan inputs, and
+requires it to fail on chain 3 alone.
