@@ -225,8 +225,9 @@ in x.
 All seven macros stand along the south edge in data-flow order, flush with
 the edge, on the manufacturing grid and unrotated (R0 or MY), because their
 pins are on M4 along one long side. From the west: the line buffer with the
-coarse row store above it in the south-west corner (mirrored, pins facing
-east), then the four gain banks standing singly with about 20 um of logic
+coarse row store 0.48 um above it in the south-west corner (mirrored, pins
+facing east; the gap keeps wires into the store's lowest pins clear of the
+line buffer on M4), then the four gain banks standing singly with about 20 um of logic
 between neighbours, each with its pins facing the logic on its west, and
 the edge-error memory at the south-east corner (pins facing west). Spreading
 the gain banks keeps each 8 mW bank in its own bump cell and leaves
@@ -250,13 +251,21 @@ Power grid
 ----------
 
 The grid is M1 and M2 rails, M5 and M6 straps, and wide M8 and M9 straps
-(about 1.6 um), with M4 to M5 connections to the macros' rails. M6 to M8
+of 1.6 um, with M4 to M5 connections to the macros' rails. Each rail has an
+M5 strap of 0.12 um every 2.7 um, an M6 strap of 0.288 um every 5.4 um and
+M8 and M9 straps every 5.4 um. The M5 pitch is half the first plan's,
+because the logic power came out well above the estimate below and VSS
+then read 3.4% at the floorplan. M6 to M8
 via stacks stand only on free M7 tracks, at most one in each group of three
 tracks, because V6 cuts on two adjacent tracks break the cut spacing.
 
 Static IR drop is limited to 3% per rail. The macros are taken at 5 mW for
 each 256x64, 128x64 and 256x32 macro and 8 mW for each 256x128 macro, 47 mW
-in all, and the logic at about 30 mW, about 2.9 W/mm2 over the core. The
+in all, and the logic was first estimated at about 30 mW, about 2.9 W/mm2
+over the core. The sustained workload on the routed netlist gives 79.7 mW
+in all at the typical corner, and the floorplan's own estimate at an input
+activity of 0.1 is higher still, about 91 mW of logic; the grid is checked
+against the latter. The
 feed is modelled as the chip's bump pads, 16 um squares on a 50 um pitch
 for each rail, with source points on the M9 straps under each pad. The
 grid is checked for drop at the floorplan stage. On the chip, the block's
@@ -295,3 +304,12 @@ because the test cannot see a register outside the chains. ``make
 scan-shift`` runs the test. ``make scan-shift-fault`` runs it on a copy of
 the netlist in which two flip-flops of chain 3 have traded scan inputs, and
 requires it to fail on chain 3 alone.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 261f96a. Synthesis then gave 51,814 cells and
+14,619 um2 with the SRAMs, and 53% utilization at 1.5 to 1 gave a die of
+209.088 by 140.400 um (a width of 1,089 reserved-track periods), which the
+floorplan now holds. A later RTL change needs a reason from a report, a
+review finding or a failing test.
