@@ -8,8 +8,8 @@ include tools/flow.mk
 .PHONY: flow
 flow: place floorplan-ir placed-timing check-floorplan
 
-# continuous integration: the RTL and bench checks of sign-off with
-# mutants, the model's self-test, the flow through placement with its
+# continuous integration: the RTL, bench, coverage and mutant checks of
+# sign-off, the model's self-test, the flow through placement with its
 # floorplan check and that check's fault run, the placed netlist against the
 # RTL, and the early sign-off run on the placed design. every step runs, and
 # the last line counts the steps that passed and failed.
@@ -26,7 +26,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 ci-model: model-test
 ci-place: place
 ci-floorplan: check-floorplan

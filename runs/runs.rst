@@ -50,3 +50,13 @@ involves a macro is an estimate.
      - 0
      - 57,947
      - 16,155
+   * - :doc:`r04_signoff`
+     - 1921ed1
+     - Sign-off, SIGNOFF PASS
+     - +53.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 57,947
+     - 29,356 (die)
