@@ -26,8 +26,8 @@ or flow run that covers it; the run records in ``runs/`` give the results.
      - The project's own model for each of the four macro types, in which
        a write replaces the word, checked against the LEF pins and named in
        the sign-off configuration.
-     - ``workload`` and ``stalls``: frames of three or more bands whose
-       carried rows, edge errors and gains change every band
+     - ``workload``: a frame of five bands whose carried rows, edge
+       errors and gains change every band
    * - R2
      - A freeze right after a macro read loses the read data. The gain bank
        reads column x, the address moves to x+1, backpressure freezes the
@@ -36,7 +36,7 @@ or flow run that covers it; the run records in ``runs/`` give the results.
      - High
      - Chip enables qualified by the same advance copy as the registers;
        read data captured only after a performed access and held.
-     - ``stalls``: random output backpressure and input gaps at every
+     - ``backpressure``: random output backpressure and input gaps at every
        phase of the band, gains that differ per column
    * - R3
      - One kernel load per band mixes two kernels. At a band seam lane 7
@@ -45,7 +45,7 @@ or flow run that covers it; the run records in ``runs/`` give the results.
      - Medium
      - Double-buffered taps and coefficients selected by a band-parity bit
        carried with each pixel and with the coarse pass.
-     - ``kernels``: tap and coefficient writes during streaming, checked
+     - ``kernel_writes``: tap and coefficient writes during streaming, checked
        bit-exact across the seam
    * - R4
      - The coarse grid was tied to the band height. At 6 lanes band 4 used
@@ -93,7 +93,7 @@ or flow run that covers it; the run records in ``runs/`` give the results.
      - High
      - The last-band flag, a closing zero band inserted by the sequencer,
        and lanes that drain between bands.
-     - ``frames``: a frame followed by idle input, every output beat and
+     - ``frame_end``: a frame followed by idle input, every output beat and
        tlast checked
    * - R9
      - Static IR drop misses 3% with point feeds and clustered gain banks:
