@@ -114,7 +114,12 @@ or flow run that covers it; the run records in ``runs/`` give the results.
        127 wraps to level 0 with error -128.
      - Medium
      - 18-bit adder (14 integer and 4 fraction bits).
-     - ``saturation``: saturation corners; the loop-slack script at SS
+     - ``saturation``: the largest reachable dose (2039, from density 255,
+       factor 4095 and gain 4095) with large positive and negative carried
+       errors, and both clamps of the factor; the loop-slack script at SS.
+       The failing case itself cannot be reached at the ports, because the
+       dose stays below 2040, so the level clamp at 15 and the error clamp
+       are exercised only by the model's self-test
    * - R12
      - The M7 reservation lost its phase across abutted copies: a 200 um
        die is 1,041.67 periods of three tracks.

@@ -452,8 +452,9 @@ pipeline always sees whole bands. Each error sets its ``IRQ_STATUS`` bit.
    * - A column beat while header beats are due
      - ``HDR_SHORT``. The missing header bytes are taken as 0 and the
        beat is column 0.
-   * - A header beat once the band's columns have begun
-     - ``HDR_LONG``. The beat is dropped.
+   * - A header beat once the band's header is complete
+     - ``HDR_LONG``. The beat is dropped, whether or not the band's columns
+       have begun.
    * - ``s_axis_tlast`` on column ``x < 1023``
      - ``LAST_EARLY``. Columns ``x+1`` to 1023 are taken as density 0;
        the next beat starts the next band.
