@@ -55,8 +55,10 @@ or flow run that covers it; the run records in ``runs/`` give the results.
      - Coarse row indexed by absolute row / 8, vertical weight from the row
        modulo 8, header carrying the coarse rows a band newly needs.
      - ``workload`` at 8 lanes against the model, whose interpolation is
-       written from absolute rows. Not covered: a run at 6 and 10 lanes,
-       because the coarse unit supports 8 lanes only
+       written from absolute rows; the model's self-test compares the band
+       model with a row-by-row reference at 6, 8 and 10 lanes. Not
+       covered: the RTL at 6 or 10 lanes, because the coarse unit supports
+       8 lanes only
    * - R5
      - A reset of one domain corrupts the register handshake. After a
        write, ``hresetn`` alone returns the request toggle to 0 and the
@@ -118,8 +120,8 @@ or flow run that covers it; the run records in ``runs/`` give the results.
        factor 4095 and gain 4095) with large positive and negative carried
        errors, and both clamps of the factor; the loop-slack script at SS.
        The failing case itself cannot be reached at the ports, because the
-       dose stays below 2040, so the level clamp at 15 and the error clamp
-       are exercised only by the model's self-test
+       dose stays below 2040, so no run reaches the level clamp at 15 or
+       the error clamp
    * - R12
      - The M7 reservation lost its phase across abutted copies: a 200 um
        die is 1,041.67 periods of three tracks.
