@@ -60,3 +60,13 @@ involves a macro is an estimate.
      - 0
      - 57,947
      - 29,356 (die)
+   * - :doc:`r05_clean_signoff`
+     - 236f054
+     - Clean rebuild and sign-off, SIGNOFF PASS
+     - +53.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 57,947
+     - 29,356 (die)
