@@ -74,9 +74,41 @@ Surviving mutants, which no run of the testbench catches yet:
    * - 104
      - Edge-error write not blocked during reset
 
-Mutants 17 and 104 change only memory contents that the first band after
-a reset never reads, since a reset closes the frame and a first band reads
-the carried rows and edge errors as zero. The others want tests that the
-bench does not have yet: a read and a write of the edge-error memory in the
-same slot at a band seam, back-to-back interrupt events, and a reset that
-releases while the fine convolver holds pixels.
+A later attempt to answer them with better tests caught none. Each
+mutant was switched into a copy of the RTL and all eight runs passed on it,
+and two extensions of the ``malformed`` run (short and long headers at every
+band seam) caught nothing and were dropped. The switch itself was not
+shown to take effect on a mutant that should fail. Reading the RTL gives
+these reasons, none of them proved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason no run at the ports sees it
+   * - 5
+     - The header register captures the same beat half a cycle early, and
+       the pass reads that beat only after the next rising edge has
+       counted it
+   * - 9
+     - Every output band is 1024 beats and reset clears both buffer
+       pointers, so a band's last beat always lands in entry 7 and entry
+       0's closing bit never reaches the frame-done event
+   * - 17, 104
+     - Reset closes the frame, and a first band masks the carried rows and
+       the edge errors and rewrites every word of both memories before a
+       later band reads them
+   * - 29
+     - The spacing of interrupt toggles shrinks from 8 to 4 ``clk``
+       cycles, still two ``hclk`` periods, so only the latency of
+       ``IRQ_STATUS`` changes, which the specification leaves free
+   * - 94
+     - The phantom valid slot in lane 2 right after reset is cleared by the
+       empty slots that follow, and lane 2's valid bit feeds no shared state
+   * - 91
+     - Undecided. Between bands the sequencer always leaves 16 slots, and
+       gaps and stalls freeze the read and the write together, so the read
+       and write of the edge-error memory may never meet in one slot; a
+       test that lines them up has not been found
+
+Mutant 91 stays a listed weakness of the bench.
