@@ -54,11 +54,13 @@ Clocks and resets
 insertion of each tree, so the chip balances its own clock distribution to
 the block's clock pins against them.
 
-``rst_n`` is asynchronous at the pin and may fall and rise at any time.
-``hresetn`` must be released on an ``hclk`` edge and must reach the pin
-within 800 ps of that edge. This is 100 ps tighter than the AHB signals,
-because the block also passes ``hresetn`` to the compute side's
-synchronizer under the 1 ns crossing bound.
+``rst_n`` is asynchronous at the pin and may fall and rise at any time,
+and either reset may be applied alone. ``hresetn`` must be released on an
+``hclk`` edge and must reach the pin within 900 ps of that edge, the
+budget of the AHB inputs. The
+minimum pulse width of each reset, and the times for which the register
+interface refuses or delays accesses around it, are given in *Bromo-PEC
+interface*, section Resets.
 
 Power
 -----

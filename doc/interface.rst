@@ -143,15 +143,48 @@ carries ``D(8b+r, x)`` in byte ``r``. ``s_axis_tlast`` is 1 on column beat
 1023 and 0 on every other beat.
 
 A header carries coarse rows, 16 beats a row. Beat ``j`` of a row carries
-coarse columns ``8j`` to ``8j+7``, column ``8j+i`` in byte ``i``. The first
-band of a frame carries coarse rows 0, 1 and 2 (48 beats). Every later band
-``b`` carries coarse row ``b+2`` (16 beats). Rows from ``N`` onwards lie
-below the frame and must be sent as zeros for the frame to be corrected
-as a stripe of its own; the block uses whatever is sent.
+coarse columns ``8j`` to ``8j+7``, column ``8j+i`` in byte ``i``. Band
+``b`` needs coarse rows up to ``b+2``, and its header brings them in order
+as the table gives. The last band of a frame is the exception: its row
+``N+1`` is taken as 0, and in its place it carries row 0 of the next frame.
+That row is used only at a frame seam, where the next frame's first band
+then brings rows 1 and 2 alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Header rows
+     - Beats
+   * - First band of a frame
+     - 0, 1 and 2
+     - 48
+   * - First band at a frame seam (below)
+     - 1 and 2
+     - 32
+   * - Band ``b`` that is neither first nor last
+     - ``b+2``
+     - 16
+   * - Last band, ``N`` of 2 or more
+     - Row 0 of the next frame
+     - 16
+
+A one-band frame is both first and last and carries rows 0 (not at a
+seam), 1 and then row 0 of the next frame, 48 or 32 beats. Row 0 of the
+next frame is sent as zeros when no frame follows. Row ``N`` lies below the
+frame and must be sent as zeros for the frame to be corrected as a stripe
+of its own; the block uses whatever is sent.
 
 ``s_axis_tuser[1]`` and ``s_axis_tuser[2]`` are read on the first beat of a
-band and ignored on its other beats. Bit 1 marks the first band of a frame
-and bit 2 its last; a one-band frame has both.
+band. Bit 1 marks the first band of a frame and bit 2 its last; a one-band
+frame has both. On the column beat that ends a frame's last band (the beat
+with ``s_axis_tlast``, or column 1023), ``s_axis_tuser[1]`` = 1 asks for a
+frame seam: the next frame follows at once, and its first band carries the
+closing frame's last row. With ``s_axis_tuser[1]`` = 0 there the block
+closes the frame with a closing band. Both bits are ignored on every other
+beat. A beat that both starts and ends a band (no header and
+``s_axis_tlast`` on column 0) gives both readings, so a source that holds
+``s_axis_tuser[1]`` through a one-band frame asks for a seam.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -162,11 +195,18 @@ column ``x``, lane ``r`` in bits ``[4r+3:4r]``. ``m_axis_tlast`` is 1 on
 beat 1023. Every band that the block starts, including the closing band
 below, produces exactly one output band, in order.
 
-After the last band of a frame the block inserts a closing band ``N`` of
-zero density with a header of one zero coarse row, without reading the
-input. Its lane 0 carries the frame's last row ``8N-1``. A level is forced
-to 0 for every row outside the frame: row ``-1`` (lane 0 of band 0) and
-rows ``8N`` to ``8N+6`` (lanes 1 to 7 of the closing band).
+A frame's last row ``8N-1`` leaves in lane 0 of the output band after
+its last band. At a frame seam that is the next frame's first band (the
+seam band), whose lanes 1 to 7 carry the new frame's rows 0 to 6. Without
+a seam the block inserts a closing band ``N`` of zero density with a
+header of one zero coarse row, without reading the input. A level is
+forced to 0 for every row outside a frame: row ``-1`` (lane 0 of a first
+band that is not a seam band) and rows ``8N`` to ``8N+6`` (lanes 1 to 7 of
+a closing band). In a seam band, lane 0 is computed entirely from the
+closing frame (its row ``8N`` is outside that frame and taken as 0), and
+lanes 1 to 7 entirely from the new frame (row ``-1`` and its errors are
+taken as 0). If a seam is asked for and no band follows, the last row
+waits for the next band.
 
 Arithmetic
 ----------
@@ -195,8 +235,8 @@ every coarse row ``c`` and coarse column ``k`` = 0 to 127::
 
     S(c, k) = sum over dc, dk in -2..2 of tap(|dc|,|dk|) * C(c+dc, k+dk)    (23 bits, Q5.18)
 
-``S(c, k)`` is computed with the coarse taps in force for the band whose
-header carried coarse row ``c+2`` (band 0 for ``c`` = -2, -1 and 0).
+``C(c, k)`` is 0 for ``c < 0`` and for ``c > N``. ``S(c, k)`` is computed
+with the coarse taps of band ``max(c, 0)`` of its frame.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -211,7 +251,9 @@ column 128 is taken equal to column 127::
     V(k) = (8 - wv) * S(cv-1, k) + wv * S(cv, k)                            (26 bits)
     I    = floor(((8 - wh) * V(ch) + wh * V(ch+1)) / 64)                    (23 bits, Q5.18)
 
-In band ``b`` every row of lane ``r`` has ``cv = b`` and ``wv = r``.
+In band ``b`` every row of lane ``r`` has ``cv = b`` and ``wv = r``. Lane 0 of a
+closing band or a seam band carries row ``8N-1`` of the closing frame, with
+``cv = N`` and ``wv = 0``.
 
 Modulation factor
 ~~~~~~~~~~~~~~~~~
@@ -260,8 +302,19 @@ first of a frame takes 1040 cycles (16 header beats and 1024 columns),
 measured between the acceptance of the first column beats of consecutive
 bands. The first band of a frame needs three coarse passes of about 260
 cycles each before its columns start, and the closing band takes about
-1040 cycles in which no input is read. These are frame overheads; a frame
-of many bands stays close to 1040 cycles a band.
+1040 cycles in which no input is read. These overheads fall at frame
+seams, so a frame of many bands stays close to 1040 cycles a band.
+
+The throughput figure (``band_cycles``) is measured in the sustained
+workload of the testbench, which sends three frames of at least two bands
+back to back with the input always valid and the output always ready. It
+is the largest number of ``clk`` cycles between the acceptance of the
+first column beats of two consecutive input bands. Consecutive bands
+include the last band of a frame and the first band of the next, so the
+figure contains a closing band and a first band's header and coarse
+passes. The largest interval within a frame and the largest across a frame
+seam are reported as well (``band_cycles_in_frame`` and
+``band_cycles_frame_seam``).
 
 Registers
 ---------
@@ -340,6 +393,14 @@ read as 0 and ignore writes.
      - 0
      - compute
      - ``mc``, bits [11:0]
+   * - 0x013C
+     - ``KERNEL_COMMIT``
+     - RW
+     - 0
+     - compute
+     - Write bit 0 = 1 to commit the pending taps and coefficients. A
+       write of 0 has no effect. Bit 0 reads 1 while a commit waits for a
+       band start
    * - 0x0140
      - ``BAND_COUNT``
      - RO
@@ -351,7 +412,8 @@ read as 0 and ignore writes.
      - RO
      - 0
      - compute
-     - Bit 0 a frame is open, bit 1 the pipeline holds pixels
+     - Bit 0 a frame is open or a frame seam waits for its band, bit 1 the
+       pipeline holds pixels
    * - 0x8000 + 4(8x + r)
      - ``GAIN``
      - RW
@@ -369,7 +431,8 @@ read as 0 and ignore writes.
      - Set when
    * - 0
      - ``FRAME_DONE``
-     - The last beat of a closing band leaves on ``m_axis``
+     - The last beat of the band carrying a frame's last row leaves on
+       ``m_axis``
    * - 1
      - ``HDR_SHORT``
      - A column beat arrived while header beats were due
@@ -387,9 +450,9 @@ read as 0 and ignore writes.
      - A band opened a frame without ``s_axis_tuser[1]``, or had it set
        while a frame was open
 
-Any other address, a narrow or unaligned access, and any compute-side
-access while the compute side is in reset ends with a two-cycle ERROR
-response and has no effect. A write to a read-only register is ignored
+Any other address, a narrow or unaligned access, and a compute-side
+access that a compute reset refuses (see Resets) end with a two-cycle ERROR
+response and have no effect. A write to a read-only register is ignored
 and answered OKAY.
 
 Access timing
@@ -407,19 +470,35 @@ Taps and coefficients
 ~~~~~~~~~~~~~~~~~~~~~
 
 The tap and coefficient registers are double-buffered. A write goes to a
-pending copy that reads back at once. When a band starts, the pending copy
-is loaded into the set that the band uses, and every stage that works on
-that band's pixels, and the coarse passes that its header triggers, uses
-that set while a stage working on the previous band keeps its own. A band
-starts when the first beat of the band is accepted on ``s_axis``, and a
-closing band when the last column beat of the band before it is accepted.
+pending copy that reads back at once and has no effect on the pipeline. A
+kernel is a set of taps and coefficients that is used whole. It is loaded
+into the pending copy by any number of writes and then committed by
+writing 1 to bit 0 of ``KERNEL_COMMIT``.
 
-A write that completes on AHB before a band starts is used by that band
-and all later ones until the next write. A write that completes after the
-band starts is used from that band or the next one; the order is free for
-a write whose transfer overlaps the start, because the write reaches the
-compute side a few cycles before its AHB response. ``BAND_COUNT`` read after
-the write completes tells which band starts next.
+At the next band start after a commit, the pending copy is loaded into the
+set that the band uses, and bit 0 of ``KERNEL_COMMIT`` returns to 0. A band
+that starts with no commit waiting uses the same values as the band before
+it. Every stage that works on a band's pixels, and the coarse passes that
+its header triggers, uses the band's set, while a stage working on the
+previous band keeps its own. A band starts when its first beat is accepted
+on ``s_axis``, and a closing band when the last column beat of the band
+before it is accepted.
+
+A commit that completes on AHB before a band starts is used from that band
+on. The order is free for a commit whose transfer overlaps a band start,
+because the commit reaches the compute side a few cycles before its AHB
+response, so the kernel is used from that band or the next one. A write to
+the pending copy between a commit and the band start that takes it is
+loaded with it. To keep two kernels apart, software waits until
+``KERNEL_COMMIT`` reads 0 before it writes the next one. ``BAND_COUNT``
+read after the commit completes tells which band starts next.
+
+A frame's last row is computed with the kernel of the band that carries
+it: the closing band, or at a frame seam the seam band, whose kernel is
+the next frame's first. Its coarse value uses ``S(N-1)``, computed with the
+last band's coarse taps. To change the kernel between two frames without
+touching the first frame's last row, end that frame with a closing band
+and commit once ``BAND_COUNT`` shows that the closing band has started.
 
 Gains
 ~~~~~
@@ -445,8 +524,13 @@ pipeline always sees whole bands. Each error sets its ``IRQ_STATUS`` bit.
      - Outcome
    * - A band with ``s_axis_tuser[1]`` while a frame is open
      - ``FRAME_ERR``. The open frame ends without a closing band, so its
-       last row is never sent. The band starts a new frame.
-   * - A band without ``s_axis_tuser[1]`` while no frame is open
+       last row is never sent. The band starts a new frame with 48 header
+       beats.
+   * - A band without ``s_axis_tuser[1]`` after a frame seam was asked for
+     - ``FRAME_ERR``. The band is taken as the first band at the seam, with
+       32 header beats.
+   * - A band without ``s_axis_tuser[1]`` while no frame is open and no
+       frame seam was asked for
      - ``FRAME_ERR``. The band starts a frame as if the bit were set, and
        48 header beats are expected.
    * - A column beat while header beats are due
@@ -465,38 +549,62 @@ pipeline always sees whole bands. Each error sets its ``IRQ_STATUS`` bit.
      - Ignored.
 
 A frame is open from its first band until the last column beat of its
-last band is accepted; the closing band then runs. ``FRAME_DONE`` is set
-when the closing band's last beat leaves on ``m_axis``.
+last band is accepted; the closing band or the seam band then follows.
+``FRAME_DONE`` is set when the last beat of the output band that carries
+a frame's last row (a closing band or a seam band) leaves on ``m_axis``.
 
 Resets
 ------
 
 ``rst_n`` resets the compute side. It is synchronized into ``clk`` by two
-flip-flops, so it acts two to three ``clk`` cycles after it falls and
-the compute side leaves reset two to three cycles after it rises. While it
-acts, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, every pixel in the
-pipeline is dropped, no frame is open, the taps and coefficients (pending
-and both sets) return to their reset values and ``BAND_COUNT`` to 0. The
-gain memory keeps its contents. The fabric side sees a synchronized copy of
-``rst_n``: from then until that copy is released, about three ``hclk``
-cycles after ``rst_n`` rises, every compute-side access ends with ERROR,
-and an access that was waiting for the compute side is ended with ERROR
-whether or not it had been performed. ``IRQ_STATUS`` and ``IRQ_ENABLE``
-keep their values.
+flip-flops, so it acts two to three ``clk`` cycles after it falls, for at
+least two cycles, and the compute side leaves reset three to four cycles
+after it rises. A low pulse of three ``clk`` periods or more always acts. A
+shorter pulse either acts in full or has no effect. While it acts,
+``s_axis_tready`` and ``m_axis_tvalid`` are 0, every pixel in the pipeline
+is dropped, no frame is open, the taps and coefficients (pending and both
+sets) and ``KERNEL_COMMIT`` return to their reset values and
+``BAND_COUNT`` to 0. The gain memory, ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep
+their values.
 
-``hresetn`` resets the fabric side directly: ``IRQ_STATUS``,
-``IRQ_ENABLE``, ``hreadyout`` = 1, ``hresp`` = OKAY and ``irq`` = 0. An
-access in the first ``hclk`` cycle after ``hresetn`` rises is taken and
-answered; a compute-side access then waits until the compute side has
-seen the release, about three ``clk`` cycles. The compute side keeps
-streaming throughout. An access that had not yet reached the compute side
-when ``hresetn`` fell is dropped. One that had is performed: a write takes
-effect and a read has no effect. Events that occur while ``hresetn`` is
-low are not recorded in ``IRQ_STATUS``.
+``hresetn`` resets the fabric side: ``IRQ_STATUS``, ``IRQ_ENABLE``,
+``hreadyout`` = 1, ``hresp`` = OKAY and ``irq`` = 0. It must be low for at
+least one ``hclk`` cycle. The compute side keeps streaming throughout.
+Events that occur before ``hresetn`` rises are not recorded in
+``IRQ_STATUS``, and events in the first 10 ns after it rises may not be.
 
-Either reset clears both ends of the register handshake, so that a reset
-of one side can neither repeat an earlier access nor start one that was
-never requested.
+Either reset is passed to the other side, which holds its end of the
+register handshake idle until every request and acknowledge from before
+the reset has drained. The outcome of a compute-side access is then as
+follows. An access starts with its address phase. Times after ``rst_n``
+count from the pin, and times after ``hresetn`` from the ``hclk`` edge that
+releases it. Fabric-side registers are not affected by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compute-side access
+     - Outcome
+   * - In progress when ``rst_n`` falls
+     - OKAY if the compute side performed it before the reset acted, with
+       the data read then. Otherwise ERROR. An access that ends with ERROR
+       has no effect, except that a gain write may have been written.
+   * - Starts after ``rst_n`` falls and less than 14 ns after it rises
+     - ERROR, no effect
+   * - Starts 14 ns to 22 ns after ``rst_n`` rises
+     - ERROR with no effect, or performed and OKAY
+   * - Starts 22 ns or more after ``rst_n`` rises
+     - Performed and OKAY
+   * - In progress when ``hresetn`` falls
+     - No response. The access is performed once or not at all, and a gain
+       access that the compute side has begun is finished, possibly after
+       ``hresetn`` has risen.
+   * - Starts in the first ``hclk`` cycle after ``hresetn`` rises, or later
+     - Performed and OKAY. If the first compute-side access after
+       ``hresetn`` is a register access, it completes at most 20 ``hclk``
+       cycles after ``hresetn`` rises, or 10 cycles after it starts if that
+       is later, unless it waits for the bank behind a gain access that
+       ``hresetn`` cut.
 
 Scan
 ----

@@ -173,25 +173,114 @@ Clocks, resets and modes
      - 60 and 8 ps
 
 The clocks are asynchronous. The register access path crosses from
-``hclk`` to ``clk`` through a request and acknowledge handshake, and the
-interrupt events cross back as toggles. Every crossing goes through a
-two-flop synchronizer wrapper and is bounded by a maximum delay of 1.0 ns
-that ignores clock latency, with hold checks removed.
+``hclk`` to ``clk`` through a request and acknowledge handshake, the
+interrupt events cross back as toggles, and each side passes its reset to
+the other. Every crossing goes through a two-flop synchronizer wrapper, or
+is data held stable by the handshake, and is bounded by a maximum delay of
+1.0 ns that ignores clock latency, with hold checks removed.
 
 Resets act synchronously, because ASAP7's scan flip-flops have no
-asynchronous reset. ``rst_n`` is synchronized by two plain flip-flops.
+asynchronous reset. ``rst_n`` is synchronized by two plain flip-flops, and
+the synchronized reset (``rst_sync``) is stretched to at least two cycles.
 ``hresetn`` is released on an ``hclk`` edge by the AHB system, so the
 fabric side uses it directly and the constraints time it as an ``hclk``
-input. Each domain also receives a synchronized copy of the other's reset,
-and either reset clears both ends of the handshake. While a reset acts,
-and for the advance latency after it, every clock-gate enable is forced on
-so that every gated register sees its reset.
+input. While a reset acts, and for the advance latency after it, every
+clock-gate enable is forced on so that every gated register sees its
+reset. The advance copies that force the gates are registered, so a gated
+register sees the reset only from its second cycle, which is why
+``rst_sync`` lasts two cycles. Every user of the compute reset, the copy
+passed to ``hclk`` included, takes it from ``rst_sync``, so a pulse on
+``rst_n`` resets all of the compute side or none of it.
 
 The modes are ``func`` and ``shift``. In ``shift`` the scan enable is 1 by
 case analysis and both clocks run at 10 ns. Chains 0 to 7 hold the ``clk``
 registers, balanced within 5%, and chain 8 the ``hclk`` registers, so no
 chain crosses a clock. Every clock gate is a kit ICG behind a wrapper whose
 test enable is the scan enable.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The handshake has four phases. The fabric end raises ``request_h_q`` only
+while the synchronized acknowledge is low, and copies the access (address,
+direction and write data) into the request registers as it does. The clk
+end performs the access once on a high request, raises ``ack_c_q`` with the
+read data and the error flag, and waits for the request to drop before it
+lowers the acknowledge. The request registers are stable from the rising
+request until the acknowledge returns, and the response from the rising
+acknowledge until the next request, so they cross without synchronizers.
+A new address phase may follow a reset at once, which is why the request
+registers are separate from the address phase registers.
+
+Each side holds its end idle around the other's reset, from a copy that it
+takes from the other side's own stretched reset register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Stretched register
+     - Effect on the other end
+   * - ``rst_n``
+     - ``compute_hold_q``, high during ``rst_sync`` and 10 ``clk`` cycles
+       after it
+     - The fabric end refuses compute-side accesses with ERROR and drops a
+       waiting request
+   * - ``hresetn``
+     - ``fabric_hold_q``, high while ``hresetn`` is low and 3 ``hclk``
+       cycles after it
+     - The clk end finishes a gain access that has begun, then performs
+       nothing
+
+While its handshake reset is active, the clk end performs nothing and holds
+the acknowledge high, with the error flag set if the request had not been
+answered, and it holds its request synchronizer at 1. The fabric end holds
+its acknowledge synchronizer at 1 and its event synchronizers at 0 while
+``hresetn`` or its hold is active. Both synchronizers thus start on the busy
+value, and an end leaves reset by waiting for the other to go idle, never
+by acting on a value from before the reset.
+
+The holds follow from the crossing bound, at clock periods of 1.0 and
+2.0 ns. The path is at most 1 ns, and a
+synchronizer output follows its input at the second or third receiving
+edge after it arrives, since the first stage may resolve a change one cycle
+late. A change launched at time t is therefore seen by the receiving logic
+by t + 1 ns + 3 periods and acted on by t + 1 ns + 4 periods.
+
+For ``hresetn``, ``fabric_hold_q`` rises at the first edge E that samples
+``hresetn`` low. The clk end sees it by E + 4 ns, raises the acknowledge and
+clears the event toggles by E + 5 ns, and these arrive at the ``hclk``
+synchronizers by E + 6 ns. Those synchronizers are held at E and the three
+edges after it and first sample at E + 8 ns, 2 ns later, so the fabric never
+sees an acknowledge or an event from before the reset.
+
+For ``rst_n``, the acknowledge and ``compute_hold_q`` rise at the end of the
+first ``rst_sync`` cycle, C. The fabric sees one of them by C + 7 ns. It may
+raise a request at that edge on the old acknowledge and drops it at the
+next, by C + 9 ns, and the drop reaches the request synchronizer by
+C + 10 ns. That synchronizer is held through ``rst_sync`` (two cycles at
+least) and the 10 cycles after it, and first samples at C + 12 ns or later.
+After the reset it therefore sees no request from before it, not even a
+rising one whose capture could resolve late into a 0 and then a 1.
+
+The windows stated in the specification follow the same way. ``rst_sync``
+falls 2 to 5 ns after ``rst_n`` rises (1 ns of path, two or three
+synchronizer cycles and the stretch), ``compute_hold_q`` 10 ns later, and
+the fabric's copy 2 to 7 ns after that, so compute-side accesses are
+refused until 14 to 22 ns after ``rst_n`` rises. An access that starts after
+``rst_n`` falls raises its request no earlier than 4 ns after it, which is
+seen in ``clk`` no earlier than 5 ns after it, while ``rst_sync`` holds the
+clk end from 4 ns on, so such an access is never performed. A pulse that
+the path shortens by up to 1 ns still spans a whole ``clk`` period with
+setup and hold when it lasts three periods, so it always acts.
+
+After ``hresetn``, ``fabric_hold_q`` falls 6 ns after the releasing edge
+and the clk end's copy by 10 ns. The request synchronizer shows the idle
+request within three cycles and the clk end lowers its acknowledge by 14
+ns, which the fabric sees by 20 ns. A register access whose request rises
+at 22 ns completes at 38 ns, 19 ``hclk`` cycles after the release.
+Interrupt events are dropped while the copy of ``hresetn`` is active in
+``clk``, that is until at most 10 ns after the release.
 
 Timing budgets
 --------------
