@@ -56,11 +56,8 @@ set_output_delay {*}$hclk_edge -max 1000 $ahb_out
 set_output_delay {*}$hclk_edge -min 0 $ahb_out
 
 # the AHB system releases hresetn on an hclk edge, and the fabric domain uses
-# it directly as a synchronous reset, so it is timed as an hclk input. its
-# budget is 800 ps, not the 900 ps of the bus signals, because it also feeds
-# the compute side's synchronizer under the 1 ns crossing bound, which counts
-# the input delay and the hclk tree's mean arrival.
-set_input_delay {*}$hclk_edge -max 800 [get_ports hresetn]
+# it directly as a synchronous reset, so it is timed as an hclk input.
+set_input_delay {*}$hclk_edge -max 900 [get_ports hresetn]
 set_input_delay {*}$hclk_edge -min 0 [get_ports hresetn]
 
 # rst_n is asynchronous and enters only a two-flop synchronizer. it gets an
@@ -85,10 +82,12 @@ set_output_delay {*}$hclk_edge -max 400 [get_ports {scan_out[8]}]
 set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[8]}]
 
 # clk and hclk crossings
-# the register handshake and the interrupt causes cross between clk and hclk
-# through two-flop synchronizers, with the request data held until it is
-# acknowledged. every such path is bounded to 1 ns without clock latency, and
-# its hold check is removed because the two clocks have no fixed phase.
+# the register handshake, the interrupt causes and each side's copy of the
+# other's reset cross between clk and hclk through two-flop synchronizers,
+# with the request data held until it is acknowledged. every such path is
+# bounded to 1 ns without clock latency, which the reset holds in the
+# register block rely on, and its hold check is removed because the two
+# clocks have no fixed phase.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -74,7 +74,7 @@ set_output_delay {*}$hclk_edge -max 1000 $ahb_out
 set_output_delay {*}$hclk_edge -min 0 $ahb_out
 
 # resets
-set_input_delay {*}$hclk_edge -max 800 [get_ports hresetn]
+set_input_delay {*}$hclk_edge -max 900 [get_ports hresetn]
 set_input_delay {*}$hclk_edge -min 0 [get_ports hresetn]
 
 # rst_n is asynchronous and enters only a two-flop synchronizer. it gets an

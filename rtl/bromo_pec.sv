@@ -44,14 +44,25 @@ module bromo_pec #(
   assign scan_out = '0;
 
   // compute reset
+  logic rst_synced;
+  logic rst_synced_q;
   logic rst_sync;
 
   sync_2ff #(.RESET_VALUE(1'b1)) u_rst_sync (
     .clk   (clk),
     .reset (1'b0),
     .d     (~rst_n),
-    .q     (rst_sync)
+    .q     (rst_synced)
   );
+
+  // the reset is stretched to two cycles at least, because the gated units
+  // see it only from its second cycle, once the advance copies have opened
+  // their clock gates. a short pulse on rst_n then resets all or nothing
+  always_ff @(posedge clk) begin
+    rst_synced_q <= rst_synced;
+  end
+
+  assign rst_sync = rst_synced | rst_synced_q;
 
   // global advance
   logic adv_in;
@@ -307,7 +318,6 @@ module bromo_pec #(
   regs #(.LANES(LANES)) u_regs (
     .clk              (clk),
     .rst_sync         (rst_sync),
-    .rst_n            (rst_n),
     .hclk             (hclk),
     .hresetn          (hresetn),
     .scan_en          (scan_en),

@@ -3,7 +3,6 @@ module regs #(
 ) (
   input  logic                     clk,
   input  logic                     rst_sync,
-  input  logic                     rst_n,
   input  logic                     hclk,
   input  logic                     hresetn,
   input  logic                     scan_en,
@@ -57,31 +56,62 @@ module regs #(
   localparam int EVENTS = 6;
   localparam int LANE_BITS = $clog2(LANES);
 
-  // reset and handshake synchronizers
+  // reset copies
 
-  logic compute_reset_h;
-  logic fabric_reset_c;
-  logic handshake_reset_c;
+  // each side passes its own reset to the other from a register that is
+  // stretched long enough for every value in flight to drain, so that the
+  // two handshake ends never see each other's state from before a reset
+  localparam int COMPUTE_HOLD = 10;
+
+  logic       compute_reset_h;
+  logic       fabric_reset_c;
+  logic       fabric_reset_h;
+  logic       handshake_reset_c;
+  logic [2:0] fabric_hold_q;
+  logic [3:0] compute_hold_count_q;
+  logic       compute_hold_q;
+
+  always_ff @(posedge hclk) begin
+    if (~hresetn) begin
+      fabric_hold_q <= '1;
+    end else begin
+      fabric_hold_q <= {fabric_hold_q[1:0], 1'b0};
+    end
+  end
+
+  assign fabric_reset_h = ~hresetn | fabric_hold_q[2];
+
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      compute_hold_count_q <= 4'(COMPUTE_HOLD);
+    end else if (compute_hold_count_q != 4'd0) begin
+      compute_hold_count_q <= compute_hold_count_q - 4'd1;
+    end
+    compute_hold_q <= rst_sync | (compute_hold_count_q != 4'd0);
+  end
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_compute_reset_sync (
+    .clk   (hclk),
+    .reset (1'b0),
+    .d     (compute_hold_q),
+    .q     (compute_reset_h)
+  );
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_fabric_reset_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (fabric_hold_q[2]),
+    .q     (fabric_reset_c)
+  );
+
+  assign handshake_reset_c = rst_sync | compute_hold_q | fabric_reset_c;
+
+  // handshake synchronizers
+
   logic request_h_q;
   logic request_c;
   logic ack_c_q;
   logic ack_h;
-
-  sync_2ff #(.RESET_VALUE(1'b0)) u_rst_n_sync (
-    .clk   (hclk),
-    .reset (~hresetn),
-    .d     (~rst_n),
-    .q     (compute_reset_h)
-  );
-
-  sync_2ff #(.RESET_VALUE(1'b0)) u_hresetn_sync (
-    .clk   (clk),
-    .reset (1'b0),
-    .d     (~hresetn),
-    .q     (fabric_reset_c)
-  );
-
-  assign handshake_reset_c = rst_sync | fabric_reset_c;
 
   // both synchronizers reset to the busy side, so that a stale value seen
   // just after a reset makes the other end wait rather than act
@@ -94,7 +124,7 @@ module regs #(
 
   sync_2ff #(.RESET_VALUE(1'b1)) u_ack_sync (
     .clk   (hclk),
-    .reset (~hresetn),
+    .reset (fabric_reset_h),
     .d     (ack_c_q),
     .q     (ack_h)
   );
@@ -131,7 +161,7 @@ module regs #(
   for (genvar i = 0; i < EVENTS; i++) begin : g_event_sync
     sync_2ff #(.RESET_VALUE(1'b0)) u_event_sync (
       .clk   (hclk),
-      .reset (~hresetn),
+      .reset (fabric_reset_h),
       .d     (event_toggle_q[i]),
       .q     (event_sync_h[i])
     );
@@ -153,7 +183,9 @@ module regs #(
   ahb_state_t  ahb_state_q;
   logic [13:0] address_q;
   logic        write_q;
-  logic [11:0] wdata_q;
+  logic [13:0] request_address_q;
+  logic        request_write_q;
+  logic [11:0] request_wdata_q;
   logic        hreadyout_q;
   logic        hresp_q;
   logic [31:0] hrdata_q;
@@ -174,6 +206,7 @@ module regs #(
   logic [31:0] fabric_rdata;
   logic [EVENTS-1:0] irq_clear;
   logic        accepting;
+  logic        raise_request;
 
   assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign aligned = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
@@ -182,7 +215,7 @@ module regs #(
 
   always_comb begin
     case (register_index)
-      6'd0, 6'd1, 6'd2, 6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd12, 6'd13, 6'd14, 6'd16, 6'd17:
+      6'd0, 6'd1, 6'd2, 6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd12, 6'd13, 6'd14, 6'd15, 6'd16, 6'd17:
         register_hit = ahb_haddr[15:8] == 8'h01;
       default:
         register_hit = 1'b0;
@@ -220,6 +253,8 @@ module regs #(
   assign irq_clear = (ahb_state_q == FABRIC_WRITE) & (address_q[1:0] == 2'd1)
                      ? ahb_hwdata[EVENTS-1:0] : '0;
 
+  assign raise_request = hresetn & (ahb_state_q == COMPUTE_FREE) & ~compute_reset_h & ~ack_h;
+
   always_ff @(posedge hclk) begin
     if (~hresetn) begin
       ahb_state_q <= IDLE;
@@ -249,7 +284,7 @@ module regs #(
           if (compute_reset_h) begin
             ahb_state_q <= ERROR_FIRST;
             hresp_q <= 1'b1;
-          end else if (~ack_h) begin
+          end else if (raise_request) begin
             ahb_state_q <= COMPUTE_WAIT;
             request_h_q <= 1'b1;
           end
@@ -297,14 +332,18 @@ module regs #(
     end
   end
 
-  // access held for the clk side
+  // the access held for the clk side is copied from the address phase only
+  // as the request rises, because a new address phase can follow a reset at
+  // once while the clk side may still act on a request from before it
   always_ff @(posedge hclk) begin
     if (accepting & transfer) begin
       address_q <= ahb_haddr[15:2];
       write_q <= ahb_hwrite;
     end
-    if ((ahb_state_q == COMPUTE_FREE) & ~ack_h) begin
-      wdata_q <= ahb_hwdata[11:0];
+    if (raise_request) begin
+      request_address_q <= address_q;
+      request_write_q <= write_q;
+      request_wdata_q <= ahb_hwdata[11:0];
     end
   end
 
@@ -325,15 +364,18 @@ module regs #(
   logic [29:0]      fine_pending_q;
   logic [59:0]      coarse_pending_q;
   logic [35:0]      mod_pending_q;
+  logic             commit_q;
   logic             perform;
   logic             access_gain;
+  logic             register_write;
   logic [15:0]      register_rdata;
 
   assign perform = (compute_state_q == C_IDLE) & request_c & ~handshake_reset_c;
-  assign access_gain = address_q[13];
+  assign access_gain = request_address_q[13];
+  assign register_write = perform & ~access_gain & request_write_q;
 
   always_comb begin
-    case (address_q[5:0])
+    case (request_address_q[5:0])
       6'd0:    register_rdata = 16'(fine_pending_q[9:0]);
       6'd1:    register_rdata = 16'(fine_pending_q[19:10]);
       6'd2:    register_rdata = 16'(fine_pending_q[29:20]);
@@ -346,13 +388,15 @@ module regs #(
       6'd12:   register_rdata = 16'(mod_pending_q[11:0]);
       6'd13:   register_rdata = 16'(mod_pending_q[23:12]);
       6'd14:   register_rdata = 16'(mod_pending_q[35:24]);
+      6'd15:   register_rdata = 16'(commit_q);
       6'd16:   register_rdata = band_count;
       default: register_rdata = {14'd0, pipeline_busy, frame_open};
     endcase
   end
 
-  // after any reset the clk end answers ERROR to a request that spans it and
-  // waits for the request to drop, so that no access is replayed
+  // while either reset or its hold is active the clk end performs nothing
+  // and holds the acknowledge, answering ERROR to a request that spans the
+  // reset. it then waits for the request to drop, so no access is replayed
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       compute_state_q <= C_DONE;
@@ -363,7 +407,7 @@ module regs #(
     end else begin
       case (compute_state_q)
         C_IDLE: begin
-          if (fabric_reset_c) begin
+          if (handshake_reset_c) begin
             compute_state_q <= C_DONE;
             ack_c_q <= 1'b1;
             err_c_q <= 1'b1;
@@ -385,9 +429,9 @@ module regs #(
             compute_state_q <= C_DONE;
             if (~ack_c_q) begin
               ack_c_q <= 1'b1;
-              err_c_q <= fabric_reset_c;
+              err_c_q <= handshake_reset_c;
             end
-          end else if (fabric_reset_c & ~ack_c_q) begin
+          end else if (handshake_reset_c & ~ack_c_q) begin
             ack_c_q <= 1'b1;
             err_c_q <= 1'b1;
           end
@@ -414,10 +458,10 @@ module regs #(
   // gain access
   always_ff @(posedge clk) begin
     if (perform & access_gain) begin
-      gain_write <= write_q;
-      gain_column <= address_q[LANE_BITS +: 10];
-      gain_lane <= address_q[LANE_BITS-1:0];
-      gain_wdata <= wdata_q;
+      gain_write <= request_write_q;
+      gain_column <= request_address_q[LANE_BITS +: 10];
+      gain_lane <= request_address_q[LANE_BITS-1:0];
+      gain_wdata <= request_wdata_q;
     end
   end
 
@@ -429,26 +473,40 @@ module regs #(
       fine_pending_q <= '0;
       coarse_pending_q <= '0;
       mod_pending_q <= MOD_RESET;
-    end else if (perform & ~access_gain & write_q) begin
-      case (address_q[5:0])
-        6'd0:    fine_pending_q[9:0] <= wdata_q[9:0];
-        6'd1:    fine_pending_q[19:10] <= wdata_q[9:0];
-        6'd2:    fine_pending_q[29:20] <= wdata_q[9:0];
-        6'd4:    coarse_pending_q[9:0] <= wdata_q[9:0];
-        6'd5:    coarse_pending_q[19:10] <= wdata_q[9:0];
-        6'd6:    coarse_pending_q[29:20] <= wdata_q[9:0];
-        6'd7:    coarse_pending_q[39:30] <= wdata_q[9:0];
-        6'd8:    coarse_pending_q[49:40] <= wdata_q[9:0];
-        6'd9:    coarse_pending_q[59:50] <= wdata_q[9:0];
-        6'd12:   mod_pending_q[11:0] <= wdata_q;
-        6'd13:   mod_pending_q[23:12] <= wdata_q;
-        6'd14:   mod_pending_q[35:24] <= wdata_q;
+    end else if (register_write) begin
+      case (request_address_q[5:0])
+        6'd0:    fine_pending_q[9:0] <= request_wdata_q[9:0];
+        6'd1:    fine_pending_q[19:10] <= request_wdata_q[9:0];
+        6'd2:    fine_pending_q[29:20] <= request_wdata_q[9:0];
+        6'd4:    coarse_pending_q[9:0] <= request_wdata_q[9:0];
+        6'd5:    coarse_pending_q[19:10] <= request_wdata_q[9:0];
+        6'd6:    coarse_pending_q[29:20] <= request_wdata_q[9:0];
+        6'd7:    coarse_pending_q[39:30] <= request_wdata_q[9:0];
+        6'd8:    coarse_pending_q[49:40] <= request_wdata_q[9:0];
+        6'd9:    coarse_pending_q[59:50] <= request_wdata_q[9:0];
+        6'd12:   mod_pending_q[11:0] <= request_wdata_q;
+        6'd13:   mod_pending_q[23:12] <= request_wdata_q;
+        6'd14:   mod_pending_q[35:24] <= request_wdata_q;
         default: ;
       endcase
     end
   end
 
+  // a commit written in the cycle of a band start is kept for the next band
+  always_ff @(posedge clk) begin
+    if (rst_sync) begin
+      commit_q <= 1'b0;
+    end else if (register_write & (request_address_q[5:0] == 6'd15) & request_wdata_q[0]) begin
+      commit_q <= 1'b1;
+    end else if (band_start) begin
+      commit_q <= 1'b0;
+    end
+  end
+
   // active sets
+
+  // a band start loads the starting band's set with the committed kernel, or
+  // else with the previous band's set
   logic set0_clk;
   logic set1_clk;
 
@@ -471,10 +529,14 @@ module regs #(
       fine_taps_set0 <= '0;
       coarse_taps_set0 <= '0;
       mod_set0 <= MOD_RESET;
-    end else begin
+    end else if (commit_q) begin
       fine_taps_set0 <= fine_pending_q;
       coarse_taps_set0 <= coarse_pending_q;
       mod_set0 <= mod_pending_q;
+    end else begin
+      fine_taps_set0 <= fine_taps_set1;
+      coarse_taps_set0 <= coarse_taps_set1;
+      mod_set0 <= mod_set1;
     end
   end
 
@@ -483,10 +545,14 @@ module regs #(
       fine_taps_set1 <= '0;
       coarse_taps_set1 <= '0;
       mod_set1 <= MOD_RESET;
-    end else begin
+    end else if (commit_q) begin
       fine_taps_set1 <= fine_pending_q;
       coarse_taps_set1 <= coarse_pending_q;
       mod_set1 <= mod_pending_q;
+    end else begin
+      fine_taps_set1 <= fine_taps_set0;
+      coarse_taps_set1 <= coarse_taps_set0;
+      mod_set1 <= mod_set0;
     end
   end
 

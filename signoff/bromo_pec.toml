@@ -31,7 +31,7 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "hresetn"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.9]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
@@ -110,22 +110,17 @@ from = ["rst_n"]
 reason = "the compute reset is asynchronous at the pin and enters only its two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_regs.u_hresetn_sync.stage_q"]
-reason = "the fabric reset reaches the compute side only through its two-flop synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request_h_q", "u_regs.ack_c_q", "u_regs.event_toggle_q"]
-reason = "request and acknowledge toggles of the register handshake and the interrupt event toggles, each into a two-flop synchronizer"
+from = ["u_regs.request_h_q", "u_regs.ack_c_q", "u_regs.event_toggle_q", "u_regs.compute_hold_q", "u_regs.fabric_hold_q[2]"]
+gated_by = ["u_regs.compute_hold_q"]
+reason = "request and acknowledge of the register handshake, the interrupt event toggles, and each side's stretched reset passed to the other side, each into a two-flop synchronizer. The request synchronizer is also cleared during the compute reset's hold"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.address_q", "u_regs.write_q", "u_regs.wdata_q"]
-reason = "the request fields are held from the request toggle until the acknowledge returns, and the compute side reads them only after the synchronized request"
+from = ["u_regs.request_address_q", "u_regs.request_write_q", "u_regs.request_wdata_q"]
+reason = "the request registers are copied as the request rises and held until the acknowledge returns, and the compute side reads them only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata_c_q", "u_regs.err_c_q"]
-reason = "the response is held from the acknowledge toggle until the next request, and the fabric side reads it only after the synchronized acknowledge"
+reason = "the response is held from the rising acknowledge until the next request, and the fabric side reads it only after the synchronized acknowledge"
