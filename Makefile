@@ -1,6 +1,7 @@
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
+-include tools/cdc.mk
 
 .DEFAULT_GOAL := flow
 
@@ -11,10 +12,12 @@ flow: place floorplan-ir placed-timing check-floorplan
 # continuous integration: the RTL, bench, coverage and mutant checks of
 # sign-off, the model's self-test, the flow through placement with its
 # floorplan check and that check's fault run, the placed netlist against the
-# RTL, and the early sign-off run on the placed design. every step runs, and
+# RTL, the early sign-off run on the placed design, and the register
+# crossing's stress test with its fault run. every step runs, and
 # the last line counts the steps that passed and failed.
 SIGNOFF_CONFIG ?= signoff/bromo_pec.toml
-CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early
+CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early \
+            ci-cdc ci-cdc-fault
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
@@ -34,6 +37,8 @@ ci-floorplan-fault: check-floorplan-fault
 ci-equivalence: eqcheck
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_detail_place.def --out build/signoff/ci-early
+ci-cdc: cdc-stress
+ci-cdc-fault: cdc-stress-fault
 
 # the routed block with its hand-off views, and the project's own checks of
 # it. each check is also run once on an input spoiled on purpose, where it
@@ -41,7 +46,8 @@ ci-early: place
 .PHONY: layout routed-checks fault-checks signoff
 layout: gds views
 routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt scan-shift
-fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault scan-shift-fault
+fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault scan-shift-fault \
+              cdc-stress-fault
 
 # the whole flow to GDS, every check of the sign-off command, then the
 # project's own checks, which run whatever the command found
@@ -54,7 +60,7 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_LOG); \
-	$(MAKE) --no-print-directory -k routed-checks fault-checks sim-4state || status=1; \
+	$(MAKE) --no-print-directory -k routed-checks fault-checks sim-4state cdc-stress || status=1; \
 	exit $$status
 
 # simulation rules come from tools/sim.mk
@@ -62,6 +68,14 @@ ifeq ($(wildcard tools/sim.mk),)
 .PHONY: sim bench sim-4state
 sim bench sim-4state:
 	@echo "$@: tools/sim.mk is missing, so nothing can be simulated" >&2
+	@exit 1
+endif
+
+# the register crossing's stress test comes from tools/cdc.mk
+ifeq ($(wildcard tools/cdc.mk),)
+.PHONY: cdc-stress cdc-stress-fault
+cdc-stress cdc-stress-fault:
+	@echo "$@: tools/cdc.mk is missing, so the crossing cannot be stressed" >&2
 	@exit 1
 endif
 

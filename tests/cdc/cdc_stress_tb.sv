@@ -1,0 +1,1078 @@
+`timescale 1ns / 1ps
+
+module cdc_stress_tb;
+
+  localparam real CLK_NS = 1.0;
+  localparam real RST_N_MINIMUM_NS = 3.0 * CLK_NS;
+  localparam int HRESETN_MINIMUM_CYCLES = 1;
+  // inputs change this long after the edge, so that no register behind a clock gate races with the bench
+  localparam real DRIVE_NS = 0.1;
+  localparam int WAIT_LIMIT = 32;
+  localparam int STUCK_LIMIT = 2000;
+  localparam logic [31:0] ID_VALUE = 32'h42504543;
+
+  // run settings
+  int unsigned seed;
+  int episodes;
+  int unsigned random_state;
+  real hclk_ns;
+  real hclk_phase_ns;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic real uniform(real low, real high);
+    return low + (high - low) * real'(below(1000000)) / 1000000.0;
+  endfunction
+
+  // clocks and ports
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  logic [63:0] s_axis_tdata = '0;
+  logic [2:0]  s_axis_tuser = '0;
+  logic        s_axis_tlast = 1'b0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tlast;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b1;
+
+  logic        ahb_hsel = 1'b0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [2:0]  ahb_hburst = 3'd0;
+  logic [3:0]  ahb_hprot = 4'd3;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        irq;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  // a single slave on the bus, so hready is its own hreadyout
+  assign ahb_hready = ahb_hreadyout;
+
+  bromo_pec dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // register map
+  typedef enum int {SIDE_FABRIC, SIDE_COMPUTE, SIDE_GAIN} side_t;
+
+  typedef struct {
+    logic [15:0] address;
+    string       name;
+    logic [31:0] mask;
+    logic [31:0] reset_value;
+    bit          has_reset;
+    bit          writable;
+    side_t       side;
+  } register_t;
+
+  register_t registers[$];
+  int register_at[int];
+  int next_value[$];
+  int tap_registers[$];
+  int gain_registers[$];
+  int constant_registers[$];
+  int irq_enable_register;
+
+  function automatic void add_register(logic [15:0] address, string name, logic [31:0] mask,
+                                       logic [31:0] reset_value, bit has_reset, bit writable, side_t side);
+    register_t entry;
+    entry.address = address;
+    entry.name = name;
+    entry.mask = mask;
+    entry.reset_value = reset_value;
+    entry.has_reset = has_reset;
+    entry.writable = writable;
+    entry.side = side;
+    register_at[int'(address)] = registers.size();
+    if (side == SIDE_COMPUTE && writable) tap_registers.push_back(registers.size());
+    if (side == SIDE_GAIN) gain_registers.push_back(registers.size());
+    if (!writable) constant_registers.push_back(registers.size());
+    next_value.push_back(below(int'(mask)));
+    registers.push_back(entry);
+  endfunction
+
+  function automatic void build_register_map();
+    int gain_column[2];
+    add_register(16'h0000, "ID", 32'hffff_ffff, ID_VALUE, 1'b1, 1'b0, SIDE_FABRIC);
+    add_register(16'h0008, "IRQ_ENABLE", 32'h0000_003f, 32'h0, 1'b1, 1'b1, SIDE_FABRIC);
+    irq_enable_register = register_at[8];
+    add_register(16'h0100, "FINE_TAP_CENTRE", 32'h3ff, 32'h0, 1'b1, 1'b1, SIDE_COMPUTE);
+    add_register(16'h0104, "FINE_TAP_EDGE", 32'h3ff, 32'h0, 1'b1, 1'b1, SIDE_COMPUTE);
+    add_register(16'h0108, "FINE_TAP_CORNER", 32'h3ff, 32'h0, 1'b1, 1'b1, SIDE_COMPUTE);
+    for (int n = 0; n < 6; n++) begin
+      add_register(16'(16'h0110 + 4 * n), $sformatf("COARSE_TAP_%0d", n), 32'h3ff, 32'h0, 1'b1, 1'b1, SIDE_COMPUTE);
+    end
+    add_register(16'h0130, "MOD_BASE", 32'hfff, 32'h400, 1'b1, 1'b1, SIDE_COMPUTE);
+    add_register(16'h0134, "MOD_FINE", 32'hfff, 32'h0, 1'b1, 1'b1, SIDE_COMPUTE);
+    add_register(16'h0138, "MOD_COARSE", 32'hfff, 32'h0, 1'b1, 1'b1, SIDE_COMPUTE);
+    add_register(16'h0140, "BAND_COUNT", 32'hffff, 32'h0, 1'b1, 1'b0, SIDE_COMPUTE);
+    add_register(16'h0144, "STATUS", 32'h3, 32'h0, 1'b1, 1'b0, SIDE_COMPUTE);
+
+    // all lanes of one column and half the lanes of a column in another bank
+    gain_column[0] = below(1024);
+    gain_column[1] = (gain_column[0] + 256 * (1 + below(3)) + below(256)) % 1024;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane % 2 == 0) begin
+        add_register(16'(16'h8000 + 4 * (8 * gain_column[1] + lane)),
+                     $sformatf("GAIN[%0d][%0d]", gain_column[1], lane), 32'hfff, 32'h0, 1'b0, 1'b1, SIDE_GAIN);
+      end
+      add_register(16'(16'h8000 + 4 * (8 * gain_column[0] + lane)),
+                   $sformatf("GAIN[%0d][%0d]", gain_column[0], lane), 32'hfff, 32'h0, 1'b0, 1'b1, SIDE_GAIN);
+    end
+  endfunction
+
+  // a value that the register has not held for at least a thousand writes, and never its reset value
+  function automatic logic [31:0] fresh_value(int index);
+    logic [31:0] value;
+    do begin
+      next_value[index] = next_value[index] % int'(registers[index].mask) + 1;
+      value = 32'(next_value[index]);
+    end while (registers[index].has_reset && value == registers[index].reset_value);
+    return value;
+  endfunction
+
+  // accesses
+  typedef enum int {PENDING, OKAY, ERROR, ABORTED, DROPPED} outcome_t;
+  typedef enum int {AFTER_NONE, AFTER_RST_N, AFTER_HRESETN} after_t;
+
+  typedef struct {
+    int          register_index;
+    bit          write;
+    logic [31:0] data;
+    int          gap;
+    after_t      after;
+    real         address_ns;
+    real         response_ns;
+    outcome_t    outcome;
+    int          waits;
+    int          episode;
+  } access_t;
+
+  access_t accesses[$];
+  int request_queue[$];
+  int episode_number;
+
+  function automatic int new_access(int index, bit write, int gap);
+    access_t entry;
+    entry.register_index = index;
+    entry.write = write;
+    entry.data = 32'h0;
+    if (write) entry.data = fresh_value(index);
+    if (write && registers[index].side != SIDE_FABRIC) entry.data |= next_random() & ~registers[index].mask;
+    entry.gap = gap;
+    entry.after = AFTER_NONE;
+    entry.address_ns = 0.0;
+    entry.response_ns = 0.0;
+    entry.outcome = PENDING;
+    entry.waits = 0;
+    entry.episode = episode_number;
+    accesses.push_back(entry);
+    return accesses.size() - 1;
+  endfunction
+
+  function automatic int random_gap();
+    int pick = below(10);
+    if (pick < 4) return 0;
+    if (pick < 7) return 1 + below(3);
+    return 4 + below(16);
+  endfunction
+
+  function automatic int random_access(int gap);
+    int pick = below(100);
+    if (pick < 42) return new_access(tap_registers[below(tap_registers.size())], 1'b1, gap);
+    if (pick < 64) return new_access(tap_registers[below(tap_registers.size())], 1'b0, gap);
+    if (pick < 76) return new_access(gain_registers[below(gain_registers.size())], 1'b1, gap);
+    if (pick < 86) return new_access(gain_registers[below(gain_registers.size())], 1'b0, gap);
+    if (pick < 91) return new_access(constant_registers[below(constant_registers.size())], 1'b0, gap);
+    return new_access(irq_enable_register, chance(50), gap);
+  endfunction
+
+  // results
+  string property_names[$] = '{"performed_twice", "never_requested", "okay_write_performed",
+                                "error_write_no_effect", "read_value", "first_cycle", "wait_bound",
+                                "ahb_protocol", "response", "access_timing", "bench"};
+  int failures[string];
+  int counts[string];
+  string episode_scenario[int];
+
+  function automatic string choose(bit condition, string when_true, string when_false);
+    if (condition) return when_true;
+    return when_false;
+  endfunction
+
+  function automatic void count(string name);
+    if (counts.exists(name)) counts[name]++;
+    else counts[name] = 1;
+  endfunction
+
+  function automatic string describe(int index);
+    access_t entry = accesses[index];
+    string outcome_name;
+    case (entry.outcome)
+      OKAY: outcome_name = "OKAY";
+      ERROR: outcome_name = "ERROR";
+      ABORTED: outcome_name = "aborted by hresetn";
+      DROPPED: outcome_name = "dropped, address phase in hresetn";
+      default: outcome_name = "pending";
+    endcase
+    return $sformatf("#%0d %s %s 0x%08h, address phase %.3f ns, end %.3f ns, %s%s", index,
+                     choose(entry.write, "write", "read"), registers[entry.register_index].name, entry.data,
+                     entry.address_ns, entry.response_ns, outcome_name,
+                     choose(entry.after == AFTER_RST_N, ", first cycle after rst_n",
+                            choose(entry.after == AFTER_HRESETN, ", first cycle after hresetn", "")));
+  endfunction
+
+  int failure_episode = -1;
+
+  function automatic void fail(string check, string message);
+    int episode = failure_episode >= 0 ? failure_episode : episode_number;
+    if (failures.exists(check)) failures[check]++;
+    else failures[check] = 1;
+    if (failures[check] <= 3) begin
+      $display("FAIL %s: episode %0d: %s", check, episode, message);
+      if (episode_scenario.exists(episode)) $display("  scenario: %s", episode_scenario[episode]);
+    end
+  endfunction
+
+  // bus master, bus monitor and hresetn
+  int address_slot = -1;
+  int data_slot = -1;
+  int idle_cycles = 0;
+  int low_cycles = 0;
+  int longest_wait = 0;
+  real latest_error_ns = 0.0;
+  real longest_register_ns = 0.0;
+  real worst_margin_ns = -1000.0;
+  logic previous_ready = 1'b1;
+  logic previous_response = 1'b0;
+  bit previous_in_reset = 1'b1;
+  bit previous_data_open = 1'b0;
+  bit monitor_armed = 1'b0;
+
+  int hresetn_left = 8;
+  int hresetn_command = 0;
+  bit hresetn_first_access = 1'b0;
+  bit hold_bus = 1'b0;
+  bit rst_n_first_request = 1'b0;
+  event rst_n_first_driven;
+  event hresetn_released;
+
+  typedef struct {
+    real fall_ns;
+    real rise_ns;
+  } pulse_t;
+
+  pulse_t compute_pulses[$];
+  pulse_t fabric_pulses[$];
+
+  function automatic bit bus_idle();
+    return address_slot < 0 && data_slot < 0;
+  endfunction
+
+  function automatic void finish_access(int index, outcome_t outcome, real now, logic [31:0] read_data);
+    accesses[index].outcome = outcome;
+    accesses[index].response_ns = now;
+    if (!accesses[index].write && outcome == OKAY) accesses[index].data = read_data;
+    if (outcome == OKAY || outcome == ERROR) begin
+      if (accesses[index].waits > longest_wait) longest_wait = accesses[index].waits;
+    end
+  endfunction
+
+  task automatic drive_address(int index);
+    ahb_hsel <= #(DRIVE_NS) 1'b1;
+    ahb_haddr <= #(DRIVE_NS) registers[accesses[index].register_index].address;
+    ahb_htrans <= #(DRIVE_NS) 2'b10;
+    ahb_hwrite <= #(DRIVE_NS) accesses[index].write;
+    ahb_hsize <= #(DRIVE_NS) 3'd2;
+    ahb_hburst <= #(DRIVE_NS) 3'(below(8));
+    ahb_hprot <= #(DRIVE_NS) 4'(below(16));
+  endtask
+
+  task automatic drive_idle();
+    ahb_hsel <= #(DRIVE_NS) 1'(below(2));
+    ahb_htrans <= #(DRIVE_NS) 2'b00;
+    ahb_hwrite <= #(DRIVE_NS) 1'(below(2));
+    ahb_haddr <= #(DRIVE_NS) 16'(next_random());
+  endtask
+
+  // response signals as sampled before the edge
+  task automatic check_protocol(logic ready, logic response);
+    if (previous_in_reset) begin
+      if (!(ready && !response)) begin
+        fail("ahb_protocol", $sformatf("hreadyout %b hresp %b in the cycle after an edge with hresetn low", ready, response));
+      end
+    end else if (!previous_data_open) begin
+      if (!(ready && !response)) begin
+        fail("ahb_protocol", $sformatf("hreadyout %b hresp %b at %.3f ns with no transfer in its data phase",
+                                       ready, response, $realtime));
+      end
+    end else begin
+      if (previous_response && !previous_ready && !(response && ready)) begin
+        fail("ahb_protocol", $sformatf("first ERROR cycle not followed by the second at %.3f ns", $realtime));
+      end
+      if (response && ready && !(previous_response && !previous_ready)) begin
+        fail("ahb_protocol", $sformatf("ERROR completes at %.3f ns without its first cycle", $realtime));
+      end
+    end
+  endtask
+
+  always @(posedge hclk) begin : master
+    logic ready;
+    logic response;
+    logic [31:0] read_data;
+    real now;
+    bit release_edge;
+    bit next_high;
+    int pick;
+
+    ready = ahb_hreadyout;
+    response = ahb_hresp;
+    read_data = ahb_hrdata;
+    now = $realtime;
+    release_edge = 1'b0;
+
+    if (monitor_armed) check_protocol(ready, response);
+    monitor_armed = 1'b1;
+    previous_ready = ready;
+    previous_response = response;
+    previous_in_reset = !hresetn;
+
+    // transfers
+    if (!hresetn) begin
+      if (data_slot >= 0) finish_access(data_slot, ABORTED, now, '0);
+      if (address_slot >= 0) finish_access(address_slot, DROPPED, now, '0);
+      data_slot = -1;
+      address_slot = -1;
+      low_cycles = 0;
+    end else if (ready) begin
+      if (data_slot >= 0) begin
+        finish_access(data_slot, response ? ERROR : OKAY, now, read_data);
+        data_slot = -1;
+      end
+      if (address_slot >= 0) begin
+        data_slot = address_slot;
+        address_slot = -1;
+        accesses[data_slot].address_ns = now;
+        if (accesses[data_slot].write) ahb_hwdata <= #(DRIVE_NS) accesses[data_slot].data;
+        else ahb_hwdata <= #(DRIVE_NS) next_random();
+      end
+      low_cycles = 0;
+    end else begin
+      if (data_slot >= 0) accesses[data_slot].waits++;
+      low_cycles++;
+      if (low_cycles == WAIT_LIMIT + 1) begin
+        automatic string pending = "";
+        if (data_slot >= 0) pending = {", ", describe(data_slot)};
+        fail("wait_bound", $sformatf("hreadyout low for more than %0d hclk cycles at %.3f ns%s", WAIT_LIMIT, now, pending));
+      end
+      if (low_cycles > STUCK_LIMIT) begin
+        $display("FAIL wait_bound: hreadyout low for %0d hclk cycles, the run stops", STUCK_LIMIT);
+        report();
+        $finish;
+      end
+    end
+    previous_data_open = data_slot >= 0;
+    if (bus_idle()) idle_cycles++;
+    else idle_cycles = 0;
+
+    // hresetn, released and asserted just after an edge
+    if (hresetn_left > 0 && !hresetn) begin
+      hresetn_left--;
+      if (hresetn_left == 0) begin
+        hresetn <= #(DRIVE_NS) 1'b1;
+        release_edge = 1'b1;
+        if (fabric_pulses.size() > 0) fabric_pulses[$].rise_ns = now + DRIVE_NS;
+        ->hresetn_released;
+      end
+    end else if (hresetn_command > 0 && hresetn) begin
+      hresetn <= #(DRIVE_NS) 1'b0;
+      hresetn_left = hresetn_command;
+      hresetn_command = 0;
+      fabric_pulses.push_back('{now + DRIVE_NS, 0.0});
+    end
+    next_high = release_edge || (hresetn && hresetn_left == 0);
+
+    // next address phase
+    pick = -1;
+    if (address_slot < 0 && next_high) begin
+      if (release_edge && hresetn_first_access) begin
+        hresetn_first_access = 1'b0;
+        pick = random_access(0);
+      end else if (rst_n_first_request && bus_idle() && !release_edge) begin
+        rst_n_first_request = 1'b0;
+        pick = random_access(0);
+        accesses[pick].after = AFTER_RST_N;
+        ->rst_n_first_driven;
+      end else if (!hold_bus && request_queue.size() > 0) begin
+        if (accesses[request_queue[0]].gap == 0 || (bus_idle() && idle_cycles > accesses[request_queue[0]].gap)) begin
+          pick = request_queue.pop_front();
+        end
+      end
+      if (pick >= 0) begin
+        if (release_edge) accesses[pick].after = AFTER_HRESETN;
+        address_slot = pick;
+        drive_address(pick);
+      end
+    end
+    if (address_slot < 0) drive_idle();
+  end
+
+  // resets
+  task automatic pulse_hresetn(int start_cycles, int width_cycles, bit first_access);
+    repeat (start_cycles) @(negedge hclk);
+    while (hresetn_left > 0 || !hresetn) @(negedge hclk);
+    hresetn_first_access = first_access;
+    hresetn_command = width_cycles;
+    @(hresetn_released);
+  endtask
+
+  // with a first-cycle access, rst_n rises within the hclk cycle in which that access is presented,
+  // so that its address phase is the first hclk edge after the rise
+  task automatic pulse_rst_n(real start_ns, real width_ns, bit first_access);
+    real fall_ns;
+    real rise_ns;
+    real offset_ns;
+    real delay_ns;
+    int cycles;
+    bit fall_first;
+    fall_first = !first_access || width_ns > 8.0 * hclk_ns;
+    #(start_ns);
+    if (fall_first) begin
+      rst_n = 1'b0;
+      fall_ns = $realtime;
+      compute_pulses.push_back('{fall_ns, 0.0});
+      if (!first_access) begin
+        #(width_ns);
+        rst_n = 1'b1;
+        compute_pulses[$].rise_ns = $realtime;
+        return;
+      end
+      #(width_ns - 8.0 * hclk_ns);
+    end
+    hold_bus = 1'b1;
+    @(negedge hclk);
+    while (!bus_idle() || !hresetn || hresetn_left > 0 || hresetn_command > 0) @(negedge hclk);
+
+    // the access goes out after the edge that is cycles edges from here, and rst_n rises offset_ns later
+    offset_ns = uniform(0.15, hclk_ns - 0.1);
+    rise_ns = $realtime + hclk_ns / 2.0 + offset_ns;
+    cycles = 0;
+    if (fall_first) begin
+      while (rise_ns < fall_ns + width_ns) begin
+        rise_ns += hclk_ns;
+        cycles++;
+      end
+    end else begin
+      while (rise_ns - width_ns < $realtime + 0.01) begin
+        rise_ns += hclk_ns;
+        cycles++;
+      end
+      delay_ns = rise_ns - width_ns - $realtime;
+      fork
+        begin
+          #(delay_ns);
+          rst_n = 1'b0;
+          compute_pulses.push_back('{$realtime, 0.0});
+        end
+      join_none
+    end
+    repeat (cycles) @(negedge hclk);
+    rst_n_first_request = 1'b1;
+    @(rst_n_first_driven);
+    rise_ns = $realtime + offset_ns;
+    wait (rst_n == 1'b0);
+    if (rise_ns > $realtime) #(rise_ns - $realtime);
+    rst_n = 1'b1;
+    compute_pulses[$].rise_ns = $realtime;
+    hold_bus = 1'b0;
+  endtask
+
+  // scoreboard
+  typedef enum int {SOURCE_UNKNOWN, SOURCE_RESET, SOURCE_MAYBE_RESET, SOURCE_OKAY, SOURCE_READ, SOURCE_ABORTED, SOURCE_ERROR} source_t;
+  typedef enum int {WINDOW_NONE, WINDOW_IN_PROGRESS, WINDOW_ERROR, WINDOW_EITHER} window_t;
+
+  typedef struct {
+    logic [31:0] value;
+    source_t     source;
+    int          access;
+  } candidate_t;
+
+  localparam real ERROR_UNTIL_NS = 14.0;
+  localparam real OKAY_FROM_NS = 22.0;
+
+  candidate_t allowed[int][$];
+  candidate_t before_pulse[int][$];
+  int writer_of[longint];
+  int last_okay_write[int];
+  real performed_ns[int];
+  real last_wipe_ns = 0.0;
+
+  // compute reset of the episode
+  bit  reset_seen;
+  bit  reset_short;
+  real reset_fall_ns;
+  real reset_rise_ns;
+  bit  acted_seen;
+  bit  no_effect_seen;
+  string acted_access;
+  string no_effect_access;
+  real gain_cut_ns;
+
+  function automatic bit has_value(candidate_t list[$], logic [31:0] value);
+    foreach (list[i]) if (list[i].source == SOURCE_UNKNOWN || list[i].value == value) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void set_only(int index, logic [31:0] value, source_t source, int access);
+    allowed[index].delete();
+    allowed[index].push_back('{value, source, access});
+  endfunction
+
+  function automatic void add_candidate(int index, logic [31:0] value, source_t source, int access);
+    if (!has_value(allowed[index], value) || source == SOURCE_UNKNOWN) allowed[index].push_back('{value, source, access});
+  endfunction
+
+  function automatic string list_values(candidate_t list[$]);
+    string text = "";
+    foreach (list[i]) begin
+      text = {text, choose(i == 0, "", " "), choose(list[i].source == SOURCE_UNKNOWN, "any", $sformatf("0x%0h", list[i].value))};
+    end
+    return text;
+  endfunction
+
+  // accesses in progress when rst_n falls are performed before the reset acts or not at all, and none
+  // that starts later is performed before the compute side has left reset
+  function automatic window_t reset_window(access_t entry);
+    if (!reset_seen || entry.outcome == DROPPED) return WINDOW_NONE;
+    if (entry.address_ns < reset_fall_ns) return entry.response_ns > reset_fall_ns ? WINDOW_IN_PROGRESS : WINDOW_NONE;
+    if (entry.address_ns - reset_rise_ns < ERROR_UNTIL_NS) return WINDOW_ERROR;
+    if (entry.address_ns - reset_rise_ns < OKAY_FROM_NS) return WINDOW_EITHER;
+    return WINDOW_NONE;
+  endfunction
+
+  function automatic void compute_reset_acts();
+    foreach (registers[index]) begin
+      if (registers[index].side != SIDE_COMPUTE || !registers[index].writable) continue;
+      before_pulse[index] = allowed[index];
+      if (reset_short) add_candidate(index, registers[index].reset_value, SOURCE_MAYBE_RESET, -1);
+      else set_only(index, registers[index].reset_value, SOURCE_RESET, -1);
+    end
+    if (!reset_short) last_wipe_ns = reset_fall_ns;
+  endfunction
+
+  function automatic void note_short_reset(bit acted, int index);
+    if (!reset_short) return;
+    if (acted && !acted_seen) begin
+      acted_seen = 1'b1;
+      acted_access = describe(index);
+    end
+    if (!acted && !no_effect_seen) begin
+      no_effect_seen = 1'b1;
+      no_effect_access = describe(index);
+    end
+  endfunction
+
+  // the first register access after hresetn completes within 20 cycles of the releasing edge or 10 of its start
+  function automatic void check_first_after_hresetn(pulse_t pulse, int first_access);
+    real release_ns = pulse.rise_ns - DRIVE_NS;
+    for (int i = first_access; i < accesses.size(); i++) begin
+      access_t entry = accesses[i];
+      real limit_ns;
+      if (entry.address_ns < release_ns || entry.outcome == DROPPED || registers[entry.register_index].side == SIDE_FABRIC) continue;
+      if (gain_cut_ns > 0.0 || reset_window(entry) != WINDOW_NONE) return;
+      if (registers[entry.register_index].side == SIDE_GAIN) continue;
+      limit_ns = release_ns + 20.0 * hclk_ns;
+      if (entry.address_ns + 10.0 * hclk_ns > limit_ns) limit_ns = entry.address_ns + 10.0 * hclk_ns;
+      count("first register access after hresetn: timed");
+      if (entry.response_ns - limit_ns > worst_margin_ns) worst_margin_ns = entry.response_ns - limit_ns;
+      if (entry.response_ns > limit_ns + 0.01) begin
+        fail("wait_bound", $sformatf("first register access after hresetn ends %.1f hclk cycles after the releasing edge at %.3f ns and %.1f after it started: %s",
+                                     (entry.response_ns - release_ns) / hclk_ns, release_ns,
+                                     (entry.response_ns - entry.address_ns) / hclk_ns, describe(i)));
+      end
+      return;
+    end
+  endfunction
+
+  function automatic void check_response(int index);
+    access_t entry = accesses[index];
+    register_t target = registers[entry.register_index];
+    window_t window;
+    string check;
+    real since_ns;
+    check = choose(entry.after == AFTER_NONE, "response", "first_cycle");
+    if (entry.outcome == ABORTED || entry.outcome == DROPPED) begin
+      if (entry.after == AFTER_HRESETN) fail("first_cycle", {"not answered: ", describe(index)});
+      return;
+    end
+    if (target.side == SIDE_FABRIC) begin
+      if (entry.outcome != OKAY) fail(check, {"fabric-side access not OKAY: ", describe(index)});
+      if (entry.waits != (entry.write ? 0 : 1)) begin
+        fail("access_timing", $sformatf("%0d wait states: %s", entry.waits, describe(index)));
+      end
+      return;
+    end
+    window = reset_window(entry);
+    since_ns = entry.address_ns - reset_rise_ns;
+    if (entry.outcome == ERROR && reset_seen && since_ns > latest_error_ns) latest_error_ns = since_ns;
+    case (window)
+      WINDOW_NONE: begin
+        if (entry.outcome == ERROR) fail(check, {"ERROR outside every compute reset: ", describe(index)});
+      end
+      WINDOW_IN_PROGRESS: begin
+        count(choose(entry.outcome == OKAY, "in progress when rst_n fell: OKAY", "in progress when rst_n fell: ERROR"));
+        if (entry.outcome == ERROR) note_short_reset(1'b1, index);
+      end
+      WINDOW_ERROR: begin
+        if (reset_short) note_short_reset(entry.outcome == ERROR, index);
+        else if (entry.outcome == OKAY) fail(check, $sformatf("OKAY, started %.3f ns after rst_n rose: %s", since_ns, describe(index)));
+        count({choose(reset_short, "started after a pulse below 3 clk fell: ", "started in the ERROR window: "), choose(entry.outcome == OKAY, "OKAY", "ERROR")});
+      end
+      default: begin
+        count(choose(entry.outcome == OKAY, "started 14 to 22 ns after rst_n rose: OKAY", "started 14 to 22 ns after rst_n rose: ERROR"));
+      end
+    endcase
+    if (entry.after == AFTER_RST_N) count(choose(entry.outcome == OKAY, "first cycle after rst_n: OKAY", "first cycle after rst_n: ERROR"));
+    if (entry.after == AFTER_HRESETN) count(choose(entry.outcome == OKAY, "first cycle after hresetn: OKAY", "first cycle after hresetn: ERROR"));
+
+    if (window == WINDOW_NONE && target.side == SIDE_COMPUTE && entry.response_ns - entry.address_ns > longest_register_ns) begin
+      longest_register_ns = entry.response_ns - entry.address_ns;
+    end
+
+  endfunction
+
+  // a read value outside the allowed set is named by where the value came from, once the next access
+  // to the register shows whether the register held it or only the read data was stale
+  typedef struct {
+    string       check;
+    string       text;
+    int          episode;
+    logic [31:0] value;
+    candidate_t  options[$];
+  } suspect_t;
+
+  suspect_t suspects[int];
+
+  function automatic void conclude_suspect(int index, bit stale, string note);
+    if (!suspects.exists(index)) return;
+    failure_episode = suspects[index].episode;
+    if (stale) fail("read_value", {suspects[index].text, note});
+    else fail(suspects[index].check, {suspects[index].text, note});
+    suspects.delete(index);
+    failure_episode = -1;
+  endfunction
+
+  function automatic void explain_read(int index, logic [31:0] value, candidate_t list[$]);
+    access_t entry = accesses[index];
+    register_t target = registers[entry.register_index];
+    longint key = {32'(entry.register_index), value};
+    suspect_t suspect;
+    suspect.options = list;
+    suspect.episode = entry.episode;
+    suspect.value = value;
+    suspect.text = $sformatf("%s read 0x%0h, allowed %s: %s", target.name, value, list_values(list), describe(index));
+    if (target.side == SIDE_FABRIC || !target.writable) begin
+      suspect.check = "read_value";
+    end else if (target.has_reset && value == target.reset_value) begin
+      suspect.check = "okay_write_performed";
+      suspect.text = {suspect.text, ", the reset value, although an OKAY write followed the last reset"};
+    end else if (!writer_of.exists(key)) begin
+      int source = -1;
+      for (int i = index - 1; i >= 0 && i >= index - 8; i--) begin
+        if (!accesses[i].write && accesses[i].outcome == OKAY && accesses[i].data == entry.data) source = i;
+      end
+      if (source >= 0) begin
+        suspect.check = "read_value";
+        suspect.text = {suspect.text, "; the read data of ", describe(source)};
+      end else begin
+        suspect.check = "never_requested";
+        suspect.text = {suspect.text, ", a value never written to it"};
+      end
+    end else begin
+      int writer_index = writer_of[key];
+      access_t writer = accesses[writer_index];
+      suspect.text = {suspect.text, "; the value came from ", describe(writer_index)};
+      if (writer.outcome == DROPPED) suspect.check = "never_requested";
+      else if (writer.outcome == ERROR) suspect.check = "error_write_no_effect";
+      else if (performed_ns[writer_index] < last_wipe_ns) begin
+        suspect.check = "performed_twice";
+        suspect.text = {suspect.text, ", from before a compute reset"};
+      end else if (writer.outcome == ABORTED) begin
+        suspect.check = "read_value";
+        suspect.text = {suspect.text, ", an aborted write that a later access had already excluded"};
+      end else if (last_okay_write.exists(entry.register_index) && writer_index < last_okay_write[entry.register_index] &&
+                   list.size() == 1 && list[0].source == SOURCE_OKAY) begin
+        suspect.check = "okay_write_performed";
+        suspect.text = {suspect.text, ", older than the last OKAY write"};
+      end else suspect.check = "performed_twice";
+    end
+    suspects[entry.register_index] = suspect;
+  endfunction
+
+  // a read fixes the value, so the candidates it excludes were never performed
+  function automatic void settle(int index, logic [31:0] value, int access);
+    for (int i = 0; i < allowed[index].size(); i++) begin
+      candidate_t item = allowed[index][i];
+      string name;
+      case (item.source)
+        SOURCE_ABORTED: name = "write aborted by hresetn";
+        SOURCE_ERROR: name = "gain write in progress at rst_n, answered ERROR";
+        default: name = "";
+      endcase
+      if (name != "" && allowed[index].size() > 1) count({name, choose(item.value == value, ": performed", ": not performed")});
+      if (item.source == SOURCE_MAYBE_RESET) begin
+        if (item.value == value) note_short_reset(1'b1, access);
+        else if (has_value(before_pulse[index], value)) note_short_reset(1'b0, access);
+      end
+    end
+    set_only(index, value, SOURCE_READ, -1);
+  endfunction
+
+  function automatic void check_data(int index);
+    access_t entry = accesses[index];
+    int target = entry.register_index;
+    register_t register_entry = registers[target];
+    logic [31:0] value = entry.data & register_entry.mask;
+    if (register_entry.side == SIDE_FABRIC) begin
+      if (entry.write && entry.outcome == OKAY && register_entry.writable) set_only(target, value, SOURCE_OKAY, index);
+      if (!entry.write && entry.outcome == OKAY && entry.data != allowed[target][0].value) begin
+        fail("read_value", $sformatf("%s read 0x%08h, expected 0x%08h: %s", register_entry.name, entry.data,
+                                     allowed[target][0].value, describe(index)));
+        set_only(target, entry.data, SOURCE_READ, -1);
+      end
+      return;
+    end
+    if (entry.write) begin
+      if (entry.outcome != DROPPED) conclude_suspect(target, 1'b0, $sformatf("; not read again before write #%0d", index));
+      writer_of[{32'(target), value}] = index;
+      case (entry.outcome)
+        OKAY: begin
+          last_okay_write[target] = index;
+          set_only(target, value, SOURCE_OKAY, index);
+        end
+        ERROR: if (register_entry.side == SIDE_GAIN && reset_window(entry) == WINDOW_IN_PROGRESS) add_candidate(target, value, SOURCE_ERROR, index);
+        ABORTED: add_candidate(target, value, SOURCE_ABORTED, index);
+        default: ;
+      endcase
+    end else if (entry.outcome == OKAY) begin
+      if ((entry.data & ~register_entry.mask) != 0) begin
+        fail("read_value", $sformatf("unused bits not 0 in 0x%08h: %s", entry.data, describe(index)));
+      end
+      if (suspects.exists(target)) begin
+        if (value == suspects[target].value) begin
+          conclude_suspect(target, 1'b0, $sformatf("; the next read, #%0d, gave it again", index));
+        end else if (has_value(suspects[target].options, value)) begin
+          conclude_suspect(target, 1'b1, $sformatf("; the next read, #%0d, gave 0x%0h again, so the read data was stale", index, value));
+        end else begin
+          conclude_suspect(target, 1'b0, $sformatf("; the next read, #%0d, gave 0x%0h", index, value));
+        end
+      end
+      if (!has_value(allowed[target], value)) begin
+        explain_read(index, value, allowed[target]);
+        add_candidate(target, value, SOURCE_READ, -1);
+      end else begin
+        settle(target, value, index);
+      end
+    end
+  endfunction
+
+  // episode events in order of effect
+  typedef struct {
+    real time_ns;
+    int  kind;
+    int  index;
+  } event_t;
+
+  function automatic void score_episode(int first_access, int first_compute_pulse, int first_fabric_pulse);
+    event_t events[$];
+    string pulses = "";
+    int trace_episode;
+    for (int i = first_compute_pulse; i < compute_pulses.size(); i++) begin
+      pulses = {pulses, $sformatf("; rst_n low %.3f to %.3f ns", compute_pulses[i].fall_ns, compute_pulses[i].rise_ns)};
+    end
+    for (int i = first_fabric_pulse; i < fabric_pulses.size(); i++) begin
+      pulses = {pulses, $sformatf("; hresetn low %.3f to %.3f ns", fabric_pulses[i].fall_ns, fabric_pulses[i].rise_ns)};
+    end
+    if (episode_scenario.exists(episode_number)) episode_scenario[episode_number] = {episode_scenario[episode_number], pulses};
+    if ($value$plusargs("trace=%d", trace_episode) && trace_episode == episode_number) begin
+      $display("episode %0d: %s", episode_number, episode_scenario[episode_number]);
+      for (int i = first_access; i < accesses.size(); i++) $display("  %s, %0d waits", describe(i), accesses[i].waits);
+    end
+
+    reset_seen = 1'b0;
+    reset_short = 1'b0;
+    acted_seen = 1'b0;
+    no_effect_seen = 1'b0;
+    gain_cut_ns = 0.0;
+    for (int i = first_compute_pulse; i < compute_pulses.size(); i++) begin
+      if (i > first_compute_pulse) fail("bench", "more than one compute reset in an episode");
+      reset_seen = 1'b1;
+      reset_fall_ns = compute_pulses[i].fall_ns;
+      reset_rise_ns = compute_pulses[i].rise_ns;
+      reset_short = reset_rise_ns - reset_fall_ns < RST_N_MINIMUM_NS;
+    end
+
+    for (int i = first_access; i < accesses.size(); i++) begin
+      if (accesses[i].outcome == PENDING) begin
+        fail("bench", {"access never placed: ", describe(i)});
+        continue;
+      end
+      performed_ns[i] = reset_window(accesses[i]) == WINDOW_IN_PROGRESS ? reset_fall_ns - 0.001 : accesses[i].response_ns;
+      events.push_back('{performed_ns[i], 0, i});
+      if (registers[accesses[i].register_index].side == SIDE_GAIN && accesses[i].outcome == ABORTED && gain_cut_ns == 0.0) begin
+        gain_cut_ns = accesses[i].response_ns;
+      end
+      if (accesses[i].after == AFTER_RST_N && reset_seen) begin
+        real lead_ns = accesses[i].address_ns - reset_rise_ns;
+        if (lead_ns <= 0.0 || lead_ns > hclk_ns) fail("bench", $sformatf("%.3f ns after rst_n rose: %s", lead_ns, describe(i)));
+      end
+      if (accesses[i].after == AFTER_HRESETN && accesses[i].outcome != DROPPED && first_fabric_pulse < fabric_pulses.size()) begin
+        real lead_ns = accesses[i].address_ns - fabric_pulses[$].rise_ns;
+        if (lead_ns <= 0.0 || lead_ns > hclk_ns) fail("bench", $sformatf("%.3f ns after hresetn rose: %s", lead_ns, describe(i)));
+      end
+    end
+    for (int i = first_fabric_pulse; i < fabric_pulses.size(); i++) events.push_back('{fabric_pulses[i].fall_ns, 1, i});
+    if (reset_seen) events.push_back('{reset_fall_ns, 2, 0});
+
+    // insertion sort by time, accesses last among equals
+    for (int i = 1; i < events.size(); i++) begin
+      event_t moving = events[i];
+      int j = i - 1;
+      while (j >= 0 && (events[j].time_ns > moving.time_ns || (events[j].time_ns == moving.time_ns && events[j].kind == 0 && moving.kind != 0))) begin
+        events[j + 1] = events[j];
+        j--;
+      end
+      events[j + 1] = moving;
+    end
+
+    foreach (events[i]) begin
+      case (events[i].kind)
+        0: begin
+          check_response(events[i].index);
+          check_data(events[i].index);
+        end
+        1: set_only(irq_enable_register, 32'h0, SOURCE_RESET, -1);
+        default: compute_reset_acts();
+      endcase
+    end
+
+    for (int i = first_fabric_pulse; i < fabric_pulses.size(); i++) check_first_after_hresetn(fabric_pulses[i], first_access);
+
+    // a pulse below the minimum width acts in full or not at all
+    if (reset_short) begin
+      if (acted_seen && no_effect_seen) begin
+        fail("response", $sformatf("rst_n pulse of %.3f ns acted in part: acted for %s; no effect for %s",
+                                   reset_rise_ns - reset_fall_ns, acted_access, no_effect_access));
+      end
+      count(choose(acted_seen, "rst_n pulse below 3 clk: acted", choose(no_effect_seen, "rst_n pulse below 3 clk: no effect",
+                                                                            "rst_n pulse below 3 clk: not seen")));
+    end
+    foreach (registers[index]) begin
+      for (int i = 0; i < allowed[index].size(); i++) begin
+        if (allowed[index][i].source == SOURCE_MAYBE_RESET) allowed[index][i].source = SOURCE_RESET;
+      end
+    end
+  endfunction
+
+  // episodes
+  function automatic string scenario_text(bit use_rst_n, real rst_start, real rst_width, bit rst_first,
+                                          bit use_hresetn, int hreset_start, int hreset_width, bit hreset_first);
+    string text = $sformatf("start %.3f ns", $realtime);
+    if (use_rst_n) text = {text, $sformatf(", rst_n low at +%.3f ns for %.3f ns%s", rst_start, rst_width,
+                                           choose(rst_first, " then an access in the first hclk cycle", ""))};
+    if (use_hresetn) text = {text, $sformatf(", hresetn low after %0d hclk for %0d cycles%s", hreset_start, hreset_width,
+                                             choose(hreset_first, " then an access in the first hclk cycle", ""))};
+    return text;
+  endfunction
+
+  task automatic wait_drained();
+    while (request_queue.size() > 0 || !bus_idle() || hold_bus || hresetn_left > 0 || hresetn_command > 0 || !rst_n) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  task automatic run_episode();
+    int first_access = accesses.size();
+    int first_compute_pulse = compute_pulses.size();
+    int first_fabric_pulse = fabric_pulses.size();
+    int traffic = 6 + below(20);
+    int kind = below(10);
+    bit use_rst_n = kind < 3 || kind >= 6;
+    bit use_hresetn = kind >= 3;
+    int width_pick = below(100);
+    real rst_width = width_pick < 40 ? RST_N_MINIMUM_NS : width_pick < 55 ? uniform(0.3, RST_N_MINIMUM_NS - 0.05) : uniform(3.0, 80.0);
+    real rst_start = uniform(0.0, real'(traffic) * 8.0 * hclk_ns);
+    bit rst_first = chance(60);
+    int hreset_width = chance(50) ? HRESETN_MINIMUM_CYCLES : 2 + below(30);
+    int hreset_start = below(traffic * 8);
+    bit hreset_first = chance(60);
+    bit touched[int];
+
+    episode_scenario[episode_number] = scenario_text(use_rst_n, rst_start, rst_width, rst_first,
+                                                     use_hresetn, hreset_start, hreset_width, hreset_first);
+    for (int i = 0; i < traffic; i++) request_queue.push_back(random_access(random_gap()));
+    fork
+      if (use_rst_n) pulse_rst_n(rst_start, rst_width, rst_first);
+      if (use_hresetn) pulse_hresetn(hreset_start, hreset_width, hreset_first);
+    join
+    wait_drained();
+
+    // read back every register that the episode touched, and a few others
+    repeat (16) @(negedge hclk);
+    for (int i = first_access; i < accesses.size(); i++) touched[accesses[i].register_index] = 1'b1;
+    repeat (3) touched[below(registers.size())] = 1'b1;
+    if (use_rst_n && rst_width < RST_N_MINIMUM_NS) foreach (tap_registers[i]) touched[tap_registers[i]] = 1'b1;
+    foreach (touched[index]) request_queue.push_back(new_access(index, 1'b0, random_gap()));
+    wait_drained();
+    repeat (4) @(negedge hclk);
+    score_episode(first_access, first_compute_pulse, first_fabric_pulse);
+  endtask
+
+  task automatic report();
+    int failed = 0;
+    int hresetn_short = 0;
+    int rst_n_minimum = 0;
+    int rst_n_below = 0;
+    int open_suspects[$];
+    foreach (suspects[index]) open_suspects.push_back(index);
+    foreach (open_suspects[i]) conclude_suspect(open_suspects[i], 1'b0, "; not read again");
+    foreach (compute_pulses[i]) begin
+      real width_ns = compute_pulses[i].rise_ns - compute_pulses[i].fall_ns;
+      if (width_ns < RST_N_MINIMUM_NS) rst_n_below++;
+      else if (width_ns < RST_N_MINIMUM_NS + 0.01) rst_n_minimum++;
+    end
+    foreach (fabric_pulses[i]) if (fabric_pulses[i].rise_ns - fabric_pulses[i].fall_ns < 1.5 * hclk_ns) hresetn_short++;
+    $display("seed %0d: hclk %.3f ns, phase %.3f ns, %0d episodes, %0d accesses, %0d rst_n pulses (%0d of 3 ns, %0d shorter), %0d hresetn pulses (%0d of one cycle), longest wait %0d hclk, latest ERROR address phase %.3f ns after rst_n rose",
+             seed, hclk_ns, hclk_phase_ns, episode_number, accesses.size(), compute_pulses.size(), rst_n_minimum, rst_n_below,
+             fabric_pulses.size(), hresetn_short, longest_wait, latest_error_ns);
+    $display("longest register access outside the rst_n windows %.1f hclk cycles from its address phase, first register access after hresetn at most %.1f hclk cycles %s its bound",
+             longest_register_ns / hclk_ns, (worst_margin_ns < 0.0 ? -worst_margin_ns : worst_margin_ns) / hclk_ns,
+             choose(worst_margin_ns > 0.0, "past", "inside"));
+    foreach (counts[name]) $display("outcome %s: %0d", name, counts[name]);
+    foreach (property_names[i]) begin
+      string name = property_names[i];
+      if (failures.exists(name)) begin
+        failed++;
+        $display("property %s: FAIL (%0d)", name, failures[name]);
+      end else begin
+        $display("property %s: pass", name);
+      end
+    end
+    $display("%0d passed, %0d failed", property_names.size() - failed, failed);
+    if (failed == 0) $display("CDC PASS");
+    else $display("CDC FAIL");
+  endtask
+
+  initial begin
+    int half_ps;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("episodes=%d", episodes)) episodes = 200;
+    random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
+    if (random_state == 0) random_state = 1;
+    repeat (4) void'(next_random());
+
+    // hclk within 1% of 2.0 ns at a random phase, so that its phase to clk drifts
+    half_ps = 990 + below(21);
+    hclk_ns = 2.0 * real'(half_ps) / 1000.0;
+    hclk_phase_ns = real'(below(2000)) / 1000.0;
+    build_register_map();
+    foreach (registers[index]) begin
+      allowed[index] = '{};
+      if (registers[index].side == SIDE_GAIN) allowed[index].push_back('{32'h0, SOURCE_UNKNOWN, -1});
+      else allowed[index].push_back('{registers[index].reset_value, SOURCE_RESET, -1});
+    end
+
+    fork
+      forever #(CLK_NS / 2.0) clk = ~clk;
+      begin
+        #(hclk_phase_ns);
+        forever #(real'(half_ps) / 1000.0) hclk = ~hclk;
+      end
+    join_none
+
+    // both resets from the start, then every gain is written once
+    episode_number = 0;
+    compute_pulses.push_back('{0.0, 0.0});
+    fabric_pulses.push_back('{0.0, 0.0});
+    #(30.0);
+    rst_n = 1'b1;
+    compute_pulses[0].rise_ns = $realtime;
+    #(50.0);
+    foreach (gain_registers[i]) request_queue.push_back(new_access(gain_registers[i], 1'b1, 1));
+    wait_drained();
+    repeat (16) @(negedge hclk);
+    score_episode(0, 0, 0);
+
+    for (episode_number = 1; episode_number <= episodes; episode_number++) begin
+      run_episode();
+    end
+    episode_number--;
+    report();
+    $finish;
+  end
+
+  // a hung handshake or a bench that stops placing accesses ends the run
+  initial begin
+    real limit_ns;
+    #1;
+    limit_ns = 400.0 + 4000.0 * real'(episodes);
+    #(limit_ns);
+    $display("FAIL bench: the run did not finish within %.0f ns", limit_ns);
+    report();
+    $finish;
+  end
+
+endmodule
