@@ -602,9 +602,9 @@ releases it. Fabric-side registers are not affected by ``rst_n``.
    * - Starts in the first ``hclk`` cycle after ``hresetn`` rises, or later
      - Performed and OKAY. If the first compute-side access after
        ``hresetn`` is a register access, it completes at most 20 ``hclk``
-       cycles after ``hresetn`` rises, or 10 cycles after it starts if that
-       is later, unless it waits for the bank behind a gain access that
-       ``hresetn`` cut.
+       cycles after ``hresetn`` rises, or with at most 10 wait states if
+       that is later, unless it waits for the bank behind a gain access
+       that ``hresetn`` cut.
 
 Scan
 ----

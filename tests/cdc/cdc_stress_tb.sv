@@ -625,7 +625,8 @@ module cdc_stress_tb;
     end
   endfunction
 
-  // the first register access after hresetn completes within 20 cycles of the releasing edge or 10 of its start
+  // the first register access after hresetn completes within 20 cycles of the releasing edge, or with at
+  // most 10 wait states, so 11 cycles after its address phase
   function automatic void check_first_after_hresetn(pulse_t pulse, int first_access);
     real release_ns = pulse.rise_ns - DRIVE_NS;
     for (int i = first_access; i < accesses.size(); i++) begin
@@ -635,7 +636,7 @@ module cdc_stress_tb;
       if (gain_cut_ns > 0.0 || reset_window(entry) != WINDOW_NONE) return;
       if (registers[entry.register_index].side == SIDE_GAIN) continue;
       limit_ns = release_ns + 20.0 * hclk_ns;
-      if (entry.address_ns + 10.0 * hclk_ns > limit_ns) limit_ns = entry.address_ns + 10.0 * hclk_ns;
+      if (entry.address_ns + 11.0 * hclk_ns > limit_ns) limit_ns = entry.address_ns + 11.0 * hclk_ns;
       count("first register access after hresetn: timed");
       if (entry.response_ns - limit_ns > worst_margin_ns) worst_margin_ns = entry.response_ns - limit_ns;
       if (entry.response_ns > limit_ns + 0.01) begin
