@@ -61,7 +61,8 @@
       "+test=frame_end",
       "+test=saturation",
       "+test=malformed",
-      "+test=register_map"
+      "+test=register_map",
+      "+test=coarse_rows"
     ]
   },
   "spec": "doc/interface.rst",

@@ -102,6 +102,42 @@ module bromo_pec_model_test;
     expect_value("S(1,8)", m.get_coarse_sum(1, 8), 0);
   endtask
 
+  // lane 0 of band b lies on coarse row b-1 with weight 0, so S(b-2) must not reach it
+  task automatic lane_zero_case();
+    frame_model m;
+    tap_set_t t;
+    int row_level[7] = '{30, 220, 60, 250, 10, 180, 120};
+    int differences;
+    m = new(8, 4, 7);
+    t = plain_taps(0, 0, 0, 'h300, 0, 'hA00);
+    t.coarse_tap[0] = 768;
+    t.coarse_tap[1] = 40;
+    t.coarse_tap[3] = 20;
+    fill(m, t, 'h800);
+    for (int c = 0; c < 7; c++) begin
+      for (int k = 0; k < COARSE_COLUMNS; k++) m.set_coarse(c, k, row_level[c] + (37 * k) % 24);
+    end
+    m.compute();
+    for (int band = 2; band <= 4; band++) begin
+      differences = 0;
+      for (int k = 0; k < COARSE_COLUMNS; k++) begin
+        if (m.get_coarse_sum(band - 2, k) == m.get_coarse_sum(band - 1, k)
+            || m.get_coarse_sum(band - 1, k) == m.get_coarse_sum(band, k)
+            || m.get_coarse_sum(band - 2, k) == m.get_coarse_sum(band, k))
+          differences++;
+      end
+      expect_value($sformatf("columns where S(%0d), S(%0d) and S(%0d) are not all different", band - 2, band - 1, band),
+                   differences, 0);
+      differences = 0;
+      for (int x = 0; x < COLUMNS; x++) begin
+        longint expected;
+        expected = ((8 - x % 8) * 8 * m.get_coarse_sum(band - 1, x / 8) + (x % 8) * 8 * m.get_coarse_sum(band - 1, x / 8 + 1)) >>> 6;
+        if (m.interpolated_sum(8 * band - 1, x) != expected) differences++;
+      end
+      expect_value($sformatf("lane 0 of band %0d against S(%0d) alone", band, band - 1), differences, 0);
+    end
+  endtask
+
   // half-up rounding of the dose
   task automatic rounding_case();
     frame_model m;
@@ -346,6 +382,7 @@ module bromo_pec_model_test;
     if (fault) $display("deliberate fault: density of the fine pixel case is off by one");
     fine_pixel_case();
     coarse_case();
+    lane_zero_case();
     rounding_case();
     clamp_case();
     frame_edge_case();
