@@ -562,7 +562,8 @@ least two cycles, and the compute side leaves reset three to four cycles
 after it rises. A low pulse of three ``clk`` periods or more always acts. A
 shorter pulse either acts in full or has no effect. While it acts,
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0, every pixel in the pipeline
-is dropped, no frame is open, the taps and coefficients (pending and both
+is dropped, no frame is open and no frame seam waits (the next first band
+carries 48 header beats), the taps and coefficients (pending and both
 sets) and ``KERNEL_COMMIT`` return to their reset values and
 ``BAND_COUNT`` to 0. The gain memory, ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep
 their values.
