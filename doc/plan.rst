@@ -108,16 +108,96 @@ travels with every pixel and with the coarse pass, and each stage selects
 the set that its bit names, because at a band seam the skewed lanes and the
 stages hold two bands at once.
 
+A frame seam puts two frames into one band. The sequencer tags the seam
+band's slots with a seam bit, and the lane tags turn it into a closing tag
+for lane 0 and a first tag for lanes 1 to 7, so every unit acts on the tags
+of its own lane. Lane 0 keeps the carried rows and the edge errors and
+takes its row below as zero. Lane 1 takes the carried row above as zero,
+and takes lane 0's errors from a copy in lane 0 that is held at zero while
+lane 0 closes a frame, which keeps the select out of lane 1's loop.
+``FRAME_DONE`` follows lane 0's closing tag, delayed with its level in the
+deskew.
+
+Coarse pass
+-----------
+
 The coarse pass runs on the ungated clock. For each coarse column it reads
-the row-store word (four stored coarse rows and the previous coarse
-result), takes the newest row from the header buffer, computes the 5x5 sum
-from six pre-added tap groups, and writes the word back with the rows
-shifted and the new result. A read and a write per column give two cycles
-a column, 256 cycles a pass, well inside a band. The pass pushes result
-pairs into a small FIFO; lane 0's interpolator pops a pair every eight
-columns, and each lower lane copies its pair window from the lane above two
-slots later. The sequencer issues column ``x`` to lane 0 only when the
-current pass has produced the pairs that column needs.
+the row-store word, takes its newest row from the header buffer, computes
+the 5x5 sum from six pre-added tap groups, and writes the word back with the
+rows shifted and the new result. A read and a write per column give two
+cycles a column, 256 cycles a pass, well inside a band. The group, product
+and sum stages advance in both cycles of a column, so a pass can form two
+results a column on one datapath. In a dual pass the first cycle sums the
+window moved down by one row, which gives the result one coarse row up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row-store bits
+     - Contents before the pass for coarse row ``c``
+   * - 31:0
+     - Coarse rows ``c-2`` to ``c+1``, the oldest in bits 7:0
+   * - 54:32
+     - Previous result ``S(c-1)``
+   * - 63:55
+     - Unused, written as 0
+
+Each band runs one pass, except a first band that does not follow a seam,
+which runs two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Runs in
+     - Sums
+     - Entries pushed
+     - Word written
+   * - Single
+     - A band neither first nor last, and a closing band
+     - ``S(c)`` from stored rows ``c-2`` to ``c+1`` and the header row
+     - ``(S(c-1), S(c-1), S(c))``
+     - Rows ``c-1`` to ``c+2`` and ``S(c)``
+   * - Last
+     - The last band of a frame of two or more bands
+     - ``S(N-1)``, with the header row (the next frame's row 0) taken as 0
+     - ``(S(N-2), S(N-2), S(N-1))``
+     - Rows 0, 0, 0 and the next frame's row 0, and ``S(N-1)``
+   * - Load
+     - A first band that is not a seam band, on header row 0
+     - Nothing that is used
+     - None
+     - Rows 0, 0, 0 and row 0
+   * - Dual
+     - Every first band, on its last two header rows
+     - ``S(-1)`` and ``S(0)`` from stored rows -2 to 0 and header rows 1
+       and 2
+     - ``(A, S(-1), S(0))``, ``A`` the stored result
+     - Rows -1 to 2 and ``S(0)``
+
+The last pass leaves exactly the word that a seam band's dual pass needs,
+with the closing frame's ``S(N-1)`` as the stored result. A one-band frame
+runs the dual pass with the next frame's row 0 as its second header row,
+which is taken as 0 in ``S(0)`` and stored as in a last pass. A closing
+band runs a single pass over that word, and only the stored ``S(N-1)`` of
+its entries is used.
+
+The header buffer holds two rows of 16 beats. A pass takes its own row
+from slot 0. In a first band the row before the dual pass's row waits in
+slot 1, so a seam band's 32 header beats are taken at full rate and the dual
+pass starts with the first beat of row 2. A header beat is refused while a
+pass is active and its row is complete, so in a first band that is not at a
+seam row 1 waits for the end of the load pass, about 265 cycles.
+
+The pass pushes entries ``(A, B, C)`` into a FIFO of four. Lane 0's
+interpolator pops an entry every eight columns and uses ``A`` alone, since
+its vertical weight is 0. Each lower lane copies the ``(B, C)`` window of
+the lane above two slots later and blends ``S(b-1)`` and ``S(b)``. ``A`` is
+the stored result and equals ``B``, except in a seam band, where it is the
+closing frame's ``S(N-1)``. The sequencer issues column ``x`` to lane 0 only
+when the current pass has pushed the entries that column needs. With the
+input always valid and the output always ready a band then takes at most
+1056 cycles, the 32 header beats of a seam band and 1024 columns.
 
 Memories
 --------

@@ -87,8 +87,10 @@ module bromo_pec #(
   logic [8*LANES-1:0]     hdr_data;
   logic [3:0]             hdr_beat;
   logic                   hdr_row_last;
-  logic                   hdr_output;
-  logic                   hdr_first;
+  logic                   hdr_hold;
+  logic                   hdr_load;
+  logic                   hdr_dual;
+  logic                   hdr_last;
   logic                   hdr_parity;
   logic                   hdr_ready;
   logic [7:0]             coarse_produced;
@@ -174,8 +176,10 @@ module bromo_pec #(
     .hdr_data        (hdr_data),
     .hdr_beat        (hdr_beat),
     .hdr_row_last    (hdr_row_last),
-    .hdr_output      (hdr_output),
-    .hdr_first       (hdr_first),
+    .hdr_hold        (hdr_hold),
+    .hdr_load        (hdr_load),
+    .hdr_dual        (hdr_dual),
+    .hdr_last        (hdr_last),
     .hdr_parity      (hdr_parity),
     .hdr_ready       (hdr_ready),
     .coarse_produced (coarse_produced),
@@ -221,8 +225,10 @@ module bromo_pec #(
     .hdr_data          (hdr_data),
     .hdr_beat          (hdr_beat),
     .hdr_row_last      (hdr_row_last),
-    .hdr_output        (hdr_output),
-    .hdr_first         (hdr_first),
+    .hdr_hold          (hdr_hold),
+    .hdr_load          (hdr_load),
+    .hdr_dual          (hdr_dual),
+    .hdr_last          (hdr_last),
     .hdr_parity        (hdr_parity),
     .hdr_ready         (hdr_ready),
     .coarse_produced   (coarse_produced),

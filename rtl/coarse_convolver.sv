@@ -9,8 +9,10 @@ module coarse_convolver #(
   input  logic [63:0]            hdr_data,
   input  logic [3:0]             hdr_beat,
   input  logic                   hdr_row_last,
-  input  logic                   hdr_output,
-  input  logic                   hdr_first,
+  input  logic                   hdr_hold,
+  input  logic                   hdr_load,
+  input  logic                   hdr_dual,
+  input  logic                   hdr_last,
   input  logic                   hdr_parity,
   output logic                   hdr_ready,
   output logic [7:0]             coarse_produced,
@@ -34,39 +36,43 @@ module coarse_convolver #(
 );
   localparam int PAIR_DEPTH = 4;
 
-  // header row buffer, one register per beat
-  logic              header_accept;
-  logic [15:0][63:0] header;
+  // Header rows, one register per beat. A pass takes its own row from slot
+  // 0, and a dual pass the row before it from slot 1.
+  logic                   header_accept;
+  logic [1:0][15:0][63:0] header;
 
   assign header_accept = hdr_valid & hdr_ready;
 
-  for (genvar b = 0; b < 16; b++) begin : g_header
-    logic        beat_clk;
-    logic [63:0] beat_q;
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    for (genvar b = 0; b < 16; b++) begin : g_header
+      logic        beat_clk;
+      logic [63:0] beat_q;
 
-    cg_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (header_accept & (hdr_beat == 4'(b))),
-      .test_enable (scan_en),
-      .gated_clk   (beat_clk)
-    );
+      cg_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (header_accept & (hdr_hold == 1'(s)) & (hdr_beat == 4'(b))),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+      );
 
-    always_ff @(posedge beat_clk)
-      beat_q <= hdr_data;
+      always_ff @(posedge beat_clk)
+        beat_q <= hdr_data;
 
-    assign header[b] = beat_q;
+      assign header[s][b] = beat_q;
+    end
   end
 
   // Pass sequence, two cycles per coarse column because the row store is
   // single-port. The pass starts with the first beat of its header row and
   // waits for a beat that has not arrived. Cycle n of the pass:
-  //   even n = 2j     read store word j (j = 0 to 127)
-  //   even n = 2j+2   column j enters the window (zeros after 127)
-  //   odd  n = 2k+7   group sums of S(k)
-  //   even n = 2k+8   tap products
-  //   odd  n = 2k+9   S(k)
-  //   even n = 2k+10  pair k pushed
-  //   odd  n = 2k+11  store word k written
+  //   even n = 2j        read store word j (j = 0 to 127)
+  //   even n = 2j+2      column j enters the window (zeros after 127)
+  //   n = 2k+7 and 2k+8  group sums, of S(c-1, k) and then S(c, k)
+  //   n = 2k+8 and 2k+9  tap products
+  //   n = 2k+9 and 2k+10 sums
+  //   odd  n = 2k+11     entry k pushed and store word k written
+  // A single pass forms S(c, k) in both cycles. The dual pass of a first
+  // band forms S(-1, k) in the first and S(0, k) in the second.
   localparam int PASS_END = 265;
 
   logic       pass_start;
@@ -74,8 +80,9 @@ module coarse_convolver #(
   logic [8:0] pass_cycle_q;
   logic [4:0] row_beats_q;
   logic       row_complete_q;
-  logic       row_output_q;
-  logic       row_first_q;
+  logic       row_load_q;
+  logic       row_dual_q;
+  logic       row_last_q;
   logic       row_parity_q;
   logic [7:0] produced_q;
   logic       run;
@@ -90,11 +97,11 @@ module coarse_convolver #(
   logic [6:0] entering_column;
   logic [6:0] write_column;
 
-  assign pass_start = header_accept & ~pass_active_q;
+  assign pass_start = header_accept & ~hdr_hold & ~pass_active_q;
   assign phase_odd = pass_cycle_q[0];
   assign read_due = pass_active_q & ~phase_odd & (pass_cycle_q <= 9'd254);
   assign write_due = pass_active_q & phase_odd & (pass_cycle_q >= 9'd11);
-  assign push_due = pass_active_q & ~phase_odd & (pass_cycle_q >= 9'd10) & row_output_q;
+  assign push_due = write_due & ~row_load_q;
 
   assign column_keep = ~phase_odd & (pass_cycle_q >= 9'd2) & (pass_cycle_q <= 9'd256);
   assign entering_column = 7'(pass_cycle_q[8:1] - 8'd1);
@@ -111,8 +118,9 @@ module coarse_convolver #(
       row_beats_q <= '0;
       row_complete_q <= 1'b0;
       produced_q <= '0;
-      row_output_q <= 1'b0;
-      row_first_q <= 1'b0;
+      row_load_q <= 1'b0;
+      row_dual_q <= 1'b0;
+      row_last_q <= 1'b0;
       row_parity_q <= 1'b0;
     end else if (pass_start) begin
       pass_active_q <= 1'b1;
@@ -120,11 +128,12 @@ module coarse_convolver #(
       row_beats_q <= 5'd1;
       row_complete_q <= hdr_row_last;
       produced_q <= '0;
-      row_output_q <= hdr_output;
-      row_first_q <= hdr_first;
+      row_load_q <= hdr_load;
+      row_dual_q <= hdr_dual;
+      row_last_q <= hdr_last;
       row_parity_q <= hdr_parity;
     end else begin
-      if (header_accept) begin
+      if (header_accept & ~hdr_hold) begin
         row_beats_q <= row_beats_q + 5'd1;
         row_complete_q <= hdr_row_last;
       end
@@ -145,27 +154,33 @@ module coarse_convolver #(
   logic [54:0]      store_word;
   logic [8:0]       store_unused;
   logic             stored_keep;
+  logic [31:0]      stored_rows;
   logic [7:0]       header_byte;
+  logic [7:0]       held_byte;
   logic [4:0][7:0]  entering_rows;
   logic [22:0]      entering_prev;
 
-  assign header_byte = header[entering_column[6:3]][8*entering_column[2:0] +: 8];
+  assign header_byte = header[0][entering_column[6:3]][8*entering_column[2:0] +: 8];
+  assign held_byte = header[1][entering_column[6:3]][8*entering_column[2:0] +: 8];
 
-  // the first row of a frame takes the stored rows and the previous result as zero
-  assign stored_keep = column_keep & ~row_first_q;
-  assign entering_rows[3:0] = stored_keep ? store_word[31:0] : 32'd0;
+  // A load pass takes the stored rows and the previous result as zero. A
+  // dual pass drops the oldest stored row, which is zero in a first band,
+  // and takes the held header row in its place.
+  assign stored_keep = column_keep & ~row_load_q;
+  assign stored_rows = stored_keep ? store_word[31:0] : 32'd0;
+  assign entering_rows[3:0] = row_dual_q ? {column_keep ? held_byte : 8'd0, stored_rows[31:8]} : stored_rows;
   assign entering_rows[4] = column_keep ? header_byte : 8'd0;
   assign entering_prev = stored_keep ? store_word[54:32] : 23'd0;
 
-  // pass registers load on even or odd cycles of the pass
-  logic odd_clk;
+  // the window loads on even cycles, the sum stages on every cycle
+  logic pass_clk;
   logic even_clk;
 
-  cg_clock_gate u_odd_gate (
+  cg_clock_gate u_pass_gate (
     .clk         (clk),
-    .enable      (run & phase_odd),
+    .enable      (run),
     .test_enable (scan_en),
-    .gated_clk   (odd_clk)
+    .gated_clk   (pass_clk)
   );
 
   cg_clock_gate u_even_gate (
@@ -177,11 +192,11 @@ module coarse_convolver #(
 
   // window of five columns, position 0 is k+2 and row 0 is c-2
   logic [4:0][4:0][7:0] window_q;
-  logic [3:0][22:0]     window_prev_q;
+  logic [4:0][22:0]     window_prev_q;
 
   always_ff @(posedge even_clk) begin
     window_q <= {window_q[3:0], entering_rows};
-    window_prev_q <= {window_prev_q[2:0], entering_prev};
+    window_prev_q <= {window_prev_q[3:0], entering_prev};
   end
 
   // group sums by tap
@@ -192,18 +207,32 @@ module coarse_convolver #(
   logic [10:0] group_4_q;
   logic [9:0]  group_5_q;
 
-  // columns -2 and -1 of S(0) and S(1) are zero
+  // S(c-1) of a dual pass is summed over the window moved down one row. The
+  // newest row of a last band is the next frame's row 0 and counts as zero.
+  // Columns -2 and -1 of S(0) and S(1) are zero.
+  logic                 sum_upper_q;
   logic [4:0][4:0][7:0] window;
 
+  // the select is registered ahead of the odd cycle, so that the group sums
+  // see no decode before their adders
+  always_ff @(posedge pass_clk)
+    sum_upper_q <= row_dual_q & ~phase_odd;
+
   always_comb begin
-    window = window_q;
-    if (pass_cycle_q <= 9'd7)
+    for (int col = 0; col < 5; col++) begin
+      window[col] = window_q[col];
+      if (row_last_q)
+        window[col][4] = 8'd0;
+      if (sum_upper_q)
+        window[col] = {window_q[col][3:0], 8'd0};
+    end
+    if (pass_cycle_q <= 9'd8)
       window[3] = '0;
-    if (pass_cycle_q <= 9'd9)
+    if (pass_cycle_q <= 9'd10)
       window[4] = '0;
   end
 
-  always_ff @(posedge odd_clk) begin
+  always_ff @(posedge pass_clk) begin
     group_0_q <= window[2][2];
     group_1_q <= 10'(window[1][2]) + 10'(window[3][2]) + 10'(window[2][1]) + 10'(window[2][3]);
     group_2_q <= 10'(window[1][1]) + 10'(window[1][3]) + 10'(window[3][1]) + 10'(window[3][3]);
@@ -224,7 +253,7 @@ module coarse_convolver #(
 
   assign taps = row_parity_q ? coarse_taps_set1 : coarse_taps_set0;
 
-  always_ff @(posedge even_clk) begin
+  always_ff @(posedge pass_clk) begin
     product_0_q <= taps[9:0] * group_0_q;
     product_1_q <= taps[19:10] * group_1_q;
     product_2_q <= taps[29:20] * group_2_q;
@@ -234,13 +263,22 @@ module coarse_convolver #(
   end
 
   logic [22:0] sum_q;
+  logic [22:0] upper_sum_q;
 
-  always_ff @(posedge odd_clk)
+  always_ff @(posedge pass_clk)
     sum_q <= 23'(product_0_q) + 23'(product_1_q) + 23'(product_2_q)
              + 23'(product_3_q) + 23'(product_4_q) + 23'(product_5_q);
 
-  // row store, four coarse rows and the previous result per coarse column
+  always_ff @(posedge even_clk)
+    upper_sum_q <= sum_q;
+
+  // Row store, four coarse rows and the previous result per coarse column.
+  // A last band stores the next frame's row 0 below three zero rows, which
+  // is the state that a seam band's dual pass starts from.
+  logic [31:0] write_rows;
+
   assign store_write = run & write_due & ~rst_sync;
+  assign write_rows = row_last_q ? {window_q[4][4], 24'd0} : window_q[4][4:1];
 
   sram_128x64 u_coarse_rows (
     .clk     (clk),
@@ -248,27 +286,32 @@ module coarse_convolver #(
     .ce      ((run & read_due) | store_write),
     .we      (store_write),
     .addr    (write_due ? write_column : pass_cycle_q[7:1]),
-    .wd      ({9'd0, sum_q, window_q[4][4:1]}),
+    .wd      ({9'd0, sum_q, write_rows}),
     .rd_q    ({store_unused, store_word})
   );
 
-  // pair FIFO, pairs (S(b-1,k), S(b,k))
+  // Entry FIFO, results (A, B, C) of one coarse column. Lane 0 takes A and
+  // the other lanes B = S(b-1, k) and C = S(b, k). A is the previous result
+  // from the store, which is B except in a seam band, where it is S(N-1, k)
+  // of the closing frame.
   logic                        pair_push;
   logic                        pair_pop;
   logic                        pair_pop_two;
   logic [1:0]                  pair_write_q;
   logic [1:0]                  pair_read_q;
   logic [2:0]                  pair_count_q;
-  logic [PAIR_DEPTH-1:0][45:0] pair_entry;
-  logic [45:0]                 pair_head;
-  logic [45:0]                 pair_second;
+  logic [68:0]                 pair_in;
+  logic [PAIR_DEPTH-1:0][68:0] pair_entry;
+  logic [68:0]                 pair_head;
+  logic [68:0]                 pair_second;
 
   assign pair_push = run & push_due;
   assign pair_full = pair_count_q == 3'(PAIR_DEPTH);
+  assign pair_in = {window_prev_q[4], row_dual_q ? upper_sum_q : window_prev_q[4], sum_q};
 
   for (genvar e = 0; e < PAIR_DEPTH; e++) begin : g_pair
     logic        entry_clk;
-    logic [45:0] entry_q;
+    logic [68:0] entry_q;
 
     cg_clock_gate u_clock_gate (
       .clk         (clk),
@@ -278,7 +321,7 @@ module coarse_convolver #(
     );
 
     always_ff @(posedge entry_clk)
-      entry_q <= {window_prev_q[3], sum_q};
+      entry_q <= pair_in;
 
     assign pair_entry[e] = entry_q;
   end
@@ -286,7 +329,7 @@ module coarse_convolver #(
   assign pair_head = pair_entry[pair_read_q];
   assign pair_second = pair_entry[pair_read_q + 2'd1];
 
-  // Lane 0 takes pairs 0 and 1 at column 0 and pair k+1 at column 8k. At
+  // Lane 0 takes entries 0 and 1 at column 0 and entry k+1 at column 8k. At
   // column 1016 it takes none, because coarse column 128 equals 127.
   assign pair_pop = adv_coarse & fine_valid[0] & (fine_column[0][2:0] == 3'd0)
                     & (fine_column[0] <= 10'd1008);
@@ -333,27 +376,35 @@ module coarse_convolver #(
 
     // The vertical blends V(ch) and V(ch+1) are formed as the window loads,
     // from the registers of the lane above, so no select sits before the
-    // adders. Lane 0 has weight 0 on S(b,k) and needs no adder.
+    // adders. Lane 0 has weight 0 and takes A alone.
     logic [25:0] blend_low_q;
     logic [25:0] blend_high_q;
 
     if (r == 0) begin : g_top
+      logic [68:0] entry_low;
+      logic [68:0] entry_high;
+      logic [22:0] top_high_q;
+
       always_comb begin
         if (fine_column[r] == 10'd0) begin
-          low_next = pair_head;
-          high_next = pair_second;
+          entry_low = pair_head;
+          entry_high = pair_second;
         end else if (fine_column[r] == 10'd1016) begin
-          low_next = g_pass.pair_high_q;
-          high_next = g_pass.pair_high_q;
+          entry_low = {top_high_q, g_pass.pair_high_q};
+          entry_high = {top_high_q, g_pass.pair_high_q};
         end else begin
-          low_next = g_pass.pair_high_q;
-          high_next = pair_head;
+          entry_low = {top_high_q, g_pass.pair_high_q};
+          entry_high = pair_head;
         end
       end
 
+      assign low_next = entry_low[45:0];
+      assign high_next = entry_high[45:0];
+
       always_ff @(posedge pair_clk) begin
-        blend_low_q <= {low_next[45:23], 3'd0};
-        blend_high_q <= {high_next[45:23], 3'd0};
+        top_high_q <= entry_high[68:46];
+        blend_low_q <= {entry_low[68:46], 3'd0};
+        blend_high_q <= {entry_high[68:46], 3'd0};
       end
     end else begin : g_inner
       assign low_next = g_lane[r-1].g_pass.pair_low_q;

@@ -81,6 +81,8 @@ module fine_convolver #(
     logic [2:0][7:0]       above;
     logic [2:0][7:0]       centre;
     logic [2:0][7:0]       below;
+    logic [2:0][7:0]       window_above;
+    logic [2:0][7:0]       window_below;
     logic                  valid_q;
     logic [9:0]            column_q;
     logic                  parity_q;
@@ -101,6 +103,13 @@ module fine_convolver #(
 
     // window around column x while column x+1 enters, index 0 holding x+1
     assign below = {history_q[1], history_q[0], density};
+
+    // In a seam band lane 0 ends the closing frame and lane 1 starts the new
+    // one, so lane 0 takes the row below and lane 1 the carried row above as
+    // zero. The tags of column x stand for the whole window, since bands are
+    // separated by empty slots.
+    assign window_above = (r == 1 && first_q) ? '0 : above;
+    assign window_below = (r == 0 && closing_q) ? '0 : below;
 
     if (r == 0) begin : g_top
       assign centre = {carried_lower_q[1], carried_lower_q[0], carried_lower};
@@ -151,8 +160,8 @@ module fine_convolver #(
       first_1_q <= first_q;
       closing_1_q <= closing_q;
       density_1_q <= centre[1];
-      edge_sum_q <= 10'(above[1]) + 10'(below[1]) + 10'(centre[0]) + 10'(centre[2]);
-      corner_sum_q <= 10'(above[0]) + 10'(above[2]) + 10'(below[0]) + 10'(below[2]);
+      edge_sum_q <= 10'(window_above[1]) + 10'(window_below[1]) + 10'(centre[0]) + 10'(centre[2]);
+      corner_sum_q <= 10'(window_above[0]) + 10'(window_above[2]) + 10'(window_below[0]) + 10'(window_below[2]);
     end
 
     // tap products

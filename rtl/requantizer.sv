@@ -80,6 +80,7 @@ module requantizer #(
     logic [16:0]        base_q;
     logic signed [7:0]  carry_error_q;
     logic signed [7:0]  carry_prev_q;
+    logic signed [7:0]  prev_source;
     logic [3:0]         level_q;
     logic               out_valid_q;
     logic [9:0]         out_column_q;
@@ -97,6 +98,9 @@ module requantizer #(
     if (r == 0) begin : g_edge
       assign above_error = edge_error_q;
       assign above_left_error = edge_error_prev_q;
+    end else if (r == 1) begin : g_second
+      assign above_error = g_lane[0].g_down.error_down_q;
+      assign above_left_error = g_lane[0].carry_prev_q;
     end else begin : g_inner
       assign above_error = g_lane[r-1].carry_error_q;
       assign above_left_error = g_lane[r-1].carry_prev_q;
@@ -135,7 +139,26 @@ module requantizer #(
         carry_error_q <= 8'sd0;
         level_q <= 4'd0;
       end
-      carry_prev_q <= carry_error_q;
+      carry_prev_q <= prev_source;
+    end
+
+    // Lane 1 takes lane 0's errors from a copy that is zero while lane 0
+    // closes a frame, because in a seam band lane 1 starts the next frame.
+    // The copy keeps the select off lane 1's loop, and lane 0's carry_prev_q
+    // follows the copy.
+    if (r == 0) begin : g_down
+      logic signed [7:0] error_down_q;
+
+      always_ff @(posedge lane_clk) begin
+        if (valid_q && !outside && !closing_q)
+          error_down_q <= loop_value[12] ? 8'sd127 : {~loop_value[7], loop_value[6:0]};
+        else
+          error_down_q <= 8'sd0;
+      end
+
+      assign prev_source = error_down_q;
+    end else begin : g_up
+      assign prev_source = carry_error_q;
     end
 
     always_ff @(posedge lane_clk) begin

@@ -27,8 +27,10 @@ module stream_in #(
   output logic [8*LANES-1:0]    hdr_data,
   output logic [3:0]            hdr_beat,
   output logic                  hdr_row_last,
-  output logic                  hdr_output,
-  output logic                  hdr_first,
+  output logic                  hdr_hold,
+  output logic                  hdr_load,
+  output logic                  hdr_dual,
+  output logic                  hdr_last,
   output logic                  hdr_parity,
   input  logic                  hdr_ready,
   input  logic [7:0]            coarse_produced,
@@ -53,6 +55,8 @@ module stream_in #(
     logic               header;
     logic               frame_first;
     logic               frame_last;
+    logic               seam;
+    logic               seam_next;
     logic               parity;
     logic               last;
   } beat_t;
@@ -80,6 +84,8 @@ module stream_in #(
   logic [5:0]  in_header_q;
   logic        in_frame_first_q;
   logic        in_frame_last_q;
+  logic        in_seam_q;
+  logic        seam_pending_q;
   logic        frame_open_q;
   logic        closing_active_q;
   logic [1:0]  start_pending_q;
@@ -93,6 +99,8 @@ module stream_in #(
   logic        is_header;
   logic        frame_first_now;
   logic        frame_last_now;
+  logic        seam_now;
+  logic [5:0]  header_beats;
   logic [5:0]  header_next;
   logic        header_full;
   logic        column_end;
@@ -101,6 +109,8 @@ module stream_in #(
   logic        long_header;
   logic        keep_column;
   logic        band_end;
+  logic        frame_end;
+  logic        seam_request;
   logic        closing_start;
   logic        write_beat;
 
@@ -109,9 +119,20 @@ module stream_in #(
   assign is_header = s_axis_tuser[0];
   assign frame_first_now = starting ? (s_axis_tuser[1] | ~frame_open_q) : in_frame_first_q;
   assign frame_last_now = starting ? s_axis_tuser[2] : in_frame_last_q;
+  assign seam_now = starting ? seam_pending_q : in_seam_q;
   assign header_next = starting ? 6'd1 : in_header_q + 6'd1;
-  assign header_full = ~starting
-                       & (in_header_q == (in_frame_first_q ? 6'(3 * ROW_BEATS) : 6'(ROW_BEATS)));
+
+  // header rows 0 to 2 for a first band, 1 and 2 at a seam, one row otherwise
+  always_comb begin
+    if (!in_frame_first_q)
+      header_beats = 6'(ROW_BEATS);
+    else if (in_seam_q)
+      header_beats = 6'(2 * ROW_BEATS);
+    else
+      header_beats = 6'(3 * ROW_BEATS);
+  end
+
+  assign header_full = ~starting & (in_header_q == header_beats);
   assign column_end = (phase_q == COLUMNS) & in_column_end_q;
   assign dropping = phase_q == DROP;
 
@@ -119,7 +140,9 @@ module stream_in #(
   assign long_header = is_header & ~dropping & ((phase_q == COLUMNS) | header_full);
   assign keep_column = ~is_header & ~dropping;
   assign band_end = keep_column & (s_axis_tlast | column_end);
-  assign closing_start = band_end & frame_last_now;
+  assign frame_end = band_end & frame_last_now;
+  assign seam_request = frame_end & s_axis_tuser[1];
+  assign closing_start = frame_end & ~s_axis_tuser[1];
   assign write_beat = accept & (keep_header | keep_column);
 
   always_ff @(posedge clk) begin
@@ -130,11 +153,15 @@ module stream_in #(
       in_header_q <= '0;
       in_frame_first_q <= 1'b0;
       in_frame_last_q <= 1'b0;
+      in_seam_q <= 1'b0;
+      seam_pending_q <= 1'b0;
       frame_open_q <= 1'b0;
     end else if (accept) begin
       if (starting) begin
         in_frame_first_q <= frame_first_now;
         in_frame_last_q <= frame_last_now;
+        in_seam_q <= seam_pending_q;
+        seam_pending_q <= 1'b0;
         frame_open_q <= 1'b1;
       end
 
@@ -155,8 +182,12 @@ module stream_in #(
         end
       end
 
-      if (closing_start) begin
+      if (frame_end) begin
         frame_open_q <= 1'b0;
+      end
+
+      if (seam_request) begin
+        seam_pending_q <= 1'b1;
       end
     end
   end
@@ -238,7 +269,9 @@ module stream_in #(
 
   assign s_axis_tready = tready_q;
   assign band_count = band_count_q;
-  assign frame_open = frame_open_q;
+
+  // STATUS counts a waiting seam as an open frame
+  assign frame_open = frame_open_q | seam_pending_q;
 
   // input skid buffer
 
@@ -255,6 +288,8 @@ module stream_in #(
   assign beat_in.header = is_header;
   assign beat_in.frame_first = frame_first_now;
   assign beat_in.frame_last = frame_last_now;
+  assign beat_in.seam = seam_now;
+  assign beat_in.seam_next = seam_request;
   assign beat_in.parity = band_count_q[0] ^ start_pending_q[0];
   assign beat_in.last = s_axis_tlast;
 
@@ -298,6 +333,8 @@ module stream_in #(
   logic       band_open_q;
   logic       band_frame_first_q;
   logic       band_frame_last_q;
+  logic       band_seam_q;
+  logic       band_seam_next_q;
   logic       band_parity_q;
   logic       band_closing_q;
   logic [3:0] hdr_beat_q;
@@ -319,23 +356,35 @@ module stream_in #(
   logic       decide;
   logic       take_column;
   logic       band_finish;
+  logic       seam_follows;
   logic       open_band;
   logic       gap_done;
   logic       frame_first_band;
+  logic       frame_last_band;
+  logic       seam_band;
   logic       parity_band;
+  logic [1:0] header_rows;
 
   // the header starts in the cycle that opens the band, so that a band
   // takes exactly its header and column beats
   assign frame_first_band = band_open_q ? band_frame_first_q : head.frame_first;
+  assign frame_last_band = band_open_q ? band_frame_last_q : head.frame_last;
+  assign seam_band = band_open_q ? band_seam_q : head.seam;
   assign parity_band = band_open_q ? band_parity_q : head.parity;
-  assign header_done = hdr_row_q == (frame_first_band ? 2'd3 : 2'd1);
+  assign header_rows = ~frame_first_band ? 2'd1 : seam_band ? 2'd2 : 2'd3;
+  assign header_done = hdr_row_q == header_rows;
 
+  // A first band loads row 0 into the row store unless it is a seam band,
+  // whose row 0 came with the band before. Its last two header rows then
+  // feed one pass that forms S(-1) and S(0).
   assign hdr_valid = ~header_done & (band_closing_q | fifo_nonempty);
   assign hdr_data = (band_closing_q | ~head.header) ? '0 : head.data;
   assign hdr_beat = hdr_beat_q;
   assign hdr_row_last = hdr_beat_q == 4'(ROW_BEATS - 1);
-  assign hdr_output = ~frame_first_band | (hdr_row_q == 2'd2);
-  assign hdr_first = frame_first_band & (hdr_row_q == 2'd0);
+  assign hdr_load = frame_first_band & ~seam_band & (hdr_row_q == 2'd0);
+  assign hdr_hold = frame_first_band & (hdr_row_q == header_rows - 2'd2);
+  assign hdr_dual = frame_first_band & (hdr_row_q == header_rows - 2'd1);
+  assign hdr_last = frame_last_band & ~band_closing_q;
   assign hdr_parity = parity_band;
   assign hdr_fire = hdr_valid & hdr_ready;
 
@@ -356,6 +405,9 @@ module stream_in #(
   assign take_column = decide & column_ready;
   assign band_finish = take_column & (&column_q);
   assign closing_done = band_finish & band_closing_q;
+
+  // the beat that ends a last band asks for a seam instead of a closing band
+  assign seam_follows = band_seam_next_q | (~zero_source & head.seam_next);
   assign open_band = ~band_open_q & fifo_nonempty;
 
   assign pop = (hdr_fire & ~band_closing_q & head.header) | (take_column & ~zero_source);
@@ -365,6 +417,8 @@ module stream_in #(
       band_open_q <= 1'b0;
       band_frame_first_q <= 1'b0;
       band_frame_last_q <= 1'b0;
+      band_seam_q <= 1'b0;
+      band_seam_next_q <= 1'b0;
       band_parity_q <= 1'b0;
       band_closing_q <= 1'b0;
       hdr_beat_q <= '0;
@@ -380,6 +434,8 @@ module stream_in #(
         band_open_q <= 1'b1;
         band_frame_first_q <= head.frame_first;
         band_frame_last_q <= head.frame_last;
+        band_seam_q <= head.seam;
+        band_seam_next_q <= 1'b0;
         band_parity_q <= head.parity;
         band_closing_q <= 1'b0;
       end
@@ -405,6 +461,9 @@ module stream_in #(
         if (~zero_source & head.last) begin
           pad_q <= 1'b1;
         end
+        if (~zero_source & head.seam_next) begin
+          band_seam_next_q <= 1'b1;
+        end
       end else if (decide & ~gap_done) begin
         gap_q <= gap_q + 5'd1;
       end
@@ -412,9 +471,10 @@ module stream_in #(
       if (band_finish) begin
         columns_q <= 1'b0;
         pad_q <= 1'b0;
-        if (band_frame_last_q & ~band_closing_q) begin
+        if (band_frame_last_q & ~band_closing_q & ~seam_follows) begin
           band_frame_first_q <= 1'b0;
           band_frame_last_q <= 1'b0;
+          band_seam_q <= 1'b0;
           band_parity_q <= ~band_parity_q;
           band_closing_q <= 1'b1;
           hdr_beat_q <= '0;
@@ -440,6 +500,8 @@ module stream_in #(
   logic [8*LANES-1:0] stage1_density_q;
   tag_t               stage2_tag_q;
   logic [8*LANES-1:0] stage2_density_q;
+  logic               stage1_seam_q;
+  logic               stage2_seam_q;
   logic               decided_q;
   logic               stage1_clk;
   logic               stage2_clk;
@@ -480,8 +542,10 @@ module stream_in #(
   always_ff @(posedge stage1_clk) begin
     if (rst_sync) begin
       stage1_tag_q <= '0;
+      stage1_seam_q <= 1'b0;
     end else begin
       stage1_tag_q <= slot_tag;
+      stage1_seam_q <= band_seam_q;
     end
     stage1_density_q <= slot_density;
   end
@@ -489,8 +553,10 @@ module stream_in #(
   always_ff @(posedge stage2_clk) begin
     if (rst_sync) begin
       stage2_tag_q <= '0;
+      stage2_seam_q <= 1'b0;
     end else begin
       stage2_tag_q <= stage1_tag_q;
+      stage2_seam_q <= stage1_seam_q;
     end
     stage2_density_q <= stage1_density_q;
   end
@@ -499,14 +565,17 @@ module stream_in #(
 
   tag_t               lane_tag_q [LANES];
   tag_t               lane_tag_mid_q [1:LANES-1];
+  logic               lane0_seam_q;
   logic [8*LANES-1:0] lane0_density_q;
 
   always_ff @(posedge lane_clk) begin
     if (rst_sync) begin
       lane_tag_q <= '{default: '0};
       lane_tag_mid_q <= '{default: '0};
+      lane0_seam_q <= 1'b0;
     end else begin
       lane_tag_q[0] <= stage2_tag_q;
+      lane0_seam_q <= stage2_seam_q;
       for (int r = 1; r < LANES; r++) begin
         lane_tag_mid_q[r] <= lane_tag_q[r-1];
         lane_tag_q[r] <= lane_tag_mid_q[r];
@@ -530,12 +599,19 @@ module stream_in #(
     assign lane_density[8*r +: 8] = delay_q[2*r-1];
   end
 
+  // In a seam band lane 0 carries the closing frame's last row, so it is
+  // tagged as a closing lane, and the other lanes as a first band.
   for (genvar r = 0; r < LANES; r++) begin : g_tag
     assign lane_valid[r] = lane_tag_q[r].valid;
     assign lane_column[10*r +: 10] = lane_tag_q[r].column;
     assign lane_parity[r] = lane_tag_q[r].parity;
-    assign lane_first[r] = lane_tag_q[r].first;
-    assign lane_closing[r] = lane_tag_q[r].closing;
+    if (r == 0) begin : g_top
+      assign lane_first[r] = lane_tag_q[r].first & ~lane0_seam_q;
+      assign lane_closing[r] = lane_tag_q[r].closing | lane0_seam_q;
+    end else begin : g_inner
+      assign lane_first[r] = lane_tag_q[r].first;
+      assign lane_closing[r] = lane_tag_q[r].closing;
+    end
   end
 
 endmodule

@@ -13,8 +13,8 @@ module stream_out #(
   output logic                  adv_scale,
   output logic                  adv_requant,
 
-  // only the last lane's tags are used, since every lane carries the same
-  // column sequence
+  // the last lane's tags mark the beat, and lane 0's closing tag the band
+  // that carries a frame's last row
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LANES-1:0]      out_valid,
   input  logic [4*LANES-1:0]    out_level,
@@ -100,7 +100,14 @@ module stream_out #(
   assign beat_data[4*LANES-1 -: 4] = out_level[4*LANES-1 -: 4];
   assign beat_valid = out_valid[LANES-1];
   assign beat_last = &out_column[10*LANES-1 -: 10];
-  assign beat_closing = out_closing[LANES-1];
+  // lane 0's closing tag, deskewed like its level
+  logic [2*(LANES-1)-1:0] closing_delay_q;
+
+  always_ff @(posedge deskew_clk) begin
+    closing_delay_q <= {closing_delay_q[2*(LANES-1)-2:0], out_closing[0]};
+  end
+
+  assign beat_closing = closing_delay_q[2*(LANES-1)-1];
 
   // output buffer
 
