@@ -42,12 +42,12 @@ Sizes
      - 96 of 128 bits
      - 8 lanes of Q1.11
    * - Band time
-     - 1040 cycles
-     - 1024 columns and 16 header beats, against a limit of 1071
+     - 1040 cycles, 1056 for a seam band
+     - 1024 columns and 16 or 32 header beats, against a limit of 1071
 
 The lane count was planned at 8 from an estimate of about 5,000 cells a
 lane and 10,000 shared. The coarse unit's row schedule (one new coarse row
-a band, one pair of coarse results a band) holds only at 8 lanes, because
+and one new coarse result a band within a frame) holds only at 8 lanes, because
 a band of 8 rows then spans exactly one coarse row. The trial synthesis
 count and the decision are recorded in the run records.
 
@@ -477,8 +477,17 @@ requires it to fail on chain 3 alone.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 261f96a. Synthesis then gave 51,814 cells and
-14,619 um2 with the SRAMs, and 53% utilization at 1.5 to 1 gave a die of
-209.088 by 140.400 um (a width of 1,089 reserved-track periods), which the
-floorplan now holds. A later RTL change needs a reason from a report, a
+The RTL was first frozen at commit 261f96a. Synthesis then gave 51,814
+cells and 14,619 um2 with the SRAMs, and 53% utilization at 1.5 to 1 gave a
+die of 209.088 by 140.400 um (a width of 1,089 reserved-track periods).
+
+A second review of the plan then found that frame boundaries missed the
+throughput limit (review finding R16). The frame seam that fixes it adds a
+second header row of 1,024 flip-flops and a three-result FIFO, which took
+the cell area at the frozen outline to 54.7% against the target of 53%, so
+the RTL was frozen again after the seam change. Synthesis gave 53,937 cells
+and 15,107 um2 with the SRAMs (9,103 um2 of cells counted at their scan
+twins), and 53.0% at 1.5 to 1 gives a die of 214.272 by 142.020 um, a width
+of 1,116 reserved-track periods and a height of 526 rows. The floorplan
+holds this outline. A later RTL change needs a reason from a report, a
 review finding or a failing test.

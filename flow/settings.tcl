@@ -13,7 +13,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 # floorplan
 # the outline was computed from the netlist at RTL freeze (51,814 cells,
 # 14,619 um2 with the SRAMs, at 53% and 1.5:1) and is held from then on
-set frozen_outline {209.088 140.400}
+set frozen_outline {214.272 142.020}
 set target_utilization 0.53
 set utilization_tolerance 0.01
 set placed_utilization_ceiling 0.62
