@@ -36,9 +36,11 @@ with_output_to_variable paths {
 say $paths
 
 # loop registers by lane
+# lane 0's error_down_q takes the same sum as its carry_error_q and feeds
+# lane 1's loop, so it counts as part of lane 0's loop
 set lanes {}
-foreach cell [get_cells *carry_error_q*] {
-    if {![regexp {^u_requant\.g_lane\[([0-9]+)\]\.carry_error_q} [get_full_name $cell] -> lane]} continue
+foreach cell [get_cells {*carry_error_q* *error_down_q*}] {
+    if {![regexp {^u_requant\.g_lane\[([0-9]+)\]\.(?:g_down\.)?(?:carry_error_q|error_down_q)} [get_full_name $cell] -> lane]} continue
     foreach pin [get_pins -of_objects $cell] {
         if {[get_property $pin lib_pin_name] eq "D"} {
             dict lappend lanes $lane $pin
