@@ -9,9 +9,10 @@ CDC_CELLS := $(CDC_DIR)/cells/ICGx2_ASAP7_75t_L.v
 CDC_SOURCES = tests/cdc/sync_2ff_jitter.sv tests/cdc/cdc_stress_tb.sv $(wildcard tb/macros/*.sv) $(CDC_CELLS)
 CDC_VERILATOR_FLAGS := --binary --timing -Wno-fatal --build-jobs $(CDC_THREADS)
 
-# the register block and its instance before the reset handshake was reworked
+# the whole RTL from before the reset handshake was reworked, since the units' ports have
+# moved since then
 CDC_FAULT_REV ?= 5163020
-CDC_FAULT_FILES ?= rtl/regs.sv rtl/bromo_pec.sv
+CDC_FAULT_FILES ?= $(CDC_RTL)
 CDC_FAULT_COPIES = $(addprefix $(CDC_DIR)/fault/,$(notdir $(CDC_FAULT_FILES)))
 CDC_FAULT_RTL = $(foreach file,$(CDC_RTL),$(if $(filter $(file),$(CDC_FAULT_FILES)),$(CDC_DIR)/fault/$(notdir $(file)),$(file)))
 
