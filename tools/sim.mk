@@ -13,7 +13,7 @@ SIM_BIN := $(SIM_DIR)/bench/bromo_pec_tb
 MODEL_TEST_BIN := $(SIM_DIR)/model_test/bromo_pec_model_test
 
 # bench runs, one per plusargs entry of the sign-off configuration
-SIM_RUNS := workload backpressure kernel_writes resets frame_end saturation malformed register_map coarse_rows
+SIM_RUNS := workload backpressure kernel_writes resets frame_end seams saturation malformed register_map coarse_rows
 SIM_ARGS_backpressure := +seed=7
 SIM_4STATE_RUN ?= resets
 
