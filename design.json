@@ -59,6 +59,7 @@
       "+test=kernel_writes",
       "+test=resets",
       "+test=frame_end",
+      "+test=seams",
       "+test=saturation",
       "+test=malformed",
       "+test=register_map",

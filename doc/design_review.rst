@@ -130,3 +130,139 @@ or flow run that covers it; the run records in ``runs/`` give the results.
        in x.
      - The floorplan check and, after routing, the M7 reservation script on
        the layout and the LEF abstract
+
+Second review
+-------------
+
+A second review of the plan worked five more cases through it, R13 to
+R17. R16 changed the architecture, so the frame seam that fixes it was
+reviewed in turn, by reading the changed specification against the RTL of
+the time (R18 to R24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A one-sided reset repeats or loses a register access, because the
+       reset copy and the handshake signals cross through separate
+       synchronizers and arrive in either order. With synchronizers of two
+       or three cycles, a short ``hresetn`` let the fabric side take a
+       stale acknowledge as the answer to its next access, an ``rst_n``
+       shorter than an ``hclk`` period was missed by the fabric side, and a
+       request raised just before the fabric side saw a compute reset was
+       performed after it had been answered ERROR.
+     - High
+     - Each side passes its own reset to the other from a stretched
+       register, and holds its end of the handshake idle until the values
+       from before the reset have drained; the request fields are copied
+       as the request rises. The outcomes are tabulated in the Resets
+       section of the specification.
+     - ``make cdc-stress``: synchronizers of random latency, random clock
+       phase, short and long resets of either side, eight seeds; it fails
+       every seed on the earlier register block (``cdc-stress-fault``).
+       ``resets`` at the ports
+   * - R14
+     - A kernel written over several accesses is split when a band start
+       falls between them, and with one set per band parity a write to
+       the inactive set gives old and new taps on alternate bands.
+     - Medium
+     - Writes go to a pending copy, and ``KERNEL_COMMIT`` marks it for the
+       next band start. A band without a commit copies the previous band's
+       set.
+     - ``kernel_writes``: a kernel written one register at a time across a
+       band start and committed after it, four bands after a commit, and
+       commits timed across a band start
+   * - R15
+     - Lane 0's row ``8b-1`` would need ``S(b-2)``, which the row store no
+       longer holds, if the vertical weight came from the row modulo 8.
+     - None
+     - Already handled: the weight comes from ``(y+1)`` modulo 8, so lane 0
+       uses ``S(b-1)`` alone.
+     - ``coarse_rows``: the coarse term alone, with coarse rows that change
+       strongly from row to row; the model's self-test compares lane 0
+       with ``S(b-1)`` alone where ``S(b-2)``, ``S(b-1)`` and ``S(b)``
+       differ
+   * - R16
+     - Every frame boundary broke the throughput limit: a closing band of
+       about 1040 cycles without input, and a first band of 48 header beats
+       whose three coarse passes ran in turn before its first column. Three
+       frames back to back measured 2616 cycles at each seam.
+     - High
+     - Frame seams: a frame's last band carries the next frame's coarse
+       row 0, and at a seam the next frame's first band carries rows 1 and
+       2 and the closing frame's last row in lane 0. One coarse pass
+       computes ``S(-1)`` and ``S(0)``. A seam band takes 1056 cycles.
+     - ``workload``: frames joined by seams, ``band_cycles`` over every
+       pair of consecutive bands; ``seams``
+   * - R17
+     - Clock gates forced on after reset could load registers from a bus
+       instead of their reset values.
+     - None
+     - Held for the case given: the pending copies are not gated, and in
+       the forced cycles every gated register loads the reset value of the
+       stage before it. The audit found one other fault: an ``rst_n`` seen
+       for a single cycle during a stall reached no gated register, so the
+       compute reset now lasts at least two cycles.
+     - ``resets``: all-ones writes and a commit directly before an
+       ``rst_n`` pulse, every register and the next band against the reset
+       values; the four-state reset run
+   * - R18
+     - Lane 0 of a seam band uses the seam band's kernel, so a kernel
+       committed for the new frame also applies to the closing frame's
+       last row, and no commit time avoids it.
+     - Medium
+     - Stated in the specification, with the way to avoid it (close the
+       frame and commit once the closing band has started). Giving lane 0
+       the previous band's set would need a third tap set, which is not
+       built.
+     - ``seams``: commits just before and just after a seam band
+   * - R19
+     - The throughput text still counted a closing band and three coarse
+       passes, so the goal failed by definition.
+     - Medium
+     - Throughput section rewritten: 1040 cycles within a frame, 1056 for
+       a seam band; a closing band only before idle input.
+     - ``workload``
+   * - R20
+     - The plan did not say where a first band that does not follow a seam
+       gets coarse row 0 (after reset, a closing band or a frame error).
+     - Medium
+     - A load pass writes row 0 into the row store before the dual pass.
+       Such a band waits about 300 cycles before its columns.
+     - ``frame_end`` and ``seams``: a closed frame whose last header carried
+       a non-zero row, then a first band of 48 header beats
+   * - R21
+     - The second header row and the seam logic do not fit the frozen
+       outline: 54.7% against the 53% target.
+     - Medium
+     - RTL frozen again and the outline derived anew (Implementation plan,
+       section RTL freeze).
+     - The floorplan check in CI
+   * - R22
+     - Masking lane 0's errors for lane 1 in a seam band would put a select
+       into lane 1's one-cycle loop.
+     - Medium
+     - Lane 0 keeps a copy of its error, held at 0 while it closes a frame,
+       and lane 1 reads that copy.
+     - The loop-slack script, which counts the copy with lane 0
+   * - R23
+     - A seam that waits for its band is invisible in ``STATUS``, and its
+       reset behaviour was unstated.
+     - Low
+     - ``STATUS`` bit 0 reads 1 while a seam waits; ``rst_n`` drops it.
+     - ``seams``
+   * - R24
+     - The specification could be read two ways for a band without
+       ``s_axis_tuser[1]`` after a seam request, for the carried row 0
+       after a closing band, and for a beat that both starts and ends a
+       band.
+     - Low
+     - Each case stated in the Input stream and Frames and malformed
+       streams sections.
+     - ``malformed``

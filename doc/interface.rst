@@ -300,21 +300,21 @@ row, during the closing band, and during reset.
 With the output always ready and the input always valid, a band after the
 first of a frame takes 1040 cycles (16 header beats and 1024 columns),
 measured between the acceptance of the first column beats of consecutive
-bands. The first band of a frame needs three coarse passes of about 260
-cycles each before its columns start, and the closing band takes about
-1040 cycles in which no input is read. These overheads fall at frame
-seams, so a frame of many bands stays close to 1040 cycles a band.
+bands. A seam band takes at most 1056 cycles (32 header beats and 1024
+columns). A frame that ends without a seam costs more: its closing band
+takes about 1040 cycles in which no input is read, and the next first band
+spends about 300 cycles on its coarse passes before its columns start.
+Frames joined by seams therefore stay close to 1040 cycles a band.
 
 The throughput figure (``band_cycles``) is measured in the sustained
-workload of the testbench, which sends three frames of at least two bands
-back to back with the input always valid and the output always ready. It
-is the largest number of ``clk`` cycles between the acceptance of the
-first column beats of two consecutive input bands. Consecutive bands
-include the last band of a frame and the first band of the next, so the
-figure contains a closing band and a first band's header and coarse
-passes. The largest interval within a frame and the largest across a frame
-seam are reported as well (``band_cycles_in_frame`` and
-``band_cycles_frame_seam``).
+workload of the testbench. It sends three or more frames joined by frame
+seams, one of them of one or two bands, with the input always valid and
+the output always ready, and ends the last frame with a closing band. The
+figure is the largest number of ``clk`` cycles between the acceptance of
+the first column beats of two consecutive input bands, across seams too,
+and must not exceed 1056. The largest interval within a frame and the
+largest across a frame seam are reported as well (``band_cycles_in_frame``
+and ``band_cycles_frame_seam``).
 
 Registers
 ---------

@@ -376,6 +376,297 @@ module bromo_pec_model_test;
     expect_value("closing band start", s.frames[0].band_start_beat[2], 40 + 700 + 17 + 1023);
   endtask
 
+  // stream beats of one frame: header rows as the band needs them, the last band carrying the next frame's row 0
+  function automatic void frame_beats(ref stream_beat_t beats[$], input int density[][], input int coarse[][],
+                                      input int next_row[], input bit seam_before, input bit seam_after,
+                                      input bit first_flag, input bit full_header);
+    int bands;
+    bands = density.size() / 8;
+    for (int b = 0; b < bands; b++) begin
+      int rows[$];
+      if (b == 0) begin
+        if (!seam_before || full_header) rows.push_back(0);
+        rows.push_back(1);
+      end
+      rows.push_back(b < bands - 1 ? b + 2 : -1);
+      foreach (rows[n]) begin
+        for (int j = 0; j < HEADER_BEATS; j++) begin
+          stream_beat_t beat;
+          for (int i = 0; i < 8; i++)
+            beat.data[8 * i +: 8] = 8'(rows[n] < 0 ? next_row[8 * j + i] : coarse[rows[n]][8 * j + i]);
+          beat.user = {b == bands - 1 && n == 0 && j == 0, b == 0 && first_flag && n == 0 && j == 0, 1'b1};
+          beat.last = 0;
+          beats.push_back(beat);
+        end
+      end
+      for (int x = 0; x < COLUMNS; x++) begin
+        stream_beat_t beat;
+        for (int r = 0; r < 8; r++) beat.data[8 * r +: 8] = 8'(density[8 * b + r][x]);
+        beat.user = {1'b0, seam_after && b == bands - 1 && x == COLUMNS - 1, 1'b0};
+        beat.last = x == COLUMNS - 1;
+        beats.push_back(beat);
+      end
+    end
+  endfunction
+
+  function automatic void random_frame(int bands, ref int density[][], ref int coarse[][]);
+    density = new[8 * bands];
+    foreach (density[y]) begin
+      density[y] = new[COLUMNS];
+      for (int x = 0; x < COLUMNS; x++) density[y][x] = ((x / 29 + y / 3) % 4 == 0) ? 0 : $urandom_range(255);
+    end
+    coarse = new[bands + 1];
+    foreach (coarse[c]) begin
+      coarse[c] = new[COARSE_COLUMNS];
+      for (int k = 0; k < COARSE_COLUMNS; k++) coarse[c][k] = $urandom_range(255);
+    end
+  endfunction
+
+  function automatic void random_row(ref int row[]);
+    row = new[COARSE_COLUMNS];
+    foreach (row[k]) row[k] = $urandom_range(255);
+  endfunction
+
+  function automatic band_sequencer sequence_beats(stream_beat_t beats[$]);
+    band_sequencer s;
+    s = new();
+    foreach (beats[i]) s.take(i, beats[i]);
+    s.flush(beats.size());
+    return s;
+  endfunction
+
+  function automatic int event_flags(band_sequencer s);
+    int flags;
+    flags = 0;
+    foreach (s.events[i]) flags |= 1 << s.events[i].flag;
+    return flags;
+  endfunction
+
+  // gains that depend on column and lane only, kernels by output band
+  function automatic void compute_frames(band_sequencer s, tap_set_t sets[$]);
+    s.set_kernels(sets);
+    foreach (s.frames[f]) begin
+      frame_model m;
+      m = s.frames[f].model;
+      for (int b = 0; b <= m.bands; b++) begin
+        for (int x = 0; x < COLUMNS; x++) begin
+          for (int r = 0; r < 8; r++) m.set_gain(b, x, r, 'h700 + (97 * x + 31 * r) % 'h200);
+        end
+      end
+      m.compute();
+    end
+  endfunction
+
+  function automatic tap_set_t random_taps();
+    tap_set_t t;
+    t = plain_taps(300 + $urandom_range(300), 40 + $urandom_range(60), $urandom_range(30),
+                   'h500 + $urandom_range('h200), $urandom_range('h200), 'hD00 + $urandom_range('h200));
+    for (int n = 0; n < 6; n++) t.coarse_tap[n] = 10'(20 + $urandom_range(60));
+    return t;
+  endfunction
+
+  // a seam against the same frames sent apart: lane 0 of the seam band is the closing band's lane 0 under the
+  // seam band's kernel, lanes 1 to 7 are the first band's
+  task automatic seam_case(int bands_before, int bands_after);
+    int density_before[][];
+    int coarse_before[][];
+    int density_after[][];
+    int coarse_after[][];
+    int spare_row[];
+    stream_beat_t joined[$];
+    stream_beat_t apart[$];
+    band_sequencer seam;
+    band_sequencer plain;
+    tap_set_t kernel_before;
+    tap_set_t kernel_after;
+    tap_set_t seam_sets[$];
+    tap_set_t plain_sets[$];
+    int seam_band;
+    int lane_zero_differences;
+    int other_differences;
+    int lane_zero_levels;
+    int carried_differences;
+    string name;
+    name = $sformatf("seam %0d|%0d", bands_before, bands_after);
+
+    random_frame(bands_before, density_before, coarse_before);
+    random_frame(bands_after, density_after, coarse_after);
+    random_row(spare_row);
+    frame_beats(joined, density_before, coarse_before, coarse_after[0], 0, 1, 1, 0);
+    frame_beats(joined, density_after, coarse_after, spare_row, 1, 0, 1, 0);
+    frame_beats(apart, density_before, coarse_before, coarse_after[0], 0, 0, 1, 0);
+    frame_beats(apart, density_after, coarse_after, spare_row, 0, 0, 1, 0);
+    seam = sequence_beats(joined);
+    plain = sequence_beats(apart);
+    expect_value({name, " stream flags"}, event_flags(seam), 0);
+    expect_value({name, " frames"}, seam.frames.size(), 2);
+    expect_value({name, " seam flags"}, {seam.frames[0].seam_after, seam.frames[0].closed, seam.frames[1].seam_before,
+                                         seam.frames[1].closed}, 4'b1011);
+    expect_value({name, " seam band header beats"}, seam.frames[1].column_beat[0] - seam.frames[1].band_start_beat[0],
+                 SEAM_HEADER_BEATS);
+    expect_value({name, " seam band start"}, seam.frames[0].band_start_beat[bands_before], seam.frames[1].band_start_beat[0]);
+    carried_differences = 0;
+    for (int k = 0; k < COARSE_COLUMNS; k++) begin
+      if (seam.frames[1].model.get_coarse(0, k) != coarse_after[0][k]) carried_differences++;
+      if (seam.frames[0].model.get_coarse(bands_before + 1, k) != 0) carried_differences++;
+    end
+    expect_value({name, " carried row 0 and row N+1"}, carried_differences, 0);
+
+    // kernels differ in every field; the closing band apart uses the seam band's
+    kernel_before = random_taps();
+    kernel_after = random_taps();
+    for (int b = 0; b < bands_before; b++) begin
+      seam_sets.push_back(kernel_before);
+      plain_sets.push_back(kernel_before);
+    end
+    plain_sets.push_back(kernel_after);
+    for (int b = 0; b <= bands_after; b++) begin
+      seam_sets.push_back(kernel_after);
+      plain_sets.push_back(kernel_after);
+    end
+    compute_frames(seam, seam_sets);
+    compute_frames(plain, plain_sets);
+    expect_value({name, " last row under the seam band's kernel"}, seam.frames[0].model.taps[bands_before] == kernel_after, 1);
+
+    seam_band = 0;
+    lane_zero_differences = 0;
+    other_differences = 0;
+    lane_zero_levels = 0;
+    for (int b = 0; b < bands_before; b++) begin
+      for (int x = 0; x < COLUMNS; x++)
+        if (seam.frames[0].output_beat(b, x) != plain.frames[0].output_beat(b, x)) other_differences++;
+    end
+    for (int b = 0; b <= bands_after; b++) begin
+      for (int x = 0; x < COLUMNS; x++) begin
+        logic [63:0] got;
+        logic [63:0] expected;
+        got = seam.frames[1].output_beat(b, x);
+        expected = plain.frames[1].output_beat(b, x);
+        if (b == 0) begin
+          if (got[3:0] != plain.frames[0].output_beat(bands_before, x)[3:0]) lane_zero_differences++;
+          if (got[3:0] != 0) lane_zero_levels++;
+          if (got[31:4] != expected[31:4]) other_differences++;
+        end else if (got != expected) begin
+          other_differences++;
+        end
+      end
+    end
+    expect_value({name, " lane 0 of the seam band against the closing band"}, lane_zero_differences, 0);
+    expect_value({name, " lanes 1 to 7 and the other bands against the frames apart"}, other_differences, 0);
+    expect_value({name, " lane 0 of the seam band has levels above 0"}, lane_zero_levels > 100, 1);
+    expect_value({name, " FRAME_DONE of the closing frame"}, seam.frame_done_beat(0), (bands_before + 1) * COLUMNS - 1);
+    expect_value({name, " FRAME_DONE of the next frame"}, seam.frame_done_beat(1),
+                 (bands_before + bands_after + 1) * COLUMNS - 1);
+    expect_value({name, " output bands"}, seam.output_base(2), bands_before + bands_after + 1);
+
+    // the closing frame's own kernel would change lane 0; coarse taps of the seam band would not
+    begin
+      tap_set_t mixed;
+      int changed;
+      int unchanged;
+      frame_model m;
+      m = seam.frames[0].model;
+      m.taps[bands_before] = kernel_before;
+      m.compute();
+      changed = 0;
+      for (int x = 0; x < COLUMNS; x++)
+        if (seam.frames[1].output_beat(0, x)[3:0] != plain.frames[0].output_beat(bands_before, x)[3:0]) changed++;
+      mixed = kernel_after;
+      mixed.coarse_tap = kernel_before.coarse_tap;
+      m.taps[bands_before] = mixed;
+      m.compute();
+      unchanged = 0;
+      for (int x = 0; x < COLUMNS; x++)
+        if (seam.frames[1].output_beat(0, x)[3:0] != plain.frames[0].output_beat(bands_before, x)[3:0]) unchanged++;
+      expect_value({name, " lane 0 moves with the seam band's fine taps and coefficients"}, changed > 0, 1);
+      expect_value({name, " lane 0 ignores the seam band's coarse taps"}, unchanged, 0);
+    end
+  endtask
+
+  // the last band's carried row without a seam: not row N+1 and not the next frame's row 0
+  task automatic carried_row_case();
+    int density_first[][];
+    int coarse_first[][];
+    int density_next[][];
+    int coarse_next[][];
+    int carried[];
+    int zero_row[];
+    stream_beat_t with_row[$];
+    stream_beat_t without_row[$];
+    band_sequencer s;
+    band_sequencer reference;
+    tap_set_t sets[$];
+    int differences;
+    random_frame(2, density_first, coarse_first);
+    random_frame(1, density_next, coarse_next);
+    random_row(carried);
+    zero_row = new[COARSE_COLUMNS];
+    foreach (zero_row[k]) zero_row[k] = 0;
+    frame_beats(with_row, density_first, coarse_first, carried, 0, 0, 1, 0);
+    frame_beats(with_row, density_next, coarse_next, zero_row, 0, 0, 1, 0);
+    frame_beats(without_row, density_first, coarse_first, zero_row, 0, 0, 1, 0);
+    frame_beats(without_row, density_next, coarse_next, zero_row, 0, 0, 1, 0);
+    s = sequence_beats(with_row);
+    reference = sequence_beats(without_row);
+    for (int n = 0; n < 5; n++) sets.push_back(random_taps());
+    compute_frames(s, sets);
+    compute_frames(reference, sets);
+    expect_value("carried row without a seam: flags", event_flags(s), 0);
+    expect_value("carried row without a seam: frames closed", s.frames[0].closed + s.frames[1].closed, 2);
+    differences = 0;
+    foreach (s.frames[f]) begin
+      for (int b = 0; b < s.frames[f].output_bands(); b++) begin
+        for (int x = 0; x < COLUMNS; x++) if (s.frames[f].output_beat(b, x) != reference.frames[f].output_beat(b, x)) differences++;
+      end
+    end
+    for (int k = 0; k < COARSE_COLUMNS; k++) if (s.frames[1].model.get_coarse(0, k) != coarse_next[0][k]) differences++;
+    expect_value("carried row without a seam: levels and the next row 0", differences, 0);
+
+    // a seam waiting at the end of the stream keeps the last row and STATUS bit 0
+    without_row.delete();
+    frame_beats(without_row, density_first, coarse_first, carried, 0, 1, 1, 0);
+    s = sequence_beats(without_row);
+    expect_value("waiting seam: output bands", s.frames[0].output_bands(), 2);
+    expect_value("waiting seam: FRAME_DONE", s.frame_done_beat(0), -1);
+    expect_value("waiting seam: STATUS bit 0", s.frame_flag(), 1);
+    expect_value("after a closing band: STATUS bit 0", reference.frame_flag(), 0);
+  endtask
+
+  // a seam band without the first-band flag, and one with a 48-beat header
+  task automatic seam_malformed_case();
+    int density_first[][];
+    int coarse_first[][];
+    int density_next[][];
+    int coarse_next[][];
+    stream_beat_t beats[$];
+    band_sequencer s;
+    int differences;
+    random_frame(1, density_first, coarse_first);
+    random_frame(1, density_next, coarse_next);
+    frame_beats(beats, density_first, coarse_first, coarse_next[0], 0, 1, 1, 0);
+    frame_beats(beats, density_next, coarse_next, coarse_first[0], 1, 1, 0, 0);
+    frame_beats(beats, density_first, coarse_first, coarse_first[0], 1, 0, 1, 1);
+    s = sequence_beats(beats);
+    expect_value("malformed seams: events", s.events.size(), 1 + HEADER_BEATS);
+    expect_value("malformed seams: FRAME_ERR at the second band", s.events[0].flag * 10000 + s.events[0].beat,
+                 IRQ_FRAME_ERR * 10000 + FIRST_HEADER_BEATS + COLUMNS);
+    expect_value("malformed seams: HDR_LONG at the third band's beat 33",
+                 s.events[1].flag * 10000 + s.events[1].beat,
+                 IRQ_HDR_LONG * 10000 + FIRST_HEADER_BEATS + 2 * COLUMNS + SEAM_HEADER_BEATS + SEAM_HEADER_BEATS);
+    expect_value("malformed seams: frames at seams", s.frames.size() * 100 + s.frames[1].seam_before * 10
+                 + s.frames[2].seam_before, 311);
+    differences = 0;
+    for (int k = 0; k < COARSE_COLUMNS; k++) begin
+      if (s.frames[1].model.get_coarse(0, k) != coarse_next[0][k]) differences++;
+      if (s.frames[1].model.get_coarse(1, k) != coarse_next[1][k]) differences++;
+      // the 48-beat header's rows 0 and 1 stand in for rows 1 and 2
+      if (s.frames[2].model.get_coarse(0, k) != coarse_first[0][k]) differences++;
+      if (s.frames[2].model.get_coarse(1, k) != coarse_first[0][k]) differences++;
+      if (s.frames[2].model.get_coarse(2, k) != 0) differences++;
+    end
+    expect_value("malformed seams: coarse rows", differences, 0);
+  endtask
+
   initial begin
     void'($urandom(1));
     fault = $test$plusargs("model_fault");
@@ -387,6 +678,12 @@ module bromo_pec_model_test;
     clamp_case();
     frame_edge_case();
     sequencer_case();
+    seam_case(2, 1);
+    seam_case(1, 2);
+    seam_case(1, 1);
+    seam_case(3, 2);
+    carried_row_case();
+    seam_malformed_case();
     lane_count_case(6);
     lane_count_case(8);
     lane_count_case(10);
