@@ -1,17 +1,19 @@
 name,figure,value
-bromo_pec,bench_band_cycles,1040
-bromo_pec,bench_stream_end_ns,171010
-bromo_pec,bench_stream_start_ns,163902
-bromo_pec,cell_area_um2,9074.94
-bromo_pec,core_area_um2,29356
-bromo_pec,die_area_um2,29356
-bromo_pec,excepted_endpoints,1084
+bromo_pec,bench_band_cycles,1056
+bromo_pec,bench_band_cycles_frame_seam,1056
+bromo_pec,bench_band_cycles_in_frame,1040
+bromo_pec,bench_stream_end_ns,176075
+bromo_pec,bench_stream_start_ns,163986
+bromo_pec,cell_area_um2,9761.35
+bromo_pec,core_area_um2,30430.9
+bromo_pec,die_area_um2,30430.9
+bromo_pec,excepted_endpoints,1120
 bromo_pec,exceptions,13
-bromo_pec,hold_slack_ns,0.002519
+bromo_pec,hold_slack_ns,0.005597
 bromo_pec,max_delays_ns,1
 bromo_pec,period_ns,1
-bromo_pec,power_mw,79.7476
-bromo_pec,setup_slack_ns,0.053764
-bromo_pec,synth_cells,51799
-bromo_pec,timed_endpoints,55383
-bromo_pec,wire_length_um,325130
+bromo_pec,power_mw,80.0971
+bromo_pec,setup_slack_ns,0.037274
+bromo_pec,synth_cells,53572
+bromo_pec,timed_endpoints,61746
+bromo_pec,wire_length_um,342059
