@@ -70,3 +70,13 @@ involves a macro is an estimate.
      - 0
      - 57,947
      - 29,356 (die)
+   * - :doc:`r06_second_review`
+     - d768378
+     - Sign-off after the second review, SIGNOFF PASS
+     - +37.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 61,331
+     - 30,431 (die)
