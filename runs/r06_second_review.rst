@@ -122,7 +122,11 @@ reading the RTL, not proved:
 - 91: an edge-error write not held back by a read in the same slot, as in
   run r04; undecided.
 - 100: the fabric side's reset hold is two ``hclk`` cycles instead of
-  three. The crossing stress test also passes with it (tried on two seeds),
-  because its synchronizer model varies the cycle count but adds no path
-  delay; the third cycle covers the 1 ns path of the plan's derivation.
-  No test catches it.
+  three. The bench's synchronizers settle in a fixed time, so it cannot see
+  this. The crossing stress test first passed with it too, because its
+  synchronizer model varied the cycle count but added no path delay, while
+  the third cycle covers the 1 ns path of the plan's derivation. The model
+  now gives each crossing path a fixed random delay of up to 1 ns, and the
+  stress test catches the mutant on 7 of 8 seeds ("ERROR outside every
+  compute reset") while the design passes all 8. The sign-off bench still
+  lets it survive.

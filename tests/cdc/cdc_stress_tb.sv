@@ -625,26 +625,33 @@ module cdc_stress_tb;
     end
   endfunction
 
-  // the first register access after hresetn completes within 20 cycles of the releasing edge, or with at
-  // most 10 wait states, so 11 cycles after its address phase
+  // the first compute-side access after hresetn, if it is a register access, completes within 20 cycles
+  // of the releasing edge, or with at most 10 wait states, so 11 cycles after its address phase
   function automatic void check_first_after_hresetn(pulse_t pulse, int first_access);
     real release_ns = pulse.rise_ns - DRIVE_NS;
+    int first = -1;
+    access_t entry;
+    real limit_ns;
+
+    // the access list is kept in completion order, so the first one is the earliest address phase
     for (int i = first_access; i < accesses.size(); i++) begin
-      access_t entry = accesses[i];
-      real limit_ns;
-      if (entry.address_ns < release_ns || entry.outcome == DROPPED || registers[entry.register_index].side == SIDE_FABRIC) continue;
-      if (gain_cut_ns > 0.0 || reset_window(entry) != WINDOW_NONE) return;
-      if (registers[entry.register_index].side == SIDE_GAIN) continue;
-      limit_ns = release_ns + 20.0 * hclk_ns;
-      if (entry.address_ns + 11.0 * hclk_ns > limit_ns) limit_ns = entry.address_ns + 11.0 * hclk_ns;
-      count("first register access after hresetn: timed");
-      if (entry.response_ns - limit_ns > worst_margin_ns) worst_margin_ns = entry.response_ns - limit_ns;
-      if (entry.response_ns > limit_ns + 0.01) begin
-        fail("wait_bound", $sformatf("first register access after hresetn ends %.1f hclk cycles after the releasing edge at %.3f ns and %.1f after it started: %s",
-                                     (entry.response_ns - release_ns) / hclk_ns, release_ns,
-                                     (entry.response_ns - entry.address_ns) / hclk_ns, describe(i)));
-      end
-      return;
+      if (accesses[i].response_ns < release_ns || accesses[i].outcome == DROPPED) continue;
+      if (registers[accesses[i].register_index].side == SIDE_FABRIC) continue;
+      if (first < 0 || accesses[i].address_ns < accesses[first].address_ns) first = i;
+    end
+    if (first < 0) return;
+
+    entry = accesses[first];
+    if (gain_cut_ns > 0.0 || reset_window(entry) != WINDOW_NONE) return;
+    if (registers[entry.register_index].side == SIDE_GAIN) return;
+    limit_ns = release_ns + 20.0 * hclk_ns;
+    if (entry.address_ns + 11.0 * hclk_ns > limit_ns) limit_ns = entry.address_ns + 11.0 * hclk_ns;
+    count("first register access after hresetn: timed");
+    if (entry.response_ns - limit_ns > worst_margin_ns) worst_margin_ns = entry.response_ns - limit_ns;
+    if (entry.response_ns > limit_ns + 0.01) begin
+      fail("wait_bound", $sformatf("first register access after hresetn ends %.1f hclk cycles after the releasing edge at %.3f ns and %.1f after it started: %s",
+                                   (entry.response_ns - release_ns) / hclk_ns, release_ns,
+                                   (entry.response_ns - entry.address_ns) / hclk_ns, describe(first)));
     end
   endfunction
 

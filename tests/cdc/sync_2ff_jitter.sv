@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module sync_2ff #(
   parameter bit RESET_VALUE = 1'b0
 ) (
@@ -9,7 +11,9 @@ module sync_2ff #(
 
   logic [1:0] stage_q;
   logic       previous_d;
+  logic       d_late;
   int unsigned random_state;
+  int unsigned path_ps;
 
   // seed from the run's seed and this instance's path, so that every instance settles on its own
   initial begin
@@ -22,6 +26,8 @@ module sync_2ff #(
       random_state = (random_state ^ int'(path[i])) * 32'h01000193;
     end
     if (random_state == 0) random_state = 1;
+    path_ps = random_state % 1001;
+    #0.001 d_late = d;
   end
 
   function automatic bit coin();
@@ -31,17 +37,22 @@ module sync_2ff #(
     return random_state[16];
   endfunction
 
+  // every crossing path has its own fixed delay of up to 1 ns, as the crossing constraints allow
+  always @(d) begin
+    d_late <= #(real'(path_ps) / 1000.0) d;
+  end
+
   // a change that arrived during the last cycle may leave the first flop at its old value for one
   // more cycle, so q follows d on the second or third edge after the change
   always @(posedge clk) begin
     if (reset) begin
       stage_q <= {2{RESET_VALUE}};
-    end else if (d != previous_d && coin()) begin
+    end else if (d_late != previous_d && coin()) begin
       stage_q <= {stage_q[0], previous_d};
     end else begin
-      stage_q <= {stage_q[0], d};
+      stage_q <= {stage_q[0], d_late};
     end
-    previous_d <= d;
+    previous_d <= d_late;
   end
 
   assign q = stage_q[1];
