@@ -62,6 +62,20 @@ minimum pulse width of each reset, and the times for which the register
 interface refuses or delays accesses around it, are given in *Bromo-PEC
 interface*, section Resets.
 
+Rasterizer
+----------
+
+To keep one pixel a lane a cycle across frame boundaries, the rasterizer
+must join frames that follow each other by a frame seam: it puts the next
+frame's coarse row 0 into the header of each frame's last band and sets
+``s_axis_tuser[1]`` on the beat that ends that band (*Bromo-PEC
+interface*, section Input stream). A frame followed by idle input is
+closed instead, which costs a closing band and about 300 cycles before the
+next frame's first column. A source that holds ``s_axis_tuser[1]`` through
+a one-band frame asks for a seam. The last row of a frame before a seam
+uses the next frame's kernel, so a kernel change that must not touch it
+needs a closed frame.
+
 Power
 -----
 
