@@ -80,3 +80,13 @@ involves a macro is an estimate.
      - 0
      - 61,331
      - 30,431 (die)
+   * - :doc:`r07_clean_signoff`
+     - f9eb3c1
+     - Clean rebuild and sign-off, SIGNOFF PASS
+     - +37.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 61,331
+     - 30,431 (die)
