@@ -400,7 +400,7 @@ read as 0 and ignore writes.
      - compute
      - Write bit 0 = 1 to commit the pending taps and coefficients. A
        write of 0 has no effect. Bit 0 reads 1 while a commit waits for a
-       band start
+       band start other than a closing band's
    * - 0x0140
      - ``BAND_COUNT``
      - RO
@@ -475,30 +475,30 @@ kernel is a set of taps and coefficients that is used whole. It is loaded
 into the pending copy by any number of writes and then committed by
 writing 1 to bit 0 of ``KERNEL_COMMIT``.
 
-At the next band start after a commit, the pending copy is loaded into the
-set that the band uses, and bit 0 of ``KERNEL_COMMIT`` returns to 0. A band
-that starts with no commit waiting uses the same values as the band before
-it. Every stage that works on a band's pixels, and the coarse passes that
+At the next band start after a commit, other than a closing band's, the
+pending copy is loaded into the set that the band uses, and bit 0 of
+``KERNEL_COMMIT`` returns to 0. A band that starts with no commit waiting
+uses the same values as the band before it. Every stage that works on a band's pixels, and the coarse passes that
 its header triggers, uses the band's set, while a stage working on the
 previous band keeps its own. A band starts when its first beat is accepted
 on ``s_axis``, and a closing band when the last column beat of the band
 before it is accepted.
 
-A commit that completes on AHB before a band starts is used from that band
-on. The order is free for a commit whose transfer overlaps a band start,
+A commit that completes on AHB before a band other than a closing band
+starts is used from that band on. The order is free for a commit whose transfer overlaps a band start,
 because the commit reaches the compute side a few cycles before its AHB
 response, so the kernel is used from that band or the next one. A write to
 the pending copy between a commit and the band start that takes it is
 loaded with it. To keep two kernels apart, software waits until
 ``KERNEL_COMMIT`` reads 0 before it writes the next one. ``BAND_COUNT``
-read after the commit completes tells which band starts next.
+read after the commit completes tells which band starts next, and whether
+it is a closing band is known from the stream.
 
-A frame's last row is computed with the kernel of the band that carries
-it: the closing band, or at a frame seam the seam band, whose kernel is
-the next frame's first. Its coarse value uses ``S(N-1)``, computed with the
-last band's coarse taps. To change the kernel between two frames without
-touching the first frame's last row, end that frame with a closing band
-and commit once ``BAND_COUNT`` shows that the closing band has started.
+A frame's last row is computed with the kernel of the frame's last band,
+whether it leaves in a closing band or in a seam band, so a kernel applies
+to whole frames when it is committed between them. The rest of a seam band
+uses its own kernel. A closing band takes no commit: a commit that waits
+when a closing band starts is taken by the next band that starts.
 
 Gains
 ~~~~~
@@ -563,8 +563,8 @@ after it rises. A low pulse of three ``clk`` periods or more always acts. A
 shorter pulse either acts in full or has no effect. While it acts,
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0, every pixel in the pipeline
 is dropped, no frame is open and no frame seam waits (the next first band
-carries 48 header beats), the taps and coefficients (pending and both
-sets) and ``KERNEL_COMMIT`` return to their reset values and
+carries 48 header beats), the taps and coefficients (the pending copy
+and every set) and ``KERNEL_COMMIT`` return to their reset values and
 ``BAND_COUNT`` to 0. The gain memory, ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep
 their values.
 
