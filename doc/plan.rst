@@ -103,10 +103,33 @@ bands the lanes keep advancing with empty slots, which drains the skew
 while the header beats go to the coarse unit. The output buffer holds the
 beats in flight during the advance latency.
 
-Kernel taps and coefficients are double-buffered. A band-parity bit
-travels with every pixel and with the coarse pass, and each stage selects
-the set that its bit names, because at a band seam the skewed lanes and the
-stages hold two bands at once.
+Kernel taps and coefficients are held in three sets, because at a band
+seam the skewed lanes and the stages hold two bands at once, and lane 0 of
+a seam band still works on the closing frame. A 2-bit set index travels
+with every pixel and with the coarse pass, and each stage selects the set
+that its index names. The selects sit on the tap inputs of the multipliers,
+which are stable within a band, and none is in the requantizer's loop.
+
+Bands other than closing bands take the indices 0, 1, 2, 0 and so on as
+they start. ``BAND_COUNT`` counts closing bands too and wraps at 2^16, so
+the index has a counter of its own. Such a start loads its band's set with
+the pending copy if a commit waits, and otherwise with a copy of the
+previous band's set, which is always the set below it. A closing band loads
+no set and leaves a waiting commit to the next band that starts. All its
+lanes carry the previous band's index, although only lane 0 holds a row of
+the frame. In a seam band lane 0 carries the previous band's index and
+lanes 1 to 7 the seam band's own. The sequencer tags lane 0 separately,
+alongside the seam bit. A frame's last row is therefore computed with the
+kernel of the frame's last band. Its coarse value ``S(N-1)`` is computed by
+the last band's pass with that band's coarse taps.
+
+A band start is issued only while at most one earlier band is still in the
+pipeline. If the starting band takes index k, that band uses set k-1
+(modulo 3) and, if it is a seam band, set k-2 in lane 0. If it is a closing
+band, it uses set k-1 in every lane. The set k that the start loads is thus
+used by no pixel in flight, and the coarse pass that uses it belongs to the
+starting band. With two sets, the start of the band after a seam band
+would overwrite the set that lane 0 of the seam band still uses.
 
 A frame seam puts two frames into one band. The sequencer tags the seam
 band's slots with a seam bit, and the lane tags turn it into a closing tag

@@ -78,7 +78,7 @@ module bromo_pec #(
   logic [LANES-1:0]       lane_valid;
   logic [8*LANES-1:0]     lane_density;
   logic [10*LANES-1:0]    lane_column;
-  logic [LANES-1:0]       lane_parity;
+  logic [2*LANES-1:0]     lane_set;
   logic [LANES-1:0]       lane_first;
   logic [LANES-1:0]       lane_closing;
 
@@ -91,14 +91,14 @@ module bromo_pec #(
   logic                   hdr_load;
   logic                   hdr_dual;
   logic                   hdr_last;
-  logic                   hdr_parity;
+  logic [1:0]             hdr_set;
   logic                   hdr_ready;
   logic [7:0]             coarse_produced;
 
   // fine convolver to interpolator
   logic [LANES-1:0]       fine_valid;
   logic [10*LANES-1:0]    fine_column;
-  logic [LANES-1:0]       fine_parity;
+  logic [2*LANES-1:0]     fine_set;
   logic [LANES-1:0]       fine_first;
   logic [LANES-1:0]       fine_closing;
   logic [22*LANES-1:0]    fine_sum;
@@ -107,7 +107,7 @@ module bromo_pec #(
   // interpolator to dose scaler
   logic [LANES-1:0]       interp_valid;
   logic [10*LANES-1:0]    interp_column;
-  logic [LANES-1:0]       interp_parity;
+  logic [2*LANES-1:0]     interp_set;
   logic [LANES-1:0]       interp_first;
   logic [LANES-1:0]       interp_closing;
   logic [22*LANES-1:0]    interp_fine_sum;
@@ -129,7 +129,8 @@ module bromo_pec #(
 
   // registers
   logic                   band_start;
-  logic                   band_parity;
+  logic                   band_load;
+  logic [1:0]             band_set;
   logic [15:0]            band_count;
   logic                   frame_open;
   logic                   pipeline_busy;
@@ -141,10 +142,13 @@ module bromo_pec #(
   logic                   frame_err;
   logic [29:0]            fine_taps_set0;
   logic [29:0]            fine_taps_set1;
+  logic [29:0]            fine_taps_set2;
   logic [59:0]            coarse_taps_set0;
   logic [59:0]            coarse_taps_set1;
+  logic [59:0]            coarse_taps_set2;
   logic [35:0]            mod_set0;
   logic [35:0]            mod_set1;
+  logic [35:0]            mod_set2;
   logic                   gain_req;
   logic                   gain_write;
   logic [9:0]             gain_column;
@@ -169,7 +173,7 @@ module bromo_pec #(
     .lane_valid      (lane_valid),
     .lane_density    (lane_density),
     .lane_column     (lane_column),
-    .lane_parity     (lane_parity),
+    .lane_set        (lane_set),
     .lane_first      (lane_first),
     .lane_closing    (lane_closing),
     .hdr_valid       (hdr_valid),
@@ -180,11 +184,12 @@ module bromo_pec #(
     .hdr_load        (hdr_load),
     .hdr_dual        (hdr_dual),
     .hdr_last        (hdr_last),
-    .hdr_parity      (hdr_parity),
+    .hdr_set         (hdr_set),
     .hdr_ready       (hdr_ready),
     .coarse_produced (coarse_produced),
     .band_start      (band_start),
-    .band_parity     (band_parity),
+    .band_load       (band_load),
+    .band_set        (band_set),
     .band_count      (band_count),
     .frame_open      (frame_open),
     .hdr_short       (hdr_short),
@@ -202,14 +207,15 @@ module bromo_pec #(
     .lane_valid     (lane_valid),
     .lane_density   (lane_density),
     .lane_column    (lane_column),
-    .lane_parity    (lane_parity),
+    .lane_set       (lane_set),
     .lane_first     (lane_first),
     .lane_closing   (lane_closing),
     .fine_taps_set0 (fine_taps_set0),
     .fine_taps_set1 (fine_taps_set1),
+    .fine_taps_set2 (fine_taps_set2),
     .fine_valid     (fine_valid),
     .fine_column    (fine_column),
-    .fine_parity    (fine_parity),
+    .fine_set       (fine_set),
     .fine_first     (fine_first),
     .fine_closing   (fine_closing),
     .fine_sum       (fine_sum),
@@ -229,21 +235,22 @@ module bromo_pec #(
     .hdr_load          (hdr_load),
     .hdr_dual          (hdr_dual),
     .hdr_last          (hdr_last),
-    .hdr_parity        (hdr_parity),
+    .hdr_set           (hdr_set),
     .hdr_ready         (hdr_ready),
     .coarse_produced   (coarse_produced),
     .coarse_taps_set0  (coarse_taps_set0),
     .coarse_taps_set1  (coarse_taps_set1),
+    .coarse_taps_set2  (coarse_taps_set2),
     .fine_valid        (fine_valid),
     .fine_column       (fine_column),
-    .fine_parity       (fine_parity),
+    .fine_set          (fine_set),
     .fine_first        (fine_first),
     .fine_closing      (fine_closing),
     .fine_sum          (fine_sum),
     .fine_density      (fine_density),
     .interp_valid      (interp_valid),
     .interp_column     (interp_column),
-    .interp_parity     (interp_parity),
+    .interp_set        (interp_set),
     .interp_first      (interp_first),
     .interp_closing    (interp_closing),
     .interp_fine_sum   (interp_fine_sum),
@@ -258,7 +265,7 @@ module bromo_pec #(
     .adv_scale         (adv_scale),
     .interp_valid      (interp_valid),
     .interp_column     (interp_column),
-    .interp_parity     (interp_parity),
+    .interp_set        (interp_set),
     .interp_first      (interp_first),
     .interp_closing    (interp_closing),
     .interp_fine_sum   (interp_fine_sum),
@@ -266,6 +273,7 @@ module bromo_pec #(
     .interp_coarse_sum (interp_coarse_sum),
     .mod_set0          (mod_set0),
     .mod_set1          (mod_set1),
+    .mod_set2          (mod_set2),
     .gain_req          (gain_req),
     .gain_write        (gain_write),
     .gain_column       (gain_column),
@@ -340,8 +348,8 @@ module bromo_pec #(
     .ahb_hrdata       (ahb_hrdata),
     .ahb_hresp        (ahb_hresp),
     .irq              (irq),
-    .band_start       (band_start),
-    .band_parity      (band_parity),
+    .band_load        (band_load),
+    .band_set         (band_set),
     .band_count       (band_count),
     .frame_open       (frame_open),
     .pipeline_busy    (pipeline_busy),
@@ -353,10 +361,13 @@ module bromo_pec #(
     .frame_err        (frame_err),
     .fine_taps_set0   (fine_taps_set0),
     .fine_taps_set1   (fine_taps_set1),
+    .fine_taps_set2   (fine_taps_set2),
     .coarse_taps_set0 (coarse_taps_set0),
     .coarse_taps_set1 (coarse_taps_set1),
+    .coarse_taps_set2 (coarse_taps_set2),
     .mod_set0         (mod_set0),
     .mod_set1         (mod_set1),
+    .mod_set2         (mod_set2),
     .gain_req         (gain_req),
     .gain_write       (gain_write),
     .gain_column      (gain_column),

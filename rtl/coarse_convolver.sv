@@ -13,21 +13,22 @@ module coarse_convolver #(
   input  logic                   hdr_load,
   input  logic                   hdr_dual,
   input  logic                   hdr_last,
-  input  logic                   hdr_parity,
+  input  logic [1:0]             hdr_set,
   output logic                   hdr_ready,
   output logic [7:0]             coarse_produced,
   input  logic [59:0]            coarse_taps_set0,
   input  logic [59:0]            coarse_taps_set1,
+  input  logic [59:0]            coarse_taps_set2,
   input  logic [LANES-1:0]       fine_valid,
   input  logic [LANES-1:0][9:0]  fine_column,
-  input  logic [LANES-1:0]       fine_parity,
+  input  logic [LANES-1:0][1:0]  fine_set,
   input  logic [LANES-1:0]       fine_first,
   input  logic [LANES-1:0]       fine_closing,
   input  logic [LANES-1:0][21:0] fine_sum,
   input  logic [LANES-1:0][7:0]  fine_density,
   output logic [LANES-1:0]       interp_valid,
   output logic [LANES-1:0][9:0]  interp_column,
-  output logic [LANES-1:0]       interp_parity,
+  output logic [LANES-1:0][1:0]  interp_set,
   output logic [LANES-1:0]       interp_first,
   output logic [LANES-1:0]       interp_closing,
   output logic [LANES-1:0][21:0] interp_fine_sum,
@@ -83,7 +84,7 @@ module coarse_convolver #(
   logic       row_load_q;
   logic       row_dual_q;
   logic       row_last_q;
-  logic       row_parity_q;
+  logic [1:0] row_set_q;
   logic [7:0] produced_q;
   logic       run;
   logic       phase_odd;
@@ -121,7 +122,7 @@ module coarse_convolver #(
       row_load_q <= 1'b0;
       row_dual_q <= 1'b0;
       row_last_q <= 1'b0;
-      row_parity_q <= 1'b0;
+      row_set_q <= 2'd0;
     end else if (pass_start) begin
       pass_active_q <= 1'b1;
       pass_cycle_q <= '0;
@@ -131,7 +132,7 @@ module coarse_convolver #(
       row_load_q <= hdr_load;
       row_dual_q <= hdr_dual;
       row_last_q <= hdr_last;
-      row_parity_q <= hdr_parity;
+      row_set_q <= hdr_set;
     end else begin
       if (header_accept & ~hdr_hold) begin
         row_beats_q <= row_beats_q + 5'd1;
@@ -251,7 +252,7 @@ module coarse_convolver #(
   logic [20:0] product_4_q;
   logic [19:0] product_5_q;
 
-  assign taps = row_parity_q ? coarse_taps_set1 : coarse_taps_set0;
+  assign taps = row_set_q[1] ? coarse_taps_set2 : row_set_q[0] ? coarse_taps_set1 : coarse_taps_set0;
 
   always_ff @(posedge pass_clk) begin
     product_0_q <= taps[9:0] * group_0_q;
@@ -430,7 +431,7 @@ module coarse_convolver #(
     // pixel tags beside the window
     logic        valid_1_q;
     logic [9:0]  column_1_q;
-    logic        parity_1_q;
+    logic [1:0]  set_1_q;
     logic        first_1_q;
     logic        closing_1_q;
     logic [21:0] fine_sum_1_q;
@@ -445,7 +446,7 @@ module coarse_convolver #(
 
     always_ff @(posedge lane_clk) begin
       column_1_q <= fine_column[r];
-      parity_1_q <= fine_parity[r];
+      set_1_q <= fine_set[r];
       first_1_q <= fine_first[r];
       closing_1_q <= fine_closing[r];
       fine_sum_1_q <= fine_sum[r];
@@ -458,7 +459,7 @@ module coarse_convolver #(
     logic [28:0] blend;
     logic        valid_2_q;
     logic [9:0]  column_2_q;
-    logic        parity_2_q;
+    logic [1:0]  set_2_q;
     logic        first_2_q;
     logic        closing_2_q;
     logic [21:0] fine_sum_2_q;
@@ -478,7 +479,7 @@ module coarse_convolver #(
 
     always_ff @(posedge lane_clk) begin
       column_2_q <= column_1_q;
-      parity_2_q <= parity_1_q;
+      set_2_q <= set_1_q;
       first_2_q <= first_1_q;
       closing_2_q <= closing_1_q;
       fine_sum_2_q <= fine_sum_1_q;
@@ -488,7 +489,7 @@ module coarse_convolver #(
 
     assign interp_valid[r] = valid_2_q;
     assign interp_column[r] = column_2_q;
-    assign interp_parity[r] = parity_2_q;
+    assign interp_set[r] = set_2_q;
     assign interp_first[r] = first_2_q;
     assign interp_closing[r] = closing_2_q;
     assign interp_fine_sum[r] = fine_sum_2_q;

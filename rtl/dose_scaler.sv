@@ -8,7 +8,7 @@ module dose_scaler #(
   input  logic                   adv_scale,
   input  logic [LANES-1:0]       interp_valid,
   input  logic [LANES-1:0][9:0]  interp_column,
-  input  logic [LANES-1:0]       interp_parity,
+  input  logic [LANES-1:0][1:0]  interp_set,
   input  logic [LANES-1:0]       interp_first,
   input  logic [LANES-1:0]       interp_closing,
   input  logic [LANES-1:0][21:0] interp_fine_sum,
@@ -16,6 +16,7 @@ module dose_scaler #(
   input  logic [LANES-1:0][22:0] interp_coarse_sum,
   input  logic [35:0]            mod_set0,
   input  logic [35:0]            mod_set1,
+  input  logic [35:0]            mod_set2,
   input  logic                   gain_req,
   input  logic                   gain_write,
   input  logic [9:0]             gain_column,
@@ -252,15 +253,17 @@ module dose_scaler #(
     logic [11:0]        coarse_coefficient;
     logic               valid_1_q;
     logic [9:0]         column_1_q;
-    logic               parity_1_q;
+    logic [23:0]        product_coefficients;
+    logic [1:0]         set_1_q;
     logic               first_1_q;
     logic               closing_1_q;
     logic [7:0]         density_1_q;
     logic signed [34:0] fine_product_q;
     logic signed [35:0] coarse_product_q;
 
-    assign fine_coefficient = interp_parity[r] ? mod_set1[23:12] : mod_set0[23:12];
-    assign coarse_coefficient = interp_parity[r] ? mod_set1[35:24] : mod_set0[35:24];
+    assign product_coefficients = interp_set[r][1] ? mod_set2[35:12] : interp_set[r][0] ? mod_set1[35:12] : mod_set0[35:12];
+    assign fine_coefficient = product_coefficients[11:0];
+    assign coarse_coefficient = product_coefficients[23:12];
 
     always_ff @(posedge lane_clk) begin
       if (rst_sync)
@@ -271,7 +274,7 @@ module dose_scaler #(
 
     always_ff @(posedge lane_clk) begin
       column_1_q <= interp_column[r];
-      parity_1_q <= interp_parity[r];
+      set_1_q <= interp_set[r];
       first_1_q <= interp_first[r];
       closing_1_q <= interp_closing[r];
       density_1_q <= interp_density[r];
@@ -290,7 +293,7 @@ module dose_scaler #(
     logic [7:0]         density_2_q;
     logic [11:0]        factor_2_q;
 
-    assign base_coefficient = parity_1_q ? mod_set1[11:0] : mod_set0[11:0];
+    assign base_coefficient = set_1_q[1] ? mod_set2[11:0] : set_1_q[0] ? mod_set1[11:0] : mod_set0[11:0];
     assign factor_sum = 38'(signed'({1'b0, base_coefficient, 18'd0})) - 38'(fine_product_q)
                         - 38'(coarse_product_q);
     assign factor = 20'(factor_sum >>> 18);

@@ -8,14 +8,15 @@ module fine_convolver #(
   input  logic [LANES-1:0]       lane_valid,
   input  logic [LANES-1:0][7:0]  lane_density,
   input  logic [LANES-1:0][9:0]  lane_column,
-  input  logic [LANES-1:0]       lane_parity,
+  input  logic [LANES-1:0][1:0]  lane_set,
   input  logic [LANES-1:0]       lane_first,
   input  logic [LANES-1:0]       lane_closing,
   input  logic [29:0]            fine_taps_set0,
   input  logic [29:0]            fine_taps_set1,
+  input  logic [29:0]            fine_taps_set2,
   output logic [LANES-1:0]       fine_valid,
   output logic [LANES-1:0][9:0]  fine_column,
-  output logic [LANES-1:0]       fine_parity,
+  output logic [LANES-1:0][1:0]  fine_set,
   output logic [LANES-1:0]       fine_first,
   output logic [LANES-1:0]       fine_closing,
   output logic [LANES-1:0][21:0] fine_sum,
@@ -85,7 +86,7 @@ module fine_convolver #(
     logic [2:0][7:0]       window_below;
     logic                  valid_q;
     logic [9:0]            column_q;
-    logic                  parity_q;
+    logic [1:0]            set_q;
     logic                  first_q;
     logic                  closing_q;
 
@@ -132,7 +133,7 @@ module fine_convolver #(
 
     always_ff @(posedge lane_clk) begin
       column_q <= lane_column[r];
-      parity_q <= lane_parity[r];
+      set_q <= lane_set[r];
       first_q <= lane_first[r];
       closing_q <= lane_closing[r];
     end
@@ -140,7 +141,7 @@ module fine_convolver #(
     // edge and corner sums
     logic       valid_1_q;
     logic [9:0] column_1_q;
-    logic       parity_1_q;
+    logic [1:0] set_1_q;
     logic       first_1_q;
     logic       closing_1_q;
     logic [7:0] density_1_q;
@@ -156,7 +157,7 @@ module fine_convolver #(
 
     always_ff @(posedge lane_clk) begin
       column_1_q <= column_q;
-      parity_1_q <= parity_q;
+      set_1_q <= set_q;
       first_1_q <= first_q;
       closing_1_q <= closing_q;
       density_1_q <= centre[1];
@@ -168,7 +169,7 @@ module fine_convolver #(
     logic [29:0] taps;
     logic        valid_2_q;
     logic [9:0]  column_2_q;
-    logic        parity_2_q;
+    logic [1:0]  set_2_q;
     logic        first_2_q;
     logic        closing_2_q;
     logic [7:0]  density_2_q;
@@ -176,7 +177,8 @@ module fine_convolver #(
     logic [19:0] edge_product_q;
     logic [19:0] corner_product_q;
 
-    assign taps = parity_1_q ? fine_taps_set1 : fine_taps_set0;
+    // set index 3 never occurs
+    assign taps = set_1_q[1] ? fine_taps_set2 : set_1_q[0] ? fine_taps_set1 : fine_taps_set0;
 
     always_ff @(posedge lane_clk) begin
       if (rst_sync)
@@ -187,7 +189,7 @@ module fine_convolver #(
 
     always_ff @(posedge lane_clk) begin
       column_2_q <= column_1_q;
-      parity_2_q <= parity_1_q;
+      set_2_q <= set_1_q;
       first_2_q <= first_1_q;
       closing_2_q <= closing_1_q;
       density_2_q <= density_1_q;
@@ -199,7 +201,7 @@ module fine_convolver #(
     // sum of products
     logic        valid_3_q;
     logic [9:0]  column_3_q;
-    logic        parity_3_q;
+    logic [1:0]  set_3_q;
     logic        first_3_q;
     logic        closing_3_q;
     logic [7:0]  density_3_q;
@@ -214,7 +216,7 @@ module fine_convolver #(
 
     always_ff @(posedge lane_clk) begin
       column_3_q <= column_2_q;
-      parity_3_q <= parity_2_q;
+      set_3_q <= set_2_q;
       first_3_q <= first_2_q;
       closing_3_q <= closing_2_q;
       density_3_q <= density_2_q;
@@ -223,7 +225,7 @@ module fine_convolver #(
 
     assign fine_valid[r] = valid_3_q;
     assign fine_column[r] = column_3_q;
-    assign fine_parity[r] = parity_3_q;
+    assign fine_set[r] = set_3_q;
     assign fine_first[r] = first_3_q;
     assign fine_closing[r] = closing_3_q;
     assign fine_density[r] = density_3_q;

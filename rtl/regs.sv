@@ -23,8 +23,8 @@ module regs #(
   output logic                     ahb_hresp,
   output logic                     irq,
 
-  input  logic                     band_start,
-  input  logic                     band_parity,
+  input  logic                     band_load,
+  input  logic [1:0]               band_set,
   input  logic [15:0]              band_count,
   input  logic                     frame_open,
   input  logic                     pipeline_busy,
@@ -37,10 +37,13 @@ module regs #(
 
   output logic [29:0]              fine_taps_set0,
   output logic [29:0]              fine_taps_set1,
+  output logic [29:0]              fine_taps_set2,
   output logic [59:0]              coarse_taps_set0,
   output logic [59:0]              coarse_taps_set1,
+  output logic [59:0]              coarse_taps_set2,
   output logic [35:0]              mod_set0,
   output logic [35:0]              mod_set1,
+  output logic [35:0]              mod_set2,
 
   output logic                     gain_req,
   output logic                     gain_write,
@@ -492,36 +495,46 @@ module regs #(
     end
   end
 
-  // a commit written in the cycle of a band start is kept for the next band
+  // a commit written in the cycle of a band start is kept for the next band.
+  // a closing band loads no set, so its start leaves the commit waiting
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       commit_q <= 1'b0;
     end else if (register_write & (request_address_q[5:0] == 6'd15) & request_wdata_q[0]) begin
       commit_q <= 1'b1;
-    end else if (band_start) begin
+    end else if (band_load) begin
       commit_q <= 1'b0;
     end
   end
 
   // active sets
 
-  // a band start loads the starting band's set with the committed kernel, or
-  // else with the previous band's set
+  // Bands other than closing bands take sets 0, 1, 2 in turn, so the band
+  // before a start always used the set below it. The start loads its set
+  // with the committed kernel, or else with a copy of that set.
   logic set0_clk;
   logic set1_clk;
+  logic set2_clk;
 
   cg_clock_gate u_set0_gate (
     .clk         (clk),
-    .enable      (rst_sync | (band_start & ~band_parity)),
+    .enable      (rst_sync | (band_load & (band_set == 2'd0))),
     .test_enable (scan_en),
     .gated_clk   (set0_clk)
   );
 
   cg_clock_gate u_set1_gate (
     .clk         (clk),
-    .enable      (rst_sync | (band_start & band_parity)),
+    .enable      (rst_sync | (band_load & (band_set == 2'd1))),
     .test_enable (scan_en),
     .gated_clk   (set1_clk)
+  );
+
+  cg_clock_gate u_set2_gate (
+    .clk         (clk),
+    .enable      (rst_sync | (band_load & (band_set == 2'd2))),
+    .test_enable (scan_en),
+    .gated_clk   (set2_clk)
   );
 
   always_ff @(posedge set0_clk) begin
@@ -534,9 +547,9 @@ module regs #(
       coarse_taps_set0 <= coarse_pending_q;
       mod_set0 <= mod_pending_q;
     end else begin
-      fine_taps_set0 <= fine_taps_set1;
-      coarse_taps_set0 <= coarse_taps_set1;
-      mod_set0 <= mod_set1;
+      fine_taps_set0 <= fine_taps_set2;
+      coarse_taps_set0 <= coarse_taps_set2;
+      mod_set0 <= mod_set2;
     end
   end
 
@@ -553,6 +566,22 @@ module regs #(
       fine_taps_set1 <= fine_taps_set0;
       coarse_taps_set1 <= coarse_taps_set0;
       mod_set1 <= mod_set0;
+    end
+  end
+
+  always_ff @(posedge set2_clk) begin
+    if (rst_sync) begin
+      fine_taps_set2 <= '0;
+      coarse_taps_set2 <= '0;
+      mod_set2 <= MOD_RESET;
+    end else if (commit_q) begin
+      fine_taps_set2 <= fine_pending_q;
+      coarse_taps_set2 <= coarse_pending_q;
+      mod_set2 <= mod_pending_q;
+    end else begin
+      fine_taps_set2 <= fine_taps_set1;
+      coarse_taps_set2 <= coarse_taps_set1;
+      mod_set2 <= mod_set1;
     end
   end
 

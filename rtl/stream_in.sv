@@ -19,7 +19,7 @@ module stream_in #(
   output logic [LANES-1:0]      lane_valid,
   output logic [8*LANES-1:0]    lane_density,
   output logic [10*LANES-1:0]   lane_column,
-  output logic [LANES-1:0]      lane_parity,
+  output logic [2*LANES-1:0]    lane_set,
   output logic [LANES-1:0]      lane_first,
   output logic [LANES-1:0]      lane_closing,
 
@@ -31,12 +31,13 @@ module stream_in #(
   output logic                  hdr_load,
   output logic                  hdr_dual,
   output logic                  hdr_last,
-  output logic                  hdr_parity,
+  output logic [1:0]            hdr_set,
   input  logic                  hdr_ready,
   input  logic [7:0]            coarse_produced,
 
   output logic                  band_start,
-  output logic                  band_parity,
+  output logic                  band_load,
+  output logic [1:0]            band_set,
   output logic [15:0]           band_count,
   output logic                  frame_open,
   output logic                  hdr_short,
@@ -57,14 +58,14 @@ module stream_in #(
     logic               frame_last;
     logic               seam;
     logic               seam_next;
-    logic               parity;
+    logic [1:0]         set;
     logic               last;
   } beat_t;
 
   typedef struct packed {
     logic       valid;
     logic [9:0] column;
-    logic       parity;
+    logic [1:0] set;
     logic       first;
     logic       closing;
   } tag_t;
@@ -85,6 +86,7 @@ module stream_in #(
   logic        in_frame_first_q;
   logic        in_frame_last_q;
   logic        in_seam_q;
+  logic [1:0]  in_set_q;
   logic        seam_pending_q;
   logic        frame_open_q;
   logic        closing_active_q;
@@ -100,6 +102,8 @@ module stream_in #(
   logic        frame_first_now;
   logic        frame_last_now;
   logic        seam_now;
+  logic [1:0]  set_next;
+  logic [1:0]  set_now;
   logic [5:0]  header_beats;
   logic [5:0]  header_next;
   logic        header_full;
@@ -120,6 +124,10 @@ module stream_in #(
   assign frame_first_now = starting ? (s_axis_tuser[1] | ~frame_open_q) : in_frame_first_q;
   assign frame_last_now = starting ? s_axis_tuser[2] : in_frame_last_q;
   assign seam_now = starting ? seam_pending_q : in_seam_q;
+
+  // kernel set of each band, 0, 1 and 2 in turn
+  assign set_next = (in_set_q == 2'd2) ? 2'd0 : in_set_q + 2'd1;
+  assign set_now = starting ? set_next : in_set_q;
   assign header_next = starting ? 6'd1 : in_header_q + 6'd1;
 
   // header rows 0 to 2 for a first band, 1 and 2 at a seam, one row otherwise
@@ -154,6 +162,7 @@ module stream_in #(
       in_frame_first_q <= 1'b0;
       in_frame_last_q <= 1'b0;
       in_seam_q <= 1'b0;
+      in_set_q <= 2'd2;
       seam_pending_q <= 1'b0;
       frame_open_q <= 1'b0;
     end else if (accept) begin
@@ -161,6 +170,7 @@ module stream_in #(
         in_frame_first_q <= frame_first_now;
         in_frame_last_q <= frame_last_now;
         in_seam_q <= seam_pending_q;
+        in_set_q <= set_next;
         seam_pending_q <= 1'b0;
         frame_open_q <= 1'b1;
       end
@@ -211,8 +221,9 @@ module stream_in #(
 
   // band starts and input ready
 
-  // a band start is issued only while at most one earlier band is still in
-  // the pipeline, because the start loads the tap set that band b-2 used
+  // A band start is issued only while at most one earlier band is still in
+  // the pipeline. Lane 0 of a seam band uses the set of the band before it,
+  // so two bands in flight can hold two sets and the start loads the third.
   logic       band_start_now;
   logic       closing_start_now;
   logic       start_issue;
@@ -223,6 +234,11 @@ module stream_in #(
   logic       closing_done_q;
   logic       closing_active_next;
   logic       fifo_room;
+  logic [1:0] pending_closing_q;
+  logic [1:0] pending_closing_left;
+  logic       issue_closing;
+  logic [1:0] issue_set_q;
+  logic [1:0] issue_set_next;
 
   assign band_start_now = accept & starting;
   assign closing_start_now = accept & closing_start;
@@ -243,6 +259,14 @@ module stream_in #(
 
   assign closing_active_next = (closing_active_q & ~closing_done_q) | closing_start_now;
 
+  // Starts wait in order, a closing start behind the start of its own last
+  // band when one beat opens and ends that band. A start is accepted only
+  // once every earlier start has been issued, so a new start takes entry 0.
+  // A closing start loads no set and leaves a waiting commit in place.
+  assign issue_closing = pending_closing_q[0];
+  assign pending_closing_left = start_issue ? {1'b0, pending_closing_q[1]} : pending_closing_q;
+  assign issue_set_next = (issue_set_q == 2'd2) ? 2'd0 : issue_set_q + 2'd1;
+
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       start_pending_q <= '0;
@@ -251,8 +275,11 @@ module stream_in #(
       closing_active_q <= 1'b0;
       closing_done_q <= 1'b0;
       tready_q <= 1'b0;
+      pending_closing_q <= '0;
+      issue_set_q <= 2'd2;
       band_start <= 1'b0;
-      band_parity <= 1'b0;
+      band_load <= 1'b0;
+      band_set <= 2'd0;
     end else begin
       start_pending_q <= start_pending_next;
       bands_live_q <= bands_live_next;
@@ -262,8 +289,14 @@ module stream_in #(
       closing_active_q <= closing_active_next;
       closing_done_q <= closing_done;
       tready_q <= fifo_room & ~closing_active_next & start_room;
+      pending_closing_q <= pending_closing_left
+                           | {band_start_now & closing_start_now, closing_start_now & ~band_start_now};
+      if (start_issue & ~issue_closing) begin
+        issue_set_q <= issue_set_next;
+      end
       band_start <= start_issue;
-      band_parity <= band_count_q[0];
+      band_load <= start_issue & ~issue_closing;
+      band_set <= issue_set_next;
     end
   end
 
@@ -290,7 +323,7 @@ module stream_in #(
   assign beat_in.frame_last = frame_last_now;
   assign beat_in.seam = seam_now;
   assign beat_in.seam_next = seam_request;
-  assign beat_in.parity = band_count_q[0] ^ start_pending_q[0];
+  assign beat_in.set = set_now;
   assign beat_in.last = s_axis_tlast;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_fifo
@@ -335,7 +368,8 @@ module stream_in #(
   logic       band_frame_last_q;
   logic       band_seam_q;
   logic       band_seam_next_q;
-  logic       band_parity_q;
+  logic [1:0] band_set_q;
+  logic [1:0] band_top_set_q;
   logic       band_closing_q;
   logic [3:0] hdr_beat_q;
   logic [1:0] hdr_row_q;
@@ -362,7 +396,7 @@ module stream_in #(
   logic       frame_first_band;
   logic       frame_last_band;
   logic       seam_band;
-  logic       parity_band;
+  logic [1:0] set_band;
   logic [1:0] header_rows;
 
   // the header starts in the cycle that opens the band, so that a band
@@ -370,7 +404,7 @@ module stream_in #(
   assign frame_first_band = band_open_q ? band_frame_first_q : head.frame_first;
   assign frame_last_band = band_open_q ? band_frame_last_q : head.frame_last;
   assign seam_band = band_open_q ? band_seam_q : head.seam;
-  assign parity_band = band_open_q ? band_parity_q : head.parity;
+  assign set_band = band_open_q ? band_set_q : head.set;
   assign header_rows = ~frame_first_band ? 2'd1 : seam_band ? 2'd2 : 2'd3;
   assign header_done = hdr_row_q == header_rows;
 
@@ -385,7 +419,7 @@ module stream_in #(
   assign hdr_hold = frame_first_band & (hdr_row_q == header_rows - 2'd2);
   assign hdr_dual = frame_first_band & (hdr_row_q == header_rows - 2'd1);
   assign hdr_last = frame_last_band & ~band_closing_q;
-  assign hdr_parity = parity_band;
+  assign hdr_set = set_band;
   assign hdr_fire = hdr_valid & hdr_ready;
 
   // column x needs min(x/8 + 2, 128) coarse pairs of its band's pass
@@ -419,7 +453,8 @@ module stream_in #(
       band_frame_last_q <= 1'b0;
       band_seam_q <= 1'b0;
       band_seam_next_q <= 1'b0;
-      band_parity_q <= 1'b0;
+      band_set_q <= 2'd0;
+      band_top_set_q <= 2'd0;
       band_closing_q <= 1'b0;
       hdr_beat_q <= '0;
       hdr_row_q <= '0;
@@ -436,7 +471,8 @@ module stream_in #(
         band_frame_last_q <= head.frame_last;
         band_seam_q <= head.seam;
         band_seam_next_q <= 1'b0;
-        band_parity_q <= head.parity;
+        band_set_q <= head.set;
+        band_top_set_q <= head.seam ? band_set_q : head.set;
         band_closing_q <= 1'b0;
       end
 
@@ -475,7 +511,7 @@ module stream_in #(
           band_frame_first_q <= 1'b0;
           band_frame_last_q <= 1'b0;
           band_seam_q <= 1'b0;
-          band_parity_q <= ~band_parity_q;
+          band_top_set_q <= band_set_q;
           band_closing_q <= 1'b1;
           hdr_beat_q <= '0;
           hdr_row_q <= '0;
@@ -502,6 +538,8 @@ module stream_in #(
   logic [8*LANES-1:0] stage2_density_q;
   logic               stage1_seam_q;
   logic               stage2_seam_q;
+  logic [1:0]         stage1_top_set_q;
+  logic [1:0]         stage2_top_set_q;
   logic               decided_q;
   logic               stage1_clk;
   logic               stage2_clk;
@@ -509,7 +547,7 @@ module stream_in #(
 
   assign slot_tag.valid = take_column;
   assign slot_tag.column = column_q;
-  assign slot_tag.parity = band_parity_q;
+  assign slot_tag.set = band_set_q;
   assign slot_tag.first = band_frame_first_q;
   assign slot_tag.closing = band_closing_q;
   assign slot_density = zero_source ? '0 : head.data;
@@ -543,9 +581,11 @@ module stream_in #(
     if (rst_sync) begin
       stage1_tag_q <= '0;
       stage1_seam_q <= 1'b0;
+      stage1_top_set_q <= 2'd0;
     end else begin
       stage1_tag_q <= slot_tag;
       stage1_seam_q <= band_seam_q;
+      stage1_top_set_q <= band_top_set_q;
     end
     stage1_density_q <= slot_density;
   end
@@ -554,9 +594,11 @@ module stream_in #(
     if (rst_sync) begin
       stage2_tag_q <= '0;
       stage2_seam_q <= 1'b0;
+      stage2_top_set_q <= 2'd0;
     end else begin
       stage2_tag_q <= stage1_tag_q;
       stage2_seam_q <= stage1_seam_q;
+      stage2_top_set_q <= stage1_top_set_q;
     end
     stage2_density_q <= stage1_density_q;
   end
@@ -566,6 +608,7 @@ module stream_in #(
   tag_t               lane_tag_q [LANES];
   tag_t               lane_tag_mid_q [1:LANES-1];
   logic               lane0_seam_q;
+  logic [1:0]         lane0_set_q;
   logic [8*LANES-1:0] lane0_density_q;
 
   always_ff @(posedge lane_clk) begin
@@ -573,9 +616,11 @@ module stream_in #(
       lane_tag_q <= '{default: '0};
       lane_tag_mid_q <= '{default: '0};
       lane0_seam_q <= 1'b0;
+      lane0_set_q <= 2'd0;
     end else begin
       lane_tag_q[0] <= stage2_tag_q;
       lane0_seam_q <= stage2_seam_q;
+      lane0_set_q <= stage2_top_set_q;
       for (int r = 1; r < LANES; r++) begin
         lane_tag_mid_q[r] <= lane_tag_q[r-1];
         lane_tag_q[r] <= lane_tag_mid_q[r];
@@ -600,15 +645,17 @@ module stream_in #(
   end
 
   // In a seam band lane 0 carries the closing frame's last row, so it is
-  // tagged as a closing lane, and the other lanes as a first band.
+  // tagged as a closing lane with the set of the frame's last band, and the
+  // other lanes as a first band.
   for (genvar r = 0; r < LANES; r++) begin : g_tag
     assign lane_valid[r] = lane_tag_q[r].valid;
     assign lane_column[10*r +: 10] = lane_tag_q[r].column;
-    assign lane_parity[r] = lane_tag_q[r].parity;
     if (r == 0) begin : g_top
+      assign lane_set[2*r +: 2] = lane0_set_q;
       assign lane_first[r] = lane_tag_q[r].first & ~lane0_seam_q;
       assign lane_closing[r] = lane_tag_q[r].closing | lane0_seam_q;
     end else begin : g_inner
+      assign lane_set[2*r +: 2] = lane_tag_q[r].set;
       assign lane_first[r] = lane_tag_q[r].first;
       assign lane_closing[r] = lane_tag_q[r].closing;
     end
