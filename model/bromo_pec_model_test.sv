@@ -466,7 +466,7 @@ module bromo_pec_model_test;
   endfunction
 
   // a seam against the same frames sent apart: lane 0 of the seam band is the closing band's lane 0 under the
-  // seam band's kernel, lanes 1 to 7 are the first band's
+  // closing frame's last kernel, lanes 1 to 7 are the first band's
   task automatic seam_case(int bands_before, int bands_after);
     int density_before[][];
     int coarse_before[][];
@@ -512,21 +512,21 @@ module bromo_pec_model_test;
     end
     expect_value({name, " carried row 0 and row N+1"}, carried_differences, 0);
 
-    // kernels differ in every field; the closing band apart uses the seam band's
+    // kernels differ in every field, committed between the frames; the closing band apart takes no commit
     kernel_before = random_taps();
     kernel_after = random_taps();
     for (int b = 0; b < bands_before; b++) begin
       seam_sets.push_back(kernel_before);
       plain_sets.push_back(kernel_before);
     end
-    plain_sets.push_back(kernel_after);
+    plain_sets.push_back(kernel_before);
     for (int b = 0; b <= bands_after; b++) begin
       seam_sets.push_back(kernel_after);
       plain_sets.push_back(kernel_after);
     end
     compute_frames(seam, seam_sets);
     compute_frames(plain, plain_sets);
-    expect_value({name, " last row under the seam band's kernel"}, seam.frames[0].model.taps[bands_before] == kernel_after, 1);
+    expect_value({name, " last row under the last band's kernel"}, seam.frames[0].model.taps[bands_before] == kernel_before, 1);
 
     seam_band = 0;
     lane_zero_differences = 0;
@@ -559,26 +559,26 @@ module bromo_pec_model_test;
                  (bands_before + bands_after + 1) * COLUMNS - 1);
     expect_value({name, " output bands"}, seam.output_base(2), bands_before + bands_after + 1);
 
-    // the closing frame's own kernel would change lane 0; coarse taps of the seam band would not
+    // the seam band's kernel would change lane 0; coarse taps of the seam band would not
     begin
       tap_set_t mixed;
       int changed;
       int unchanged;
       frame_model m;
       m = seam.frames[0].model;
-      m.taps[bands_before] = kernel_before;
+      m.taps[bands_before] = kernel_after;
       m.compute();
       changed = 0;
       for (int x = 0; x < COLUMNS; x++)
         if (seam.frames[1].output_beat(0, x)[3:0] != plain.frames[0].output_beat(bands_before, x)[3:0]) changed++;
-      mixed = kernel_after;
-      mixed.coarse_tap = kernel_before.coarse_tap;
+      mixed = kernel_before;
+      mixed.coarse_tap = kernel_after.coarse_tap;
       m.taps[bands_before] = mixed;
       m.compute();
       unchanged = 0;
       for (int x = 0; x < COLUMNS; x++)
         if (seam.frames[1].output_beat(0, x)[3:0] != plain.frames[0].output_beat(bands_before, x)[3:0]) unchanged++;
-      expect_value({name, " lane 0 moves with the seam band's fine taps and coefficients"}, changed > 0, 1);
+      expect_value({name, " lane 0 moves with the fine taps and coefficients of its band's set"}, changed > 0, 1);
       expect_value({name, " lane 0 ignores the seam band's coarse taps"}, unchanged, 0);
     end
   endtask
