@@ -217,11 +217,15 @@ the time (R18 to R24).
        committed for the new frame also applies to the closing frame's
        last row, and no commit time avoids it.
      - Medium
-     - Stated in the specification, with the way to avoid it (close the
-       frame and commit once the closing band has started). Giving lane 0
-       the previous band's set would need a third tap set, which is not
-       built.
-     - ``seams``: commits just before and just after a seam band
+     - A third kernel set, selected by a 2-bit set index in place of the
+       band-parity bit. Lane 0 of a seam band or a closing band carries the
+       index of the frame's last band, and a closing band takes no commit.
+       A start never loads a set in use, because at most one earlier band
+       is in the pipeline (Implementation plan, section Pipeline).
+     - ``seams``: a commit just before a seam band, its base factor about
+       half the previous kernel's. ``kernel_writes``: a commit waiting when
+       a closing band starts. ``frame_end``: a commit while a closing band
+       runs
    * - R19
      - The throughput text still counted a closing band and three coarse
        passes, so the goal failed by definition.

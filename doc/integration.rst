@@ -72,9 +72,10 @@ frame's coarse row 0 into the header of each frame's last band and sets
 interface*, section Input stream). A frame followed by idle input is
 closed instead, which costs a closing band and about 300 cycles before the
 next frame's first column. A source that holds ``s_axis_tuser[1]`` through
-a one-band frame asks for a seam. The last row of a frame before a seam
-uses the next frame's kernel, so a kernel change that must not touch it
-needs a closed frame.
+a one-band frame asks for a seam. A kernel committed between two frames
+applies to the whole of the next frame, whether or not a seam joins them,
+because a frame's last row is computed with the kernel of its own last
+band.
 
 Power
 -----
