@@ -90,3 +90,13 @@ involves a macro is an estimate.
      - 0
      - 61,331
      - 30,431 (die)
+   * - :doc:`r08_kernel_sets`
+     - b6a59f8
+     - Sign-off with three kernel sets, SIGNOFF PASS
+     - +48.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 61,277
+     - 30,431 (die)
