@@ -137,7 +137,8 @@ Second review
 A second review of the plan worked five more cases through it, R13 to
 R17. R16 changed the architecture, so the frame seam that fixes it was
 reviewed in turn, by reading the changed specification against the RTL of
-the time (R18 to R24).
+the time (R18 to R24). The third kernel set that answered R18 was reviewed
+the same way (R25).
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +271,14 @@ the time (R18 to R24).
      - Each case stated in the Input stream and Frames and malformed
        streams sections.
      - ``malformed``
+   * - R25
+     - The band start that takes a commit was defined as the acceptance of
+       the band's first beat, but after a band shortened by an early
+       ``s_axis_tlast`` the start waits until the band two before it has
+       left the pipeline, without limit under output backpressure. A
+       commit in that wait goes to the waiting band, where the
+       specification sent it to the next one.
+     - Medium
+     - The specification defines a band start as the moment ``BAND_COUNT``
+       counts it and states when that lags the first beat. No RTL change.
+     - Not covered by a run: no bench run commits during such a wait

@@ -480,9 +480,14 @@ pending copy is loaded into the set that the band uses, and bit 0 of
 ``KERNEL_COMMIT`` returns to 0. A band that starts with no commit waiting
 uses the same values as the band before it. Every stage that works on a band's pixels, and the coarse passes that
 its header triggers, uses the band's set, while a stage working on the
-previous band keeps its own. A band starts when its first beat is accepted
-on ``s_axis``, and a closing band when the last column beat of the band
-before it is accepted.
+previous band keeps its own. A band starts when ``BAND_COUNT`` counts it.
+That is when its first beat is accepted on ``s_axis``, and for a closing
+band when the last column beat of the band before it is accepted, unless
+two earlier bands are still in the pipeline then. This happens only after a
+band shortened by an early ``s_axis_tlast``, and the start then waits until
+the last output beat of the band two before it has left on ``m_axis``, for
+as long as ``m_axis_tready`` holds it. A commit that completes in that wait
+is used by the waiting band.
 
 A commit that completes on AHB before a band other than a closing band
 starts is used from that band on. The order is free for a commit whose transfer overlaps a band start,
