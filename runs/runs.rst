@@ -100,3 +100,13 @@ involves a macro is an estimate.
      - 0
      - 61,277
      - 30,431 (die)
+   * - :doc:`r09_clean_signoff`
+     - d6429e5
+     - Clean rebuild and sign-off, SIGNOFF PASS
+     - +48.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 61,277
+     - 30,431 (die)
