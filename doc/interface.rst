@@ -469,7 +469,7 @@ outstanding at a time.
 Taps and coefficients
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tap and coefficient registers are double-buffered. A write goes to a
+The tap and coefficient registers are buffered. A write goes to a
 pending copy that reads back at once and has no effect on the pipeline. A
 kernel is a set of taps and coefficients that is used whole. It is loaded
 into the pending copy by any number of writes and then committed by
