@@ -182,6 +182,12 @@ $(FLOW_DIR)/reports/m7_reservation.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/bromo_
 	    laypnr -exit scripts/check_m7_reservation.tcl,$(FLOW_DIR)/logs/m7_reservation.log)
 	@mv $@.new $@
 
+$(FLOW_DIR)/reports/cell_count.rpt: $(FLOW_DIR)/final.odb scripts/cell_count.tcl
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) REPORT=$(abspath $@).new \
+	    laypnr -exit scripts/cell_count.tcl,$(FLOW_DIR)/logs/cell_count.log)
+	@mv $@.new $@
+	@cat $@
+
 $(FLOW_DIR)/reports/vt_share.rpt: $(FLOW_DIR)/final.odb scripts/vt_share.tcl flow/settings.tcl
 	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) REPORT=$(abspath $@).new \
 	    laypnr -exit scripts/vt_share.tcl,$(FLOW_DIR)/logs/vt_share.log)
@@ -279,7 +285,7 @@ $(FLOW_DIR)/reports/eqcheck.rpt: $(FLOW_DIR)/eq.sha256
 	@grep -h 'Verdict' $(EQ_DIR)/eqcheck.log > $@
 
 .PHONY: synth floorplan floorplan-ir place placed-timing check-floorplan check-floorplan-fault eqcheck flow-clean
-.PHONY: cts global-route detail-route fill extract gds views clock-report routed-clock-report routed-timing check-m7 check-vt
+.PHONY: cts global-route detail-route fill extract gds views clock-report routed-clock-report routed-timing check-m7 check-vt cell-count
 .PHONY: check-m7-fault check-vt-fault loop-slack-fault clock-report-fault
 synth: $(SYNTH_DIR)/bromo_pec.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -301,6 +307,7 @@ routed-clock-report: $(FLOW_DIR)/reports/routed_clock_report.rpt
 routed-timing: $(FLOW_DIR)/reports/routed_timing.rpt
 check-m7: $(FLOW_DIR)/reports/m7_reservation.rpt
 check-vt: $(FLOW_DIR)/reports/vt_share.rpt
+cell-count: $(FLOW_DIR)/reports/cell_count.rpt
 check-m7-fault: $(FLOW_DIR)/reports/m7_fault.rpt
 check-vt-fault: $(FLOW_DIR)/reports/vt_fault.rpt
 loop-slack-fault: $(FLOW_DIR)/reports/loop_fault.rpt
