@@ -45,7 +45,7 @@ ci-cdc-fault: cdc-stress-fault
 # must fail.
 .PHONY: layout routed-checks fault-checks signoff
 layout: gds views
-routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt scan-shift
+routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt scan-shift cell-count
 fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault scan-shift-fault \
               cdc-stress-fault
 
