@@ -1,4 +1,7 @@
 module coarse_convolver #(
+  // only 8 is supported: the coarse unit takes one coarse row and forms
+  // one result a band, and lane r blends with weight r/8, which holds only
+  // while a band spans exactly one coarse row of eight
   parameter int LANES = 8
 ) (
   input  logic                   clk,
