@@ -25,7 +25,7 @@ Sizes
      - Derivation
    * - ``LANES``
      - 8
-     - Rows per band and per input beat
+     - Rows per band and per input beat, fixed (see below)
    * - Band width
      - 1024 columns
      - Four gain banks of 256 columns
@@ -46,10 +46,70 @@ Sizes
      - 1024 columns and 16 or 32 header beats, against a limit of 1071
 
 The lane count was planned at 8 from an estimate of about 5,000 cells a
-lane and 10,000 shared. The coarse unit's row schedule (one new coarse row
-and one new coarse result a band within a frame) holds only at 8 lanes, because
-a band of 8 rows then spans exactly one coarse row. The trial synthesis
-count and the decision are recorded in the run records.
+lane and 10,000 shared, and it stays at 8. The streams carry one column of
+eight rows a beat, and the first synthesis at 8 lanes (51,814 cells at
+commit 261f96a, run r01) came nearest the planned 50,000. Seven lanes came
+nearer only at placement, and only by an estimate (about 47,700 against
+53,249 placed cells) that lies within its own error.
+
+``LANES`` is not a free parameter, because the coarse unit works at 8
+lanes only. It takes one coarse row and forms one result a band, and lane
+``r`` blends the two coarse results above and below it with weight
+``r``/8. Both hold only while a band spans exactly one coarse row of eight.
+A 6- or 10-lane derivative would have to change the following:
+
+- The coarse pass schedule. A band of 6 rows crosses a coarse row boundary
+  in three bands of four, and a band of 10 rows in every band and sometimes
+  twice, so the sequencer must run zero, one or two passes a band and the
+  header must carry as many coarse rows.
+- The vertical weights. The weight of a pixel is ``(y+1) mod 8`` of its
+  absolute row, which equals the lane number only at 8 lanes. Lanes of one
+  band can then lie in different coarse rows, so each lane must select its
+  own pair of results instead of copying the window of the lane above.
+- The header beats. A coarse row of 128 bytes is 16 beats of 64 bits. At
+  ``8*LANES`` bits a beat it is not a whole number of beats at 6 or 10
+  lanes, so the header format must be redefined.
+- The gain word, ``12*LANES`` of the 128 bits of a gain bank word (120 at
+  10 lanes), and the stream widths, which already follow ``LANES``.
+
+The reference model has been compared with a row-by-row reference at 6, 8
+and 10 lanes. The RTL has been run at 8 lanes only.
+
+Measured size
+~~~~~~~~~~~~~
+
+The block has grown past the planned 50,000 cells for function that the
+specification needs and for what layout adds. The synthesized counts below
+are from the sign-off runs named, and the placed count is split by the step
+that added each cell (``make cell-count``, run r08's routed block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Commit, run
+     - Cause
+   * - First synthesis
+     - 51,814
+     - 261f96a, r01
+     - Eight lanes, the first RTL freeze
+   * - Frame seam
+     - 53,572
+     - d768378, r06
+     - A second header row of 1,024 flip-flops, the three-result FIFO and
+       lane 0's error copy (review finding R16)
+   * - Third kernel set
+     - 54,339
+     - b6a59f8, r08
+     - A set index for each pixel and the select among three tap sets
+       (review finding R18)
+   * - Placed and routed
+     - 61,277
+     - b6a59f8, r08
+     - 54,272 synthesized cells after repair, 4,512 hold buffers, 1,798
+       setup, slew and port buffers, 689 clock tree buffers and 6 scan
+       output inverters. Taps, fillers and the macros are left out.
 
 Units
 -----
@@ -406,13 +466,15 @@ The AHB read data is registered in ``hclk``.
 Floorplan
 ---------
 
-The first estimate is 50,000 cells of about 7,500 um2 with scan and
-7,032 um2 of macros, so the core is about 27,400 um2 at 53% utilization,
-near 203 by 135 um at 1.5 to 1. The outline is computed by the floorplan
-script from the synthesized area and is fixed at RTL freeze. Its width is a
-multiple of 0.192 um (three M7 tracks of 0.064 um), so that the reserved
-tracks of abutted copies line up when copies are placed on a 0.192 um grid
-in x.
+The first estimate was 50,000 cells of about 7,500 um2 with scan and
+7,032 um2 of macros, so a core of about 27,400 um2 at 53% utilization, near
+203 by 135 um at 1.5 to 1. The outline is computed by the floorplan script
+from the synthesized area and is fixed at RTL freeze. At the second freeze
+it came to 214.272 by 142.020 um (30,431 um2, see RTL freeze), and the
+block as measured (run r08) fills it at 53.5% after synthesis and 61,277
+placed cells after routing. Its width is a multiple of 0.192 um (three M7
+tracks of 0.064 um), so that the reserved tracks of abutted copies line up
+when copies are placed on a 0.192 um grid in x.
 
 All seven macros stand along the south edge in data-flow order, flush with
 the edge, on the manufacturing grid and unrotated (R0 or MY), because their
