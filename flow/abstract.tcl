@@ -34,14 +34,44 @@ proc um {value} {
     format %.3f [expr {$value / double($dbu)}]
 }
 
+# supply pins
+# the chip feeds the block from above, so the supply pins keep only their
+# shapes on the top supply layer. the rails and straps below stay under the
+# obstructions, where no chip wire can reach them from the side.
+set top_level 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getRoutingLevel] > $top_level} {
+                set top_level [[$sbox getTechLayer] getRoutingLevel]
+                set supply_layer [[$sbox getTechLayer] getName]
+            }
+        }
+    }
+}
+
 set handle [open $blocked]
 set lines [split [read $handle] "\n"]
 close $handle
 set out [open $::env(LEF) w]
 set in_obs 0
 set skip 0
+set supply_pin 0
 foreach line $lines {
-    set word [lindex [regexp -all -inline {\S+} $line] 0]
+    set words [regexp -all -inline {\S+} $line]
+    set word [lindex $words 0]
+    if {$word eq "PIN"} {
+        set supply_pin 0
+    } elseif {$word eq "USE" && [lindex $words 1] in {POWER GROUND}} {
+        set supply_pin 1
+    } elseif {$supply_pin && $word eq "LAYER"} {
+        set skip [expr {[lindex $words 1] ne $supply_layer}]
+        if {$skip} continue
+    } elseif {$supply_pin && $word eq "END"} {
+        set skip 0
+        if {[llength $words] == 2} { set supply_pin 0 }
+    }
     if {$word eq "OBS"} {
         set in_obs 1
     } elseif {$in_obs && $word eq "END"} {
