@@ -43,16 +43,79 @@ carries no block wiring. The block is used unrotated; a mirrored copy keeps
 the reservation only if its width stays a whole number of track periods,
 which it does.
 
+Pins
+----
+
 Density pins are on the west edge and dose pins on the east edge, on M4
-and M5. AHB, interrupt, clock, reset and scan pins are on the north edge,
-on M5. No pin is on M7.
+and M6. AHB, interrupt, clock, reset and scan pins are on the north edge,
+on M5. No signal pin is on M7, and the supply pins VDD and VSS are the M9
+straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Layers
+   * - ``s_axis_*``
+     - west
+     - M4, M6
+   * - ``m_axis_*``
+     - east
+     - M4, M6
+   * - ``ahb_*``, ``irq``
+     - north
+     - M5
+   * - ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+     - north
+     - M5
+   * - ``scan_en``, ``scan_in*``, ``scan_out*``
+     - north
+     - M5
+
+The pin placer puts each west or east pin on whichever of M4 and M6 has a
+free track at its position, so both layers occur on those edges.
 
 Clocks and resets
 -----------------
 
 ``clk`` and ``hclk`` are asynchronous. The Liberty views carry the clock
 insertion of each tree, so the chip balances its own clock distribution to
-the block's clock pins against them.
+the block's clock pins against them. The earliest and latest arrival at the
+block's registers below are those of the views for an ideal edge at the
+clock pin. The port budgets of the specification count from the mean
+arrival at the registers, which is given for a clock pin driven by
+BUFx4_ASAP7_75t_L, the driver that the block's constraints assume (routed
+block of the hand-off build, timed with its SPEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean, budgets count from (ps)
+   * - ``clk``
+     - SS
+     - 182.02
+     - 222.22
+     - 222.81
+   * - ``clk``
+     - FF
+     - 109.64
+     - 136.73
+     - 132.43
+   * - ``hclk``
+     - SS
+     - 55.16
+     - 59.72
+     - 70.14
+   * - ``hclk``
+     - FF
+     - 35.49
+     - 38.74
+     - 43.03
 
 ``rst_n`` is asynchronous at the pin and may fall and rise at any time,
 and either reset may be applied alone. ``hresetn`` must be released on an

@@ -403,6 +403,19 @@ leave from registers, so the 400 ps density budget leaves about 500 ps for
 the input register's path and the 500 ps dose budget leaves about 400 ps.
 The AHB read data is registered in ``hclk``.
 
+The Liberty views are held to the routed block at every port group. A
+one-instance wrapper of each view is timed with the block's own port
+budgets, launched and captured at the mean clock arrival that the
+integration notes give, and its worst setup and hold slack at each group
+must match the block's, timed with its SPEF, within 2 ps. Both sides use
+the same netlist, parasitics and corner, so a faithful view differs only
+by the interpolation of its tables, whose slew indices lie 40 to 80 ps
+apart, and by the mean arrival, which the notes give to 0.01 ps. Over a
+span that short the arcs are close to linear, and interpolation moves a
+port delay by well under 1 ps, so 2 ps leaves room for both while still
+exposing a view that loses the 5% derate of a 200 ps clock tree (about
+10 ps).
+
 Floorplan
 ---------
 

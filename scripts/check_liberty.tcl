@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] port_groups.tcl]
+source [file join [file dirname [info script]] doc_tables.tcl]
+
+set report [open $::env(REPORT) w]
+set faults 0
+proc verdict {item ok detail} {
+    upvar #0 report report faults faults corner corner
+    set line [format "%-4s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $item/$corner $detail]
+    puts $line
+    puts $report $line
+    if {!$ok} { incr faults }
+}
+
+# clock insertion in the integration notes
+set insertion {}
+foreach row [doc_table $::env(INTEGRATION) Clock] {
+    lassign $row clock row_corner earliest latest mean
+    dict set insertion $clock $row_corner [list $earliest $latest $mean]
+}
+
+# clock insertion in the view
+# the earliest and latest arrival at the registers, for an ideal edge at the
+# clock pin, are the first entries of the clock tree arcs
+set handle [open $::env(LIB)]
+set library [read $handle]
+close $handle
+foreach clock {clk hclk} {
+    set found {}
+    set at [string first "pin(\"$clock\")" $library]
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set start [string first "timing_type : $kind;" $library $at]
+        if {$at < 0 || $start < 0 || ![regexp -start $start {cell_rise\([^)]*\) \{\s*values\("([^,"]+)} $library -> value]} {
+            set value none
+        }
+        lappend found $value
+    }
+    lassign $found earliest latest
+    if {![dict exists $insertion $clock $corner]} {
+        verdict insertion/$clock 0 "no row for $clock at $corner in the integration notes"
+        continue
+    }
+    lassign [dict get $insertion $clock $corner] table_earliest table_latest
+    set same [expr {[string is double -strict $earliest] && [string is double -strict $latest] &&
+                    abs($earliest - $table_earliest) < 0.006 && abs($latest - $table_latest) < 0.006}]
+    verdict insertion/$clock $same "view $earliest to $latest ps, integration notes $table_earliest to $table_latest ps"
+}
+
+# one-instance wrapper
+read_lef $::env(LEF)
+read_liberty $::env(LIB)
+set master [[ord::get_db] findMaster $design]
+set widths {}
+set directions {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set name [$mterm getName]
+    set index -1
+    regexp {^(.*)\[(\d+)\]$} $name -> name index
+    dict set directions $name [string tolower [$mterm getIoType]]
+    dict set widths $name [expr {max($index, [expr {[dict exists $widths $name] ? [dict get $widths $name] : -1}])}]
+}
+set wrapper [file rootname $::env(REPORT)]_wrapper.v
+set handle [open $wrapper w]
+puts $handle "module ${design}_wrapper ("
+puts $handle [join [lmap {name direction} $directions {
+    set top [dict get $widths $name]
+    format "    %s %s%s" $direction [expr {$top >= 0 ? "\[$top:0\] " : ""}] $name
+}] ",\n"]
+puts $handle ");"
+puts $handle "    $design u_block ("
+puts $handle [join [lmap name [dict keys $directions] { format "        .%s(%s)" $name $name }] ",\n"]
+puts $handle "    );"
+puts $handle "endmodule"
+close $handle
+read_verilog $wrapper
+link_design ${design}_wrapper
+
+# the block's constraints, with the port budgets counted from the mean clock
+# arrival at the registers that the integration notes give. each clock gets
+# a virtual twin with that arrival as its source latency, which launches and
+# captures at the ports, because the view's check arcs already hold the tree.
+# the view already carries the block's derates, so they are not set again.
+proc at_mean_arrival {clock} {
+    list -clock ${clock}_ports
+}
+set handle [open $::env(MODE_SDC)]
+set lines [split [read $handle] "\n"]
+close $handle
+set constraints {}
+foreach line $lines {
+    if {[regexp {^\s*source\s} $line]} continue
+    lappend constraints $line
+    if {[regexp {^\s*create_clock\s.*-name\s+(\S+)\s.*-period\s+(\S+)} $line -> clock period]} {
+        lappend constraints "create_clock -name ${clock}_ports -period $period"
+        lappend constraints "set_clock_latency -source [lindex [dict get $insertion $clock $corner] 2] \[get_clocks ${clock}_ports\]"
+    } elseif {[regexp {^\s*set_clock_uncertainty\s.*\[get_clocks (\w+)\]} $line -> clock]} {
+        lappend constraints [string map [list "\[get_clocks $clock\]" "\[get_clocks ${clock}_ports\]"] $line]
+    } elseif {[regexp {^\s*set_(max_delay|false_path)\s.*\[get_clocks} $line]} {
+        lset constraints end [regsub -all {\[get_clocks (\w+)\]} $line {[get_clocks {\1 \1_ports}]}]
+    }
+}
+set view_sdc [file rootname $::env(REPORT)]_wrapper.sdc
+set handle [open $view_sdc w]
+puts $handle [join $constraints "\n"]
+close $handle
+read_sdc $view_sdc
+set_propagated_clock [get_clocks {clk hclk}]
+
+# slack at each port group against the routed block's
+# the tolerance is derived in the plan, section Timing budgets
+set tolerance 2.0
+set block_slacks {}
+set handle [open $::env(BLOCK_SLACK)]
+foreach line [split [string trim [read $handle]] "\n"] {
+    lassign [split $line "\t"] group direction check slack
+    if {$group eq "clock"} {
+        dict set block_means $direction $slack
+    } else {
+        dict set block_slacks "$group $direction $check" $slack
+    }
+}
+close $handle
+
+# mean arrival at the block's registers, with the constraints' driver on the
+# clock port, against the integration notes
+foreach clock {clk hclk} {
+    set table_mean [lindex [dict get $insertion $clock $corner] 2]
+    set block_mean [expr {[dict exists $block_means $clock] ? [dict get $block_means $clock] : "none"}]
+    verdict mean_arrival/$clock [expr {[string is double -strict $block_mean] && abs($block_mean - $table_mean) < 0.006}] \
+        "block $block_mean ps, integration notes $table_mean ps"
+}
+set view_slacks [port_slacks]
+dict for {key block_slack} $block_slacks {
+    lassign $key group direction check
+    set view_slack [expr {[dict exists $view_slacks $key] ? [dict get $view_slacks $key] : "none"}]
+    if {$block_slack eq "none" || $view_slack eq "none"} {
+        set ok [expr {$block_slack eq $view_slack}]
+        set detail "block $block_slack, view $view_slack"
+    } else {
+        set difference [expr {$view_slack - $block_slack}]
+        set ok [expr {abs($difference) <= $tolerance}]
+        set detail [format "block %.1f ps, view %.1f ps, difference %+.1f ps" $block_slack $view_slack $difference]
+    }
+    verdict $check/$group/$direction $ok $detail
+}
+
+close $report
+if {$faults} {
+    puts "Liberty view: $faults FAIL"
+    exit 1
+}
+puts "Liberty view: pass"
