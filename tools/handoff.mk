@@ -1,0 +1,96 @@
+HANDOFF_DIR ?= build/handoff
+MODES := func shift
+
+# the constraints of each mode, written for the routed block in a session of
+# its own. both corners are loaded, so that the register named for each port
+# delay lies near the mean arrival at either.
+$(VIEW_DIR)/bromo_pec_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef constraints/bromo_pec_%.sdc flow/mode_constraints.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_DIR)
+	$(call run_logged,env $(LAYOUT_ENV) CORNERS='SS FF' MODE_SDC=$(abspath constraints/bromo_pec_$*.sdc) OUT=$(abspath $@) \
+	    laypnr -exit flow/mode_constraints.tcl,$(FLOW_DIR)/logs/view_sdc_$*.log)
+
+MODE_SDCS = $(foreach mode,$(MODES),$(VIEW_DIR)/bromo_pec_$(mode).sdc)
+
+# the hand-off folder and its manifest, rewritten on every call so that the
+# manifest names the commit of the checkout that collected it
+HANDOFF_SOURCES = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(VIEWS) $(MODE_SDCS)
+
+.PHONY: handoff
+handoff: $(HANDOFF_SOURCES)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@cp $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/bromo_pec.odb
+	@cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/bromo_pec.def
+	@cp $(VIEW_DIR)/bromo_pec.gds $(VIEW_DIR)/bromo_pec.lef $(VIEW_DIR)/bromo_pec_SS.lib $(VIEW_DIR)/bromo_pec_FF.lib \
+	    $(VIEW_DIR)/bromo_pec.v $(VIEW_DIR)/bromo_pec.spef $(MODE_SDCS) $(HANDOFF_DIR)/
+	@commit=$$(git rev-parse HEAD); \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit (working tree differs from it)"; fi; \
+	entry() { printf '%s\t%s\t%s\t%s\t%s\n' "$$1" "$$2" "$$3" "$$commit" "$$(sha256sum $(HANDOFF_DIR)/$$1 | cut -d' ' -f1)"; }; \
+	{ printf 'file\tcontent\tcorner\tcommit\tsha256\n'; \
+	  entry bromo_pec.odb "routed database after fill, in laypnr's format" all; \
+	  entry bromo_pec.def "routed design after fill, DEF" all; \
+	  entry bromo_pec.gds "layout merged with the kit's cells, fakeram cells empty" all; \
+	  entry bromo_pec.lef "abstract, every layer to M7 blocked but the reserved M7 tracks" all; \
+	  entry bromo_pec_SS.lib "timing model of the routed block, func mode" "SS, 0.63 V, 100 C"; \
+	  entry bromo_pec_FF.lib "timing model of the routed block, func mode" "FF, 0.77 V, 0 C"; \
+	  entry bromo_pec.v "routed netlist without tap and fill cells" all; \
+	  entry bromo_pec.spef "extracted parasitics" "one RC set for every corner"; \
+	  entry bromo_pec_func.sdc "func mode constraints written for the routed block" all; \
+	  entry bromo_pec_shift.sdc "shift mode constraints written for the routed block" all; \
+	} > $(HANDOFF_DIR)/manifest.tsv
+	@column -t -s '	' $(HANDOFF_DIR)/manifest.tsv | cut -c1-160
+
+# port slack of the routed block with its parasitics, each corner and mode
+# in a session of its own
+VIEW_CORNERS := SS FF
+VIEW_CHECK_DIR = $(FLOW_DIR)/reports/view
+BLOCK_SLACKS = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(VIEW_CHECK_DIR)/block_$(corner)_$(mode).tsv))
+
+$(VIEW_CHECK_DIR)/block_%.tsv: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/port_slack.tcl scripts/port_groups.tcl \
+                               $(foreach mode,$(MODES),constraints/bromo_pec_$(mode).sdc) $(FLOW_COMMON)
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(call run_logged,env $(LAYOUT_ENV) CORNER=$(word 1,$(subst _, ,$*)) DB=$(abspath $(FLOW_DIR)/final.odb) \
+	    SPEF=$(abspath $(FLOW_DIR)/final.spef) MODE_SDC=$(abspath constraints/bromo_pec_$(word 2,$(subst _, ,$*)).sdc) \
+	    OUT=$(abspath $@) laypnr -exit scripts/port_slack.tcl,$(FLOW_DIR)/logs/block_slack_$*.log)
+
+# the Liberty views against the block, at each corner and in each mode
+LIBERTY_CHECK = scripts/check_liberty.tcl scripts/port_groups.tcl scripts/doc_tables.tcl doc/integration.rst flow/settings.tcl
+liberty_env = CORNER=$(1) MODE_SDC=$(abspath constraints/bromo_pec_$(2).sdc) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) \
+              BLOCK_SLACK=$(abspath $(VIEW_CHECK_DIR)/block_$(1)_$(2).tsv) INTEGRATION=$(abspath doc/integration.rst)
+
+$(FLOW_DIR)/reports/liberty_check.rpt: $(BLOCK_SLACKS) $(VIEW_DIR)/bromo_pec_SS.lib $(VIEW_DIR)/bromo_pec_FF.lib \
+                                       $(VIEW_DIR)/bromo_pec.lef $(LIBERTY_CHECK)
+	@rm -f $@.new
+	@status=0; for corner in $(VIEW_CORNERS); do for mode in $(MODES); do \
+	    env $(LAYOUT_ENV) $(call liberty_env,$${corner},$${mode}) LIB=$(abspath $(VIEW_DIR))/bromo_pec_$$corner.lib \
+	        REPORT=$(abspath $(VIEW_CHECK_DIR))/liberty_$${corner}_$$mode.rpt \
+	        laypnr -exit scripts/check_liberty.tcl > $(FLOW_DIR)/logs/liberty_check_$${corner}_$$mode.log 2>&1 || status=1; \
+	    sed "s/^/$$mode /" $(VIEW_CHECK_DIR)/liberty_$${corner}_$$mode.rpt >> $@.new || status=1; \
+	done; done; \
+	grep -E '^\S+ FAIL' $@.new; mv $@.new $@; \
+	echo "Liberty views: $$(grep -c ' pass ' $@) pass, $$(grep -c ' FAIL ' $@) FAIL"; exit $$status
+
+$(FLOW_DIR)/reports/liberty_fault.rpt: $(BLOCK_SLACKS) $(VIEW_DIR)/bromo_pec_SS.lib $(VIEW_DIR)/bromo_pec.lef $(LIBERTY_CHECK) \
+                                       tests/cases/liberty_faults.tcl
+	$(call spoiled_check,tests/cases/liberty_faults.tcl,\
+	    LIB=$(abspath $(VIEW_DIR)/bromo_pec_SS.lib) FAULTY_LIB=$(abspath $(FLOW_DIR)/fault/bromo_pec_SS.lib),\
+	    scripts/check_liberty.tcl,$(call liberty_env,SS,func) LIB=$(abspath $(FLOW_DIR)/fault/bromo_pec_SS.lib),$@)
+
+# the LEF abstract against the layout and the integration notes
+LEF_CHECK = scripts/check_lef.tcl scripts/doc_tables.tcl doc/integration.rst flow/settings.tcl
+
+$(FLOW_DIR)/reports/lef_check.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/bromo_pec.lef $(LEF_CHECK)
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) \
+	    INTEGRATION=$(abspath doc/integration.rst) REPORT=$(abspath $@).new laypnr -exit scripts/check_lef.tcl,$(FLOW_DIR)/logs/lef_check.log)
+	@mv $@.new $@
+
+$(FLOW_DIR)/reports/lef_fault.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/bromo_pec.lef $(LEF_CHECK) tests/cases/lef_faults.tcl
+	$(call spoiled_check,tests/cases/lef_faults.tcl,\
+	    LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) FAULTY_LEF=$(abspath $(FLOW_DIR)/fault/bromo_pec.lef),\
+	    scripts/check_lef.tcl,DB=$(abspath $(FLOW_DIR)/final.odb) LEF=$(abspath $(FLOW_DIR)/fault/bromo_pec.lef) \
+	    INTEGRATION=$(abspath doc/integration.rst),$@)
+
+.PHONY: check-liberty check-liberty-fault check-lef check-lef-fault
+check-liberty: $(FLOW_DIR)/reports/liberty_check.rpt
+check-liberty-fault: $(FLOW_DIR)/reports/liberty_fault.rpt
+check-lef: $(FLOW_DIR)/reports/lef_check.rpt
+check-lef-fault: $(FLOW_DIR)/reports/lef_fault.rpt
