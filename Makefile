@@ -2,6 +2,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include tools/cdc.mk
+include tools/handoff.mk
 
 .DEFAULT_GOAL := flow
 
@@ -45,9 +46,10 @@ ci-cdc-fault: cdc-stress-fault
 # must fail.
 .PHONY: layout routed-checks fault-checks signoff
 layout: gds views
-routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt scan-shift
+routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt scan-shift \
+               check-lef check-liberty
 fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault scan-shift-fault \
-              cdc-stress-fault
+              cdc-stress-fault check-lef-fault check-liberty-fault
 
 # the whole flow to GDS, every check of the sign-off command, then the
 # project's own checks, which run whatever the command found
@@ -92,10 +94,16 @@ $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/4_detail_place.odb scripts/layout_pi
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(FLOW_DIR)) DEF=$(FLOW_DIR)/4_detail_place.def PICTURE=$@ \
 	    WIDTH=1200 HIDE_WIRING=1 openroad -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
 
-doc/images/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
+# the README's picture is drawn by KLayout from the routed DEF, with each
+# cell shaded by its unit
+PYTHON_EXE ?= python3
+PICTURE_LEFS = $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+               $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+doc/images/layout.png: $(FLOW_DIR)/final.def scripts/readme_picture.py flow/settings.tcl
 	@mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(abspath $(FLOW_DIR)) DEF=$(FLOW_DIR)/final.def PICTURE=$@ \
-	    WIDTH=600 openroad -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/readme_picture.log 2>&1
+	$(PYTHON_EXE) scripts/readme_picture.py $(FLOW_DIR)/final.def $@ \
+	    $$(sed -n 's/^set reserved_track_step //p' flow/settings.tcl) $(PICTURE_LEFS)
 
 .PHONY: picture readme-picture
 picture: $(FLOW_DIR)/reports/layout.png
