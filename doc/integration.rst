@@ -84,7 +84,10 @@ insertion of each tree, so the chip balances its own clock distribution to
 the block's clock pins against them. The earliest and latest arrival at the
 block's registers below are those of the views for an ideal edge at the
 clock pin. The port budgets of the specification count from the mean
-arrival at the registers, which is given for a clock pin driven by
+arrival at the registers. In the block's constraints this edge is the
+clock pin of the register nearest the mean, whose early and late arrival
+carry the 5% derate, and the budget edges below are those two arrivals.
+The mean and the budget edges are given for a clock pin driven by
 BUFx4_ASAP7_75t_L, the driver that the block's constraints assume (routed
 block of the hand-off build, timed with its SPEF).
 
@@ -95,27 +98,63 @@ block of the hand-off build, timed with its SPEF).
      - Corner
      - Earliest (ps)
      - Latest (ps)
-     - Mean, budgets count from (ps)
+     - Mean (ps)
+     - Budget edge, early (ps)
+     - Budget edge, late (ps)
    * - ``clk``
      - SS
      - 182.02
      - 222.22
      - 222.81
+     - 203.38
+     - 242.24
    * - ``clk``
      - FF
      - 109.64
      - 136.73
      - 132.43
+     - 122.10
+     - 142.76
    * - ``hclk``
      - SS
      - 55.16
      - 59.72
      - 70.14
+     - 64.41
+     - 75.85
    * - ``hclk``
      - FF
      - 35.49
      - 38.74
      - 43.03
+     - 39.72
+     - 46.36
+
+To time the ports of a copy against the views with the specification's
+budgets, the chip must constrain them as follows:
+
+* Each clock gets a virtual clock of the same period, with the early
+  budget edge as its early source latency and the late edge as its late
+  source latency (``set_clock_latency -source -early`` and ``-late``).
+* The input and output delays of the specification are set against that
+  virtual clock, with the uncertainty of the real clock.
+* The derates of the chip must not reach the copy's arcs, because the
+  views already carry the block's 5% derate in every setup, hold and
+  clock-to-output arc (for example, a derate of 1.0, early and late, on
+  each copy's instance).
+* ``rst_n`` keeps the block's bound in the chip's own constraints
+  (``set_max_delay 1000 -ignore_clock_latency`` from the pin, with
+  ``set_false_path -hold``). The views can't carry a bound without clock
+  latency, so they don't check it.
+
+Timed this way, the views give the slack of the routed block within 4 ps
+at every port group, at SS and FF and in both modes (``make
+check-liberty`` on the hand-off build; the tolerance is derived in
+*Bromo-PEC implementation plan*, section Timing budgets). The block's own
+output slacks include a clock reconvergence credit between the launching
+register and the register that names the budget edge, up to 24.6 ps at
+SS, which a virtual clock can't receive. The chip reading the views is
+therefore pessimistic at the outputs by that credit.
 
 ``rst_n`` is asynchronous at the pin and may fall and rise at any time,
 and either reset may be applied alone. ``hresetn`` must be released on an

@@ -405,16 +405,27 @@ The AHB read data is registered in ``hclk``.
 
 The Liberty views are held to the routed block at every port group. A
 one-instance wrapper of each view is timed with the block's own port
-budgets, launched and captured at the mean clock arrival that the
-integration notes give, and its worst setup and hold slack at each group
-must match the block's, timed with its SPEF, within 2 ps. Both sides use
-the same netlist, parasitics and corner, so a faithful view differs only
-by the interpolation of its tables, whose slew indices lie 40 to 80 ps
-apart, and by the mean arrival, which the notes give to 0.01 ps. Over a
-span that short the arcs are close to linear, and interpolation moves a
-port delay by well under 1 ps, so 2 ps leaves room for both while still
-exposing a view that loses the 5% derate of a 200 ps clock tree (about
-10 ps).
+budgets, launched and captured at the budget edges that the integration
+notes give (the early and late clock arrival at the register that the
+block's port delays name), without derates of its own, since the view's
+arcs carry them. Its worst setup and hold slack at each group must match
+the block's, timed with its SPEF, within 4 ps. The block's output slacks
+are taken without the clock reconvergence credit between the launching
+register and that register, because a virtual clock can't receive it.
+``rst_n`` is left out, because its bound ignores clock latency and the
+view's arcs hold the tree.
+
+Both sides use the same netlist, parasitics and corner, so a faithful
+view differs in two ways. Interpolation in its tables, whose slew indices
+lie 40 to 80 ps apart, moves a port delay by well under 1 ps. The
+constraints' driver on each clock port sees the view's clock pin as one
+lumped capacitance (9.9 fF for ``clk``), where in the block it sees the
+routed net with its resistance, so the clock arrives at the pin later in
+the wrapper. On the paths from ``s_axis_tuser[0]`` and ``s_axis_tlast``
+at SS the driver's delay was 2.3 ps longer early and 3.0 ps longer late.
+The tolerance is the sum, 4 ps. It still exposes a view whose
+clock-to-output arcs lack the 5% derate, which read 4.9 to 21.4 ps better
+than the block at the output groups.
 
 Floorplan
 ---------

@@ -15,8 +15,8 @@ proc verdict {item ok detail} {
 # clock insertion in the integration notes
 set insertion {}
 foreach row [doc_table $::env(INTEGRATION) Clock] {
-    lassign $row clock row_corner earliest latest mean
-    dict set insertion $clock $row_corner [list $earliest $latest $mean]
+    lassign $row clock row_corner earliest latest mean early late
+    dict set insertion $clock $row_corner [list $earliest $latest $mean $early $late]
 }
 
 # clock insertion in the view
@@ -76,11 +76,13 @@ close $handle
 read_verilog $wrapper
 link_design ${design}_wrapper
 
-# the block's constraints, with the port budgets counted from the mean clock
-# arrival at the registers that the integration notes give. each clock gets
-# a virtual twin with that arrival as its source latency, which launches and
-# captures at the ports, because the view's check arcs already hold the tree.
-# the view already carries the block's derates, so they are not set again.
+# the block's constraints, with the port budgets counted from the register
+# that the block's own port delays name. each clock gets a virtual twin,
+# which launches and captures at the ports, with that register's early and
+# late clock arrival from the integration notes as its source latency,
+# because the view's check arcs already hold the tree.
+# the derates are left out, because the view's arcs already carry them and
+# the timer would otherwise apply them to the arcs a second time.
 proc at_mean_arrival {clock} {
     list -clock ${clock}_ports
 }
@@ -89,11 +91,13 @@ set lines [split [read $handle] "\n"]
 close $handle
 set constraints {}
 foreach line $lines {
-    if {[regexp {^\s*source\s} $line]} continue
+    if {[regexp {^\s*(source|set_timing_derate|set sram_cells)\s} $line]} continue
     lappend constraints $line
     if {[regexp {^\s*create_clock\s.*-name\s+(\S+)\s.*-period\s+(\S+)} $line -> clock period]} {
+        lassign [lrange [dict get $insertion $clock $corner] 3 4] early late
         lappend constraints "create_clock -name ${clock}_ports -period $period"
-        lappend constraints "set_clock_latency -source [lindex [dict get $insertion $clock $corner] 2] \[get_clocks ${clock}_ports\]"
+        lappend constraints "set_clock_latency -source -early $early \[get_clocks ${clock}_ports\]"
+        lappend constraints "set_clock_latency -source -late $late \[get_clocks ${clock}_ports\]"
     } elseif {[regexp {^\s*set_clock_uncertainty\s.*\[get_clocks (\w+)\]} $line -> clock]} {
         lappend constraints [string map [list "\[get_clocks $clock\]" "\[get_clocks ${clock}_ports\]"] $line]
     } elseif {[regexp {^\s*set_(max_delay|false_path)\s.*\[get_clocks} $line]} {
@@ -109,41 +113,57 @@ set_propagated_clock [get_clocks {clk hclk}]
 
 # slack at each port group against the routed block's
 # the tolerance is derived in the plan, section Timing budgets
-set tolerance 2.0
+set tolerance 4.0
 set block_slacks {}
 set handle [open $::env(BLOCK_SLACK)]
 foreach line [split [string trim [read $handle]] "\n"] {
-    lassign [split $line "\t"] group direction check slack
+    lassign [split $line "\t"] group direction check slack without
     if {$group eq "clock"} {
-        dict set block_means $direction $slack
+        dict set block_clocks $direction $check $slack
     } else {
-        dict set block_slacks "$group $direction $check" $slack
+        dict set block_slacks "$group $direction $check" [list $slack $without]
     }
 }
 close $handle
 
-# mean arrival at the block's registers, with the constraints' driver on the
+# arrivals at the block's registers, with the constraints' driver on the
 # clock port, against the integration notes
 foreach clock {clk hclk} {
-    set table_mean [lindex [dict get $insertion $clock $corner] 2]
-    set block_mean [expr {[dict exists $block_means $clock] ? [dict get $block_means $clock] : "none"}]
-    verdict mean_arrival/$clock [expr {[string is double -strict $block_mean] && abs($block_mean - $table_mean) < 0.006}] \
-        "block $block_mean ps, integration notes $table_mean ps"
+    foreach item {mean early late} column {2 3 4} {
+        set table_value [lindex [dict get $insertion $clock $corner] $column]
+        set block_value [expr {[dict exists $block_clocks $clock $item] ? [dict get $block_clocks $clock $item] : "none"}]
+        set same [expr {[string is double -strict $block_value] && [string is double -strict $table_value] &&
+                        abs($block_value - $table_value) < 0.006}]
+        verdict ${item}_arrival/$clock $same "block $block_value ps, integration notes $table_value ps"
+    }
 }
+
+# the view against the block's slack without the reconvergence credit
 set view_slacks [port_slacks]
-dict for {key block_slack} $block_slacks {
+dict for {key block_pair} $block_slacks {
     lassign $key group direction check
+    lassign $block_pair block_slack block_slack_plain
     set view_slack [expr {[dict exists $view_slacks $key] ? [dict get $view_slacks $key] : "none"}]
-    if {$block_slack eq "none" || $view_slack eq "none"} {
-        set ok [expr {$block_slack eq $view_slack}]
+    if {$block_slack eq "none" || $block_slack_plain eq "none" || $view_slack eq "none"} {
+        set ok [expr {$block_slack eq $view_slack && $block_slack_plain eq $view_slack}]
         set detail "block $block_slack, view $view_slack"
+    } elseif {![string is double -strict $block_slack_plain]} {
+        set ok 0
+        set detail "block $block_slack ps, no slack without the reconvergence credit"
     } else {
-        set difference [expr {$view_slack - $block_slack}]
+        set difference [expr {$view_slack - $block_slack_plain}]
         set ok [expr {abs($difference) <= $tolerance}]
-        set detail [format "block %.1f ps, view %.1f ps, difference %+.1f ps" $block_slack $view_slack $difference]
+        set detail [format "block %.1f ps, credit %.1f ps, view %.1f ps, difference %+.1f ps" \
+            $block_slack_plain [expr {$block_slack - $block_slack_plain}] $view_slack $difference]
     }
     verdict $check/$group/$direction $ok $detail
 }
+
+# rst_n has a 1 ns bound without clock latency in place of a budget, and
+# the view's arcs hold the clock tree, so the bound is not compared
+set line [format "%-4s %-28s %s" skip bound/rst_n/$corner "1 ns bound without clock latency, which a timing view can't carry; the chip keeps it in its own constraints"]
+puts $line
+puts $report $line
 
 close $report
 if {$faults} {

@@ -1,11 +1,13 @@
-# port groups of the block, the clock ports aside
+# port groups of the block, the clock ports aside. rst_n is left out,
+# because it has a bound without clock latency in place of a budget, which a
+# timing view can't carry.
 set port_groups {
     s_axis {s_axis_*}
     m_axis {m_axis_*}
     ahb {ahb_*}
     irq {irq}
     scan {scan_en scan_in[*] scan_out[*]}
-    resets {rst_n hresetn}
+    resets {hresetn}
 }
 
 # worst setup and hold slack in ps of the paths from each group's inputs and
