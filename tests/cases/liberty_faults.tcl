@@ -1,6 +1,7 @@
 # expect: insertion/hclk
 # expect: setup/irq/output
 # expect: hold/irq/output
+# expect: setup/s_axis/output
 
 set handle [open $::env(LIB)]
 set library [read $handle]
@@ -28,6 +29,30 @@ while {[regexp -indices {cell_(?:rise|fall)\(\w+\) \{\s*values\(([^)]*)\)} $rest
 }
 append slower $rest
 set library [string replace $library $start [expr {$end - 1}] $slower]
+
+# the late clock-to-output arcs of s_axis_tready back to nominal
+set start [string first {pin("s_axis_tready")} $library]
+set end [string first "    pin(" $library [expr {$start + 1}]]
+set nominal {}
+set late 0
+set in_delay 0
+foreach line [split [string range $library $start [expr {$end - 1}]] "\n"] {
+    if {[regexp {^\s*timing\(\) \{} $line]} {
+        set late 1
+    } elseif {[regexp {sdf_cond} $line]} {
+        set late 0
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line]} {
+        set in_delay 1
+    } elseif {$in_delay && [regexp {^\s*\}} $line]} {
+        set in_delay 0
+    } elseif {$in_delay && $late} {
+        set line [join [lmap token [regexp -all -inline {[0-9.]+|[^0-9.]+} $line] {
+            expr {[string is double -strict $token] ? [format %.2f [expr {$token / 1.05}]] : $token}
+        }] ""]
+    }
+    lappend nominal $line
+}
+set library [string replace $library $start [expr {$end - 1}] [join $nominal "\n"]]
 
 set handle [open $::env(FAULTY_LIB) w]
 puts -nonewline $handle $library
