@@ -110,3 +110,6 @@ involves a macro is an estimate.
      - 0
      - 61,277
      - 30,431 (die)
+
+Runs of the checks alone, on a routed block that they did not rebuild,
+have a record but no row: :doc:`r10_liberty_views`.
