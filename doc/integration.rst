@@ -26,7 +26,8 @@ Views
    * - Liberty, SS and FF
      - ``views``
      - Each corner written in a session of its own, from an SDC without
-       driving cells
+       driving cells, and its clock-to-output arcs then derated 5% early
+       and late as the setup and hold arcs already are
    * - Netlist, SPEF, SDC
      - ``views``
      - The routed netlist, its extracted parasitics and the functional
