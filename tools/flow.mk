@@ -194,8 +194,9 @@ $(FLOW_DIR)/reports/vt_share.rpt: $(FLOW_DIR)/final.odb scripts/vt_share.tcl flo
 	@mv $@.new $@
 
 # each check on an input spoiled on purpose must fail, and name every fault
-# that was planted. the arguments are the case, the variables of the case, the
-# check, the variables of the check and the report.
+# that was planted on a failing line of its report. the arguments are the
+# case, the variables of the case, the check, the variables of the check and
+# the report.
 define spoiled_check
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/fault $(FLOW_DIR)/reports
 	env $(LAYOUT_ENV) $(2) laypnr -exit $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $(1))).log 2>&1 \
@@ -203,7 +204,7 @@ define spoiled_check
 	@if env $(LAYOUT_ENV) $(4) REPORT=$(abspath $(5)).new laypnr -exit $(3) > $(FLOW_DIR)/logs/$(notdir $(basename $(5))).log 2>&1; then \
 	    echo "$(notdir $(5)): the check passed a spoiled input" >&2; exit 1; fi
 	@for fault in $$(sed -n 's/^# expect: //p' $(1)); do \
-	    grep -q -- "$$fault" $(5).new || { echo "$(notdir $(5)): the check missed $$fault" >&2; exit 1; }; done
+	    grep -- "$$fault" $(5).new | grep -qE 'FAIL|negative' || { echo "$(notdir $(5)): the check missed $$fault" >&2; exit 1; }; done
 	@mv $(5).new $(5)
 	@echo "$(notdir $(basename $(1))): the check failed on the spoiled input, as it must"
 endef
