@@ -2,47 +2,87 @@ Bromo-PEC integration notes
 ===========================
 
 The data chip carries 16 copies of Bromo-PEC, one for each column group of
-the beam array. Each copy is a hard block built flat from the RTL, with the
-views below. These notes give what the chip must provide and what it may
-rely on.
+the beam array. Each copy is a hard block built flat from the RTL and
+handed over as the views below. These notes give what the chip must provide
+and what it may rely on.
 
 Views
 -----
 
+``make handoff`` builds the block from a clean checkout and collects the
+views into ``build/handoff``, with a manifest (``manifest.tsv``) that gives
+each file's content, corner, the commit it was built from and its sha256.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Make target
-     - Note
-   * - GDS
-     - ``gds``
-     - The fakeram macros appear as empty cells, since the kit ships no
-       layout for them
-   * - LEF abstract
-     - ``views``
-     - Every layer up to M7 is blocked over the die except the reserved M7
-       tracks, which stay open for the chip's band-data bus
-   * - Liberty, SS and FF
-     - ``views``
-     - Each corner written in a session of its own, from an SDC without
-       driving cells, and its clock-to-output arcs then derated 5% early
-       and late as the setup and hold arcs already are
-   * - Netlist, SPEF, SDC
-     - ``views``
-     - The routed netlist, its extracted parasitics and the functional
-       constraints
+   * - File
+     - Content
+     - How it is made
+   * - ``bromo_pec.odb``, ``bromo_pec.def``
+     - Routed database and DEF after fill
+     - The flow's last stage
+   * - ``bromo_pec.gds``
+     - Layout with the kit's cells merged
+     - The routed DEF streamed by KLayout. The fakeram macros are empty
+       cells, since the kit ships no layout for them
+   * - ``bromo_pec.lef``
+     - Abstract
+     - Written from the routed database. Every layer up to M7 is blocked
+       over the die except the reserved M7 tracks, M8 and M9 are blocked
+       over the die, and the supply pins keep only their M9 shapes
+   * - ``bromo_pec_SS.lib``, ``bromo_pec_FF.lib``
+     - Timing models, func mode
+     - Each corner written in a session of its own with the SPEF, from the
+       func constraints without driving cells. The clock-to-output arcs are
+       then derated 5% early and late, as the setup and hold arcs already
+       are
+   * - ``bromo_pec.v``, ``bromo_pec.spef``
+     - Routed netlist and parasitics
+     - Netlist without tap and fill cells; one RC set serves every corner
+   * - ``bromo_pec_func.sdc``, ``bromo_pec_shift.sdc``
+     - Constraints of each mode
+     - Written for the routed block, each port delay against the register
+       clock pin that the block's budgets name
+   * - ``bromo_pec_scan_chains.txt``
+     - Scan chain order
+     - Written when the chains are stitched: chain, clock and flip-flop
+       instance, from scan input to scan output
 
 Placement
 ---------
 
-Copies must be placed on a 0.192 um grid in x. The die width is a multiple
-of 0.192 um, three M7 tracks of 0.064 um, so the reserved tracks of abutted
-copies then fall on one line. Every third M7 track, counted from the first
-track at the block's west edge, is reserved for the chip's band-data bus and
-carries no block wiring. The block is used unrotated; a mirrored copy keeps
-the reservation only if its width stays a whole number of track periods,
-which it does.
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+     - Reason
+   * - Orientation
+     - R0 only
+     - The views and their checks are for R0. A mirrored copy puts the
+       reserved M7 tracks (MY) or the pin tracks (MX) off the grids below
+   * - Origin in x
+     - A multiple of 0.192 um
+     - Three M7 tracks of 0.064 um, so that the reserved tracks of every
+       copy fall on the chip's reserved tracks, and four M5 tracks
+   * - Origin in y
+     - A multiple of 0.270 um, best of 8.640 um
+     - The row height. A multiple of 8.640 um also puts the M4 and M6 pins
+       of the west and east edges on the chip's M4 (0.048 um) and M6
+       (0.064 um) tracks
+   * - Abutment
+     - Allowed on every side
+     - Every shape lies inside the die (214.272 by 142.020 um), in the GDS
+       and in the abstract, whose SIZE is the die
+
+Every third M7 track, counted from the first track at the block's west edge
+(x = 0.016 um), is reserved for the chip's band-data bus and carries no
+block wiring. The tracks are those of the kit's own grid (offset 0.016 um,
+pitch 0.064 um), which the chip must use too. The core's rows stop one row
+short of the south and north edges, so no rail, strap or cell of the block
+reaches its boundary, and the chip needs no spacing from it beyond the
+kit's rules.
 
 Pins
 ----
@@ -77,8 +117,8 @@ straps.
 The pin placer puts each west or east pin on whichever of M4 and M6 has a
 free track at its position, so both layers occur on those edges.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` and ``hclk`` are asynchronous. The Liberty views carry the clock
 insertion of each tree, so the chip balances its own clock distribution to
@@ -157,13 +197,95 @@ register and the register that names the budget edge, up to 24.6 ps at
 SS, which a virtual clock can't receive. The chip reading the views is
 therefore pessimistic at the outputs by that credit.
 
-``rst_n`` is asynchronous at the pin and may fall and rise at any time,
-and either reset may be applied alone. ``hresetn`` must be released on an
-``hclk`` edge and must reach the pin within 900 ps of that edge, the
-budget of the AHB inputs. The
-minimum pulse width of each reset, and the times for which the register
-interface refuses or delays accesses around it, are given in *Bromo-PEC
-interface*, section Resets.
+Port budgets
+------------
+
+Every input is assumed to be driven by BUFx4_ASAP7_75t_L. The budgets count
+from the mean arrival of the port's clock at the block's registers (see
+Clocks), and every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Clock
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+     - Load (fF)
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``
+     - ``clk``
+     - 0.4
+     -
+     -
+   * - ``s_axis_tready``
+     - ``clk``
+     -
+     - 0.4
+     - 4
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - ``clk``
+     -
+     - 0.5
+     - 10
+   * - ``m_axis_tready``
+     - ``clk``
+     - 0.5
+     -
+     -
+   * - AHB inputs, ``hresetn``
+     - ``hclk``
+     - 0.9
+     -
+     -
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
+     - ``hclk``
+     -
+     - 1.0
+     - 10
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, shift mode
+     - ``clk`` at 10 ns
+     - 2.0
+     - 2.0
+     - 10
+   * - ``scan_in[8]``, ``scan_out[8]``, shift mode
+     - ``hclk`` at 10 ns
+     - 2.0
+     - 2.0
+     - 10
+   * - ``rst_n``
+     - none
+     - Bound of 1.0 ns from the pin, without clock latency
+     -
+     -
+
+In func mode ``scan_en`` must be 0. The block's func constraints also time
+the scan ports at a fifth of each period, only so that the flow repairs the
+shift paths, and these are no budgets for the chip.
+
+Resets
+------
+
+``rst_n`` resets the compute side and ``hresetn`` the fabric side, and
+either may be applied alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Rule
+     - Minimum pulse
+   * - ``rst_n``
+     - Asynchronous at the pin, may fall and rise at any time. The chip
+       keeps the 1.0 ns bound above in its own constraints.
+     - 3 ``clk`` periods always act. A shorter pulse acts in full or not
+       at all
+   * - ``hresetn``
+     - Released on an ``hclk`` edge and at the pin within 0.9 ns of it
+     - 1 ``hclk`` cycle
+
+The times for which the register interface refuses or delays accesses
+around either reset are given in *Bromo-PEC interface*, section Resets.
 
 Rasterizer
 ----------
@@ -183,18 +305,54 @@ band.
 Power
 -----
 
-VDD and VSS are fed from above on M9. The drop analysis models the chip's
-bump pads as 16 um squares on a 50 um pitch for each rail, with source
-points on the M9 straps under each pad. The chip's grid must feed the block
-at least that densely. The block's own static drop adds to that of the
-chip grid, so the chip grid's budget is the chip's total less the block's
-measured drop (see the README).
+VDD and VSS are fed from above on M9. The supply pins are the block's M9
+straps, 1.6 um wide on a 5.4 um pitch for each rail, running the full
+height of the die. The abstract blocks M8 and M9 over the die, so the chip
+joins the block only on these straps, and its own M9 over the block must
+lie on them.
+
+The block's drop analysis models the chip's bump pads as 16 um squares on a
+50 um pitch for each rail, with a source point every 2 um along the M9
+straps under each pad. The chip's grid must feed the block at least that
+densely. The limit of 3% of the supply (21 mV at 0.7 V) covers the whole
+path from the bump, so the chip grid's share is what the block's own drop
+leaves. The block's measured drop and the chip's share are in the README's
+targets table.
 
 Scan
 ----
 
-Nine chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 7 on
-``clk`` and chain 8 on ``hclk``. ``scan_en`` enables shifting and opens
-every clock gate. The chains invert at every stage, and an inverter before
-each odd-length chain's output makes every chain pass its data through
-uninverted. ``build/flow/scan_chains.txt`` gives the order of each chain.
+Nine chains run from ``scan_in[n]`` to ``scan_out[n]``. With ``scan_en`` =
+1 both clocks shift at 10 ns, and every clock gate passes its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flip-flops)
+   * - 0 to 7
+     - ``clk``
+     - 1,514 or 1,515
+   * - 8
+     - ``hclk``
+     - 118
+
+Each chain stays on one clock, so it needs no lockup latch. The chains
+invert at every stage, and an inverter before each odd-length chain's
+output makes every chain pass its data through uninverted. The order file
+of the views gives each chain from input to output. The chains are
+stitched by location in layout, so their order changes with every layout.
+
+What the views rest on
+----------------------
+
+- The fakeram macros have typical timing views only. Every path to and
+  from them is timed at SS and FF with the typical view and a 10% derate,
+  so their timing is an estimate. Their layout is empty in the GDS, so no
+  design rule or layout check reaches inside them.
+- The Liberty views hold the block's own 5% derate. The chip's derates must
+  not reach the copies (see Clocks).
+- Only R0 was checked. Flat timing of the chip with 16 copies, the chip's
+  power grid above the block and electromigration (the kit gives no
+  current limits) were not checked.
