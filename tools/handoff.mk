@@ -11,9 +11,12 @@ $(VIEW_DIR)/bromo_pec_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef constr
 
 MODE_SDCS = $(foreach mode,$(MODES),$(VIEW_DIR)/bromo_pec_$(mode).sdc)
 
+# the chain order is written when the chains are stitched
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/3_scan_stitch.odb ;
+
 # the hand-off folder and its manifest, rewritten on every call so that the
 # manifest names the commit of the checkout that collected it
-HANDOFF_SOURCES = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(VIEWS) $(MODE_SDCS)
+HANDOFF_SOURCES = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(VIEWS) $(MODE_SDCS) $(FLOW_DIR)/scan_chains.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_SOURCES)
@@ -22,6 +25,7 @@ handoff: $(HANDOFF_SOURCES)
 	@cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/bromo_pec.def
 	@cp $(VIEW_DIR)/bromo_pec.gds $(VIEW_DIR)/bromo_pec.lef $(VIEW_DIR)/bromo_pec_SS.lib $(VIEW_DIR)/bromo_pec_FF.lib \
 	    $(VIEW_DIR)/bromo_pec.v $(VIEW_DIR)/bromo_pec.spef $(MODE_SDCS) $(HANDOFF_DIR)/
+	@cp $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/bromo_pec_scan_chains.txt
 	@commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit (working tree differs from it)"; fi; \
 	entry() { printf '%s\t%s\t%s\t%s\t%s\n' "$$1" "$$2" "$$3" "$$commit" "$$(sha256sum $(HANDOFF_DIR)/$$1 | cut -d' ' -f1)"; }; \
@@ -36,6 +40,7 @@ handoff: $(HANDOFF_SOURCES)
 	  entry bromo_pec.spef "extracted parasitics" "one RC set for every corner"; \
 	  entry bromo_pec_func.sdc "func mode constraints written for the routed block" all; \
 	  entry bromo_pec_shift.sdc "shift mode constraints written for the routed block" all; \
+	  entry bromo_pec_scan_chains.txt "scan chain order: chain, clock, flip-flop from input to output" all; \
 	} > $(HANDOFF_DIR)/manifest.tsv
 	@column -t -s '	' $(HANDOFF_DIR)/manifest.tsv | cut -c1-160
 
