@@ -88,3 +88,36 @@ sim-4state: $(SIM_CELLS) $(SIM_RTL_LIST)
 	status=$$?; \
 	grep -E '^FAIL|passed, ' $(SIM_DIR)/poppy/$(SIM_4STATE_RUN).log | head -10; \
 	test $$status -eq 0 && test "$$(grep -v '^poppy:' $(SIM_DIR)/poppy/$(SIM_4STATE_RUN).log | tail -1)" = "BENCH PASS"
+
+# unit test of the requantizer at its own ports, four states, against the model's error diffusion
+REQUANT_DIR := $(SIM_DIR)/requant
+REQUANT_SOURCES = model/bromo_pec_model_pkg.sv tests/requant/requantizer_tb.sv rtl/cg_clock_gate.sv rtl/sram_256x32.sv \
+                  tb/macros/fakeram7_256x32.sv $(SIM_CELLS)
+REQUANT_FAULTS := level_clamp error_clamp
+
+# $(1) is the requantizer source, $(2) the log
+requant_run = poppy sim --threads 4 --seed 1 --top requantizer_tb $(REQUANT_SOURCES) $(1) > $(2) 2>&1
+
+.PHONY: requant-test requant-test-fault
+
+requant-test: $(SIM_CELLS)
+	@mkdir -p $(REQUANT_DIR)
+	@$(call requant_run,rtl/requantizer.sv,$(REQUANT_DIR)/requant.log); \
+	status=$$?; \
+	grep -E '^FAIL|levels checked|passed, ' $(REQUANT_DIR)/requant.log | head -12; \
+	test $$status -eq 0 && test "$$(grep -v '^poppy:' $(REQUANT_DIR)/requant.log | tail -1)" = "REQUANT PASS"
+
+# every copy spoiled by tests/cases/requant_faults.tcl must fail, with the message its expect line gives
+requant-test-fault: $(SIM_CELLS) tests/cases/requant_faults.tcl
+	@mkdir -p $(REQUANT_DIR)/fault
+	tclsh tests/cases/requant_faults.tcl rtl/requantizer.sv $(REQUANT_DIR)/fault
+	@for fault in $(REQUANT_FAULTS); do \
+	  log=$(REQUANT_DIR)/fault/$$fault.log; \
+	  if $(call requant_run,$(REQUANT_DIR)/fault/$$fault.sv,$$log); then \
+	    echo "requant-test-fault: the test passed the requantizer without its $$fault" >&2; exit 1; fi; \
+	  grep -q '^REQUANT FAIL' $$log || { echo "requant-test-fault: $$fault ended without REQUANT FAIL" >&2; exit 1; }; \
+	  expect=$$(sed -n "s/^# expect: $$fault: //p" tests/cases/requant_faults.tcl); \
+	  test -n "$$expect" || { echo "requant-test-fault: no expect line for $$fault" >&2; exit 1; }; \
+	  grep -q -- "$$expect" $$log || { echo "requant-test-fault: $$fault failed without '$$expect'" >&2; exit 1; }; \
+	  echo "$$fault: $$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log), as it must"; \
+	done
