@@ -63,7 +63,8 @@
       "+test=saturation",
       "+test=malformed",
       "+test=register_map",
-      "+test=coarse_rows"
+      "+test=coarse_rows",
+      "+test=delayed_start"
     ]
   },
   "spec": "doc/interface.rst",
