@@ -13,7 +13,8 @@ SIM_BIN := $(SIM_DIR)/bench/bromo_pec_tb
 MODEL_TEST_BIN := $(SIM_DIR)/model_test/bromo_pec_model_test
 
 # bench runs, one per plusargs entry of the sign-off configuration
-SIM_RUNS := workload backpressure kernel_writes resets frame_end seams saturation malformed register_map coarse_rows
+SIM_RUNS := workload backpressure kernel_writes resets frame_end seams saturation malformed register_map coarse_rows \
+            delayed_start
 SIM_ARGS_backpressure := +seed=7
 SIM_4STATE_RUN ?= resets
 
@@ -62,6 +63,17 @@ sim: $(SIM_BIN)
 	total=$$(cat $(SIM_DIR)/runs/*.result | sed -n 's/.* in \([0-9]*\) ms.*/\1/p' | awk '{ sum += $$1 } END { print sum }'); \
 	echo "$(words $(SIM_RUNS)) runs, $$failed failed, $$total ms together"; \
 	test $$failed -eq 0
+
+# the delayed_start run with the expectation that every band starts at its first beat must fail on band 2
+.PHONY: bench-fault
+bench-fault: $(SIM_BIN)
+	@mkdir -p $(SIM_DIR)/runs
+	@if $(SIM_BIN) +test=delayed_start +ignore_start_wait +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/runs/delayed_start_fault.log 2>&1; then \
+	  echo "bench-fault: delayed_start passed with the start wait left out of its expectation" >&2; exit 1; fi
+	@grep -q '^BENCH FAIL' $(SIM_DIR)/runs/delayed_start_fault.log || { echo "bench-fault: no BENCH FAIL line" >&2; exit 1; }
+	@grep -q 'frame 0 band 2 beat' $(SIM_DIR)/runs/delayed_start_fault.log || \
+	  { echo "bench-fault: band 2's beats did not differ" >&2; exit 1; }
+	@echo "delayed_start with every start at its first beat: $$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(SIM_DIR)/runs/delayed_start_fault.log), as it must"
 
 $(MODEL_TEST_BIN): model/bromo_pec_model_pkg.sv model/bromo_pec_model_test.sv tools/sim.mk
 	@mkdir -p $(dir $@)
