@@ -50,7 +50,7 @@ ci-requant-fault: requant-test-fault
 layout: gds views
 routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt scan-shift
 fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault scan-shift-fault \
-              cdc-stress-fault requant-test-fault
+              cdc-stress-fault requant-test-fault bench-fault
 
 # the whole flow to GDS, every check of the sign-off command, then the
 # project's own checks, which run whatever the command found
@@ -68,8 +68,8 @@ signoff:
 
 # simulation rules come from tools/sim.mk
 ifeq ($(wildcard tools/sim.mk),)
-.PHONY: sim bench sim-4state requant-test requant-test-fault
-sim bench sim-4state requant-test requant-test-fault:
+.PHONY: sim bench sim-4state requant-test requant-test-fault bench-fault
+sim bench sim-4state requant-test requant-test-fault bench-fault:
 	@echo "$@: tools/sim.mk is missing, so nothing can be simulated" >&2
 	@exit 1
 endif
