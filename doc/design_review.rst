@@ -281,4 +281,6 @@ the same way (R25).
      - Medium
      - The specification defines a band start as the moment ``BAND_COUNT``
        counts it and states when that lags the first beat. No RTL change.
-     - Not covered by a run: no bench run commits during such a wait
+     - ``delayed_start``: a band ended at column 1, the output held from
+       the moment the next band's first beat is taken, and a commit in
+       the wait that this band must use
