@@ -306,6 +306,17 @@ takes about 1040 cycles in which no input is read, and the next first band
 spends about 300 cycles on its coarse passes before its columns start.
 Frames joined by seams therefore stay close to 1040 cycles a band.
 
+Pixels move through the lanes in slots, one slot for every advance of the
+pipeline, and an empty slot when no column is taken. A band's first column
+enters lane 0 at least 16 slots after the previous band's last column,
+whatever the header, the output backpressure or an early ``s_axis_tlast``.
+Each lane clears its carried error in every empty slot. The edge errors of
+a band's last row are written to their memory four columns a word, in the
+slot after the last lane has finished the word, which is 17 slots behind
+lane 0. Lane 0 reads that memory in the slot of every column ``4w+1``. The
+gap between bands therefore puts the last write of a band at least one slot
+before the next band's first read, so a read never meets a waiting write.
+
 The throughput figure (``band_cycles``) is measured in the sustained
 workload of the testbench. It sends three or more frames joined by frame
 seams, one of them of one or two bands, with the input always valid and
@@ -572,6 +583,13 @@ carries 48 header beats), the taps and coefficients (the pending copy
 and every set) and ``KERNEL_COMMIT`` return to their reset values and
 ``BAND_COUNT`` to 0. The gain memory, ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep
 their values.
+
+After ``rst_n`` the next band is always the first band of a frame, which
+takes its carried rows and the errors above lane 0 as zero. Nothing written
+to the line buffer or the edge-error memory before or during the reset
+reaches an output, because each of their words is written again by that
+band before a later band reads it. The first band's columns follow its
+coarse passes, so the lanes see many empty slots before its first pixel.
 
 ``hresetn`` resets the fabric side: ``IRQ_STATUS``, ``IRQ_ENABLE``,
 ``hreadyout`` = 1, ``hresp`` = OKAY and ``irq`` = 0. It must be low for at
