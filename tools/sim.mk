@@ -133,3 +133,49 @@ requant-test-fault: $(SIM_CELLS) tests/cases/requant_faults.tcl
 	  grep -q -- "$$expect" $$log || { echo "requant-test-fault: $$fault failed without '$$expect'" >&2; exit 1; }; \
 	  echo "$$fault: $$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log), as it must"; \
 	done
+
+# The bench with checks bound into the RTL, which the sign-off bench cannot hold because it also runs on netlists.
+# The fault run uses a requantizer whose edge-error reads fall in the slots of the writes.
+CHECKS_DIR := $(SIM_DIR)/checks
+CHECKS_BIN := $(CHECKS_DIR)/work/bromo_pec_tb
+CHECKS_FAULT_BIN := $(CHECKS_DIR)/fault/bromo_pec_tb
+CHECKS_FAULT_RTL = $(patsubst rtl/requantizer.sv,$(CHECKS_DIR)/fault/requantizer.sv,$(SIM_RTL))
+
+$(CHECKS_BIN): $(SIM_SOURCES) tests/checks/bromo_pec_checks.sv $(SIM_RTL_LIST) tools/sim.mk
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) --top-module bromo_pec_tb -Mdir $(dir $@) -o $(notdir $@) $(SIM_SOURCES) \
+	  tests/checks/bromo_pec_checks.sv > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+$(CHECKS_DIR)/fault/requantizer.sv: rtl/requantizer.sv
+	@mkdir -p $(dir $@)
+	sed "s/(dose_column\[0\]\[1:0\] == 2'd1);/(dose_column[0][1:0] == 2'd0);/" $< > $@
+	@! cmp -s $< $@ || { echo "the read slot of the edge-error memory was not moved" >&2; exit 1; }
+
+$(CHECKS_FAULT_BIN): $(SIM_BENCH) $(CHECKS_FAULT_RTL) tests/checks/bromo_pec_checks.sv $(SIM_RTL_LIST) tools/sim.mk
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) --top-module bromo_pec_tb -Mdir $(dir $@) -o $(notdir $@) \
+	  $(SIM_BENCH) $(wildcard tb/macros/*.sv) $(SIM_CELLS) $(CHECKS_FAULT_RTL) \
+	  tests/checks/bromo_pec_checks.sv > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+.PHONY: bench-checks bench-checks-fault
+
+# every bench run passes and no bound check fails
+bench-checks: $(CHECKS_BIN)
+	@mkdir -p $(CHECKS_DIR)/runs
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(CHECKS_DIR)/runs/$$run.log; \
+	  $(CHECKS_BIN) +test=$$run $(SIM_ARGS_$$run) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && grep -q '^bench checks: [0-9]* held, 0 failed' $$log; then result=PASS; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$run: $$result, $$(grep '^bench checks' $$log | tr '\n' ' ')"; \
+	  grep -E '^CHECK FAIL' $$log | head -3; \
+	done; \
+	test $$failed -eq 0
+
+bench-checks-fault: $(CHECKS_FAULT_BIN)
+	@mkdir -p $(CHECKS_DIR)/runs
+	@$(CHECKS_FAULT_BIN) +test=delayed_start +period_ns=$(SIM_PERIOD_NS) > $(CHECKS_DIR)/runs/fault.log 2>&1; \
+	grep -q 'CHECK FAIL.*meets the pending write' $(CHECKS_DIR)/runs/fault.log \
+	  || { echo "bench-checks-fault: no edge-error read met a pending write" >&2; exit 1; }
+	@echo "bench-checks-fault: $$(grep '^bench checks: [0-9]* held' $(CHECKS_DIR)/runs/fault.log), the read met the pending write, as it must"
