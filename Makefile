@@ -13,12 +13,12 @@ flow: place floorplan-ir placed-timing check-floorplan
 # sign-off, the model's self-test, the flow through placement with its
 # floorplan check and that check's fault run, the placed netlist against the
 # RTL, the early sign-off run on the placed design, the register crossing's
-# stress test and the requantizer's unit test, each with its fault run. every
-# step runs, and
+# stress test, the requantizer's unit test and the bench's bound checks, each
+# with its fault run. every step runs, and
 # the last line counts the steps that passed and failed.
 SIGNOFF_CONFIG ?= signoff/bromo_pec.toml
 CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early \
-            ci-cdc ci-cdc-fault ci-requant ci-requant-fault
+            ci-cdc ci-cdc-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
@@ -42,6 +42,8 @@ ci-cdc: cdc-stress
 ci-cdc-fault: cdc-stress-fault
 ci-requant: requant-test
 ci-requant-fault: requant-test-fault
+ci-checks: bench-checks
+ci-checks-fault: bench-checks-fault
 
 # the routed block with its hand-off views, and the project's own checks of
 # it. each check is also run once on an input spoiled on purpose, where it
@@ -50,7 +52,7 @@ ci-requant-fault: requant-test-fault
 layout: gds views
 routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt scan-shift
 fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault scan-shift-fault \
-              cdc-stress-fault requant-test-fault bench-fault
+              cdc-stress-fault requant-test-fault bench-fault bench-checks-fault
 
 # the whole flow to GDS, every check of the sign-off command, then the
 # project's own checks, which run whatever the command found
@@ -63,13 +65,13 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_LOG); \
-	$(MAKE) --no-print-directory -k routed-checks fault-checks sim-4state cdc-stress requant-test || status=1; \
+	$(MAKE) --no-print-directory -k routed-checks fault-checks sim-4state cdc-stress requant-test bench-checks || status=1; \
 	exit $$status
 
 # simulation rules come from tools/sim.mk
 ifeq ($(wildcard tools/sim.mk),)
-.PHONY: sim bench sim-4state requant-test requant-test-fault bench-fault
-sim bench sim-4state requant-test requant-test-fault bench-fault:
+.PHONY: sim bench sim-4state requant-test requant-test-fault bench-fault bench-checks bench-checks-fault
+sim bench sim-4state requant-test requant-test-fault bench-fault bench-checks bench-checks-fault:
 	@echo "$@: tools/sim.mk is missing, so nothing can be simulated" >&2
 	@exit 1
 endif
