@@ -48,6 +48,19 @@ module bromo_pec_checks;
   wire band_closing = bromo_pec_tb.dut.u_stream_in.band_closing_q;
   wire band_frame_first = bromo_pec_tb.dut.u_stream_in.band_frame_first_q;
 
+  // errors a row's first pixel takes from the left and from above left
+  wire signed [7:0] left_error [LANES];
+  wire signed [7:0] above_left_error [LANES];
+  wire [LANES-1:0] loop_valid;
+  wire [9:0] loop_column [LANES];
+
+  for (genvar r = 0; r < LANES; r++) begin : g_lane
+    assign left_error[r] = bromo_pec_tb.dut.u_requant.g_lane[r].carry_error_q;
+    assign above_left_error[r] = bromo_pec_tb.dut.u_requant.g_lane[r].above_left_error;
+    assign loop_valid[r] = bromo_pec_tb.dut.u_requant.g_lane[r].valid_q;
+    assign loop_column[r] = bromo_pec_tb.dut.u_requant.g_lane[r].column_q;
+  end
+
   // words written since the last compute reset, by writes outside it
   bit edge_written [256];
   bit line_written [256];
@@ -55,12 +68,17 @@ module bromo_pec_checks;
   int edge_reads_used = 0;
   int line_reads_used = 0;
   int closing_slots = 0;
+  // slots from a band's last edge-error write to the next band's first read
+  longint slot = 0;
+  longint last_write_slot = -1;
+  longint closest_read = -1;
 
   always @(posedge clk) begin
     if (rst_sync) begin
       foreach (edge_written[w]) edge_written[w] = 0;
       foreach (line_written[w]) line_written[w] = 0;
       slots_after_reset = 0;
+      last_write_slot = -1;
     end else begin
       // a read in the slot of a pending write would delay the write, which the sequencer's gap of 16 slots rules out
       if (adv_requant && edge_pending)
@@ -79,14 +97,32 @@ module bromo_pec_checks;
         check(line_written[line_read_address], $sformatf("line-buffer word %0d read for use, not written since reset",
                                                         line_read_address));
       end
-      if (edge_write) edge_written[edge_write_address] = 1;
+      if (edge_read && dose_column[0] == 10'd1 && last_write_slot >= 0
+          && (closest_read < 0 || slot - last_write_slot < closest_read))
+        closest_read = slot - last_write_slot;
+      if (edge_write) begin
+        edge_written[edge_write_address] = 1;
+        last_write_slot = slot;
+      end
+      if (adv_requant) slot++;
       if (line_write) line_written[line_write_address] = 1;
 
-      // a pixel left behind by a reset meets two empty slots before the first pixel of a band
+      // a pixel left behind by a reset is followed by at least 8 empty slots
       if (adv_requant) begin
         if (slots_after_reset < 8)
           check(dose_valid == '0, $sformatf("pixel at the requantizer %0d slots after reset", slots_after_reset));
         slots_after_reset++;
+      end
+
+      // the error left of column 0 and above left of it is 0, whatever an earlier pixel left behind
+      if (adv_requant) begin
+        for (int r = 0; r < LANES; r++) begin
+          if (dose_valid[r] && dose_column[r] == 10'd0)
+            check(above_left_error[r] == 0, $sformatf("lane %0d starts a row with error %0d above left", r,
+                                                      above_left_error[r]));
+          if (loop_valid[r] && loop_column[r] == 10'd0)
+            check(left_error[r] == 0, $sformatf("lane %0d starts a row with error %0d left", r, left_error[r]));
+        end
       end
 
       // a closing lane 3 has zero dose and zero errors around it, so taking it as a row of the frame gives 0 too
@@ -106,6 +142,8 @@ module bromo_pec_checks;
   final begin
     $display("bench checks: %0d edge-error and %0d line-buffer reads in use, %0d closing slots of lane 3",
              edge_reads_used, line_reads_used, closing_slots);
+    $display("bench checks: a band's first edge-error read came %0d slots after the last write before it, at the closest",
+             closest_read);
     $display("bench checks: %0d held, %0d failed", held, failed);
   end
 
