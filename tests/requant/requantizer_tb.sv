@@ -48,7 +48,7 @@ module requantizer_tb;
 
   // Bands as the sequencer sends them: a frame of three bands, a seam band that
   // carries its last row in lane 0 and the next frame's first rows below, one
-  // more band, a closing band, then a one-band frame with its closing band.
+  // more band, a closing band, then the first band of another frame.
   bit band_first[BANDS] = '{1, 0, 0, 0, 0, 0, 1};
   bit band_closing[BANDS] = '{0, 0, 0, 0, 0, 1, 0};
   bit band_seam[BANDS] = '{0, 0, 0, 1, 0, 0, 0};
