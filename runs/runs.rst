@@ -110,3 +110,14 @@ involves a macro is an estimate.
      - 0
      - 61,277
      - 30,431 (die)
+   * - :doc:`r10_mutants`
+     - cf9bac4
+     - Function group of sign-off (design, bench, coverage, mutants, gate
+       simulation), PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -

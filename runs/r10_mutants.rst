@@ -1,0 +1,173 @@
+Surviving mutants, delayed band start and requantizer clamps
+============================================================
+
+Runs r06 and r08 left seven mutants alive in the testbench, each judged
+harmless by reading the RTL only. This run gives each a test or a
+check, adds a bench run for a kernel commit made while a band start waits
+behind the output (review row R25), and tests the requantizer at its own
+ports over the whole Q4.8 range. The sign-off command's function group was
+run on commit cf9bac4 (``signoff run signoff/bromo_pec.toml --only
+function``), on a synthesis and layout that ``make layout`` rebuilt from
+the same RTL.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 41 s
+   PASS  bench        15 of 15 items passed, 118 s
+   PASS  coverage     3 of 3 items passed, 124 s
+   PASS  mutants      2 of 2 items passed, 545 s
+   PASS  gatesim      22 of 22 items passed, 751 s
+
+Survivors
+---------
+
+The draw is unchanged, and the same seven mutants survive the sign-off
+bench. None of them can be caught there. Each changes a port only under a
+condition that the design never lets arise, and the sign-off bench cannot
+watch these conditions because it also runs on the netlists. The checks
+are therefore bound into the RTL and run with every bench run
+(``make bench-checks``). They are simulation checks of the eleven runs,
+not proofs. The general reason for each stands in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 40 24
+
+   * - Mutant
+     - Change
+     - Rests on
+     - Specification
+   * - 19
+     - Line-buffer write not blocked during the compute reset
+       (``fine_convolver.sv:266``)
+     - ``make bench-checks``: every line-buffer word read for use was
+       written after the last reset
+     - Resets
+   * - 20
+     - Lane 3's closing tag stuck at 0 (``stream_in.sv:614``)
+     - ``make bench-checks``: a closing lane 3 has dose 0 and zero errors
+       to its left and above, so its level is 0 either way
+     - Output stream (the closing band has zero density)
+   * - 91
+     - Edge-error write not held back by a read in the same slot
+       (``requantizer.sv:213``)
+     - ``make bench-checks``: no edge-error read meets a pending write.
+       ``make bench-checks-fault`` sees the check fail 1007 times on a
+       requantizer whose reads fall in the write slots
+     - Throughput and flow control (16 slots between bands)
+   * - 93
+     - Lane 2's third fine stage leaves reset valid
+       (``fine_convolver.sv:212``)
+     - ``make bench-checks``: no pixel reaches the requantizer in the first
+       8 slots after a reset, and every row's first pixel takes zero errors
+       from the left and above left
+     - Resets, Throughput and flow control
+   * - 101
+     - Fabric reset hold of two ``hclk`` cycles instead of three
+       (``regs.sv:79``)
+     - Crossing stress test (``make cdc-stress``): a copy of ``regs.sv``
+       with the hold value 3'b110 fails 7 of 8 seeds ("ERROR outside every
+       compute reset"), the design passes 8 of 8
+     - Resets
+   * - 106
+     - Edge-error write not blocked during the compute reset
+       (``requantizer.sv:213``)
+     - ``make bench-checks``: every edge-error word read for use was
+       written after the last reset
+     - Resets
+   * - 108
+     - Seam tag kept when a closing band starts after a one-band frame at a
+       seam (``stream_in.sv:510``)
+     - In part. ``make bench-checks``: every column of a closing band is
+       tagged closing and not first, so lane 0's tags of those columns
+       are the same with the seam tag set. Not checked: the empty slots
+       between the closing band and the next band, which the mutant tags
+       as closing in lane 0
+     - Output stream
+
+Mutant 91 needs lane 0's first read of a band in the slot of the last
+lane's pending write. The last lane's write of word ``w`` falls 17 slots
+behind lane 0's column ``4w+3``, so within a band writes fall on lane 0's
+columns ``4w`` and reads on ``4w+1``. The band sequencer counts 16
+advancing slots after a band's last column before it takes the next
+band's first, whatever the header, an early ``s_axis_tlast`` or the output
+backpressure, so the last write of a band comes at least one slot before
+the next band's first read. The checks measured that distance in every
+run, early ``s_axis_tlast``, back-to-back bands and backpressure among
+them, and it was never below 1 slot, the least that the gap allows.
+
+Mutant 101 was run as a copy of ``regs.sv`` in the crossing stress test
+built by hand into ``build/cdc/probe101``, because the fault target of the
+stress test takes its register block from an old revision. The copy is not
+committed.
+
+Delayed band start
+------------------
+
+The new run ``delayed_start`` ends band 1 at column 1 with an early
+``s_axis_tlast`` and holds ``m_axis_tready`` low from the cycle in which
+band 2's first beat is taken. At that moment 1010 of band 0's 1024 beats
+had left, so band 2's start waits for the last 14. A commit is made in the
+wait. ``KERNEL_COMMIT`` reads 1 and ``BAND_COUNT`` reads 2 during the wait,
+and after the hold band 2 uses the new kernel. The scoreboard now dates
+such a start by the last beat of the band two before it. With that rule
+left out (``+ignore_start_wait``, ``make bench-fault``) the run fails on
+259 checks, band 2's beats among them:
+
+.. code-block:: text
+
+   FAIL at 36177.457 ns: KERNEL_COMMIT read at 36149.185 ns: 00000000, expected      1
+   FAIL at 36177.457 ns: epoch 0 frame 0 band 2 beat 0 at 33781.500 ns: expected 11112111 last 0, got 01101111 last 0
+
+Requantizer clamps
+------------------
+
+``make requant-test`` drives the requantizer alone with seven bands of
+doses (ramps, random doses over 0 to 4095, runs of 4095, whole rows of
+4095 and of 0), two frame starts, a seam band and a closing band, with 30%
+of the slots stalled. It checks every level at the ports and every loop
+error against the model's ``requantize_row``. The fault run writes two
+copies of the requantizer, one without the level clamp and one without the
+error clamp, and each must fail.
+
+.. code-block:: text
+
+   57344 levels checked; doses above 2039: 37724, doses of 4095: 11910; level 15 with error 127: 14953
+   57344 passed, 0 failed
+   level_clamp: 42416 passed, 14928 failed, as it must
+   error_clamp: 12358 passed, 44986 failed, as it must
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r08 (b6a59f8)
+     - This run (cf9bac4)
+   * - Bench runs
+     - 10
+     - 11
+   * - Mutants caught, all and control
+     - 28 of 30, 15 of 20
+     - 28 of 30, 15 of 20
+   * - Survivors with a test or a check
+     - none
+     - 6 of 7, 108 in part
+   * - Coverage, lines and branches
+     - 99.2% and 97.9%
+     - 99.2% and 97.9%
+   * - Requantizer levels above 2039 checked
+     - none
+     - 37,724 doses, 14,953 at level 15 with error 127
+   * - Bench time in the simulator (``make sim``)
+     -
+     - 26.6 s for eleven runs, 0.9 s of them ``delayed_start``
+
+The bench time was measured on the shared machine with a load average of
+about 2.5. No figure of the ten runs before this change was recorded in a
+run, so the table gives none.
+
+What was not run: the layout checks and the rest of sign-off (this run
+changes no RTL), and ``make ci`` as a whole. The bound checks are
+simulation checks of the bench's runs, not equivalence proofs; no
+equivalence proof was tried for any survivor. Mutant 108 keeps a gap in
+its check, stated above.
