@@ -2,8 +2,8 @@ Surviving mutants, delayed band start and requantizer clamps
 ============================================================
 
 Runs r06 and r08 left seven mutants alive in the testbench, each judged
-harmless by reading the RTL only. This run gives each a test or a
-check, adds a bench run for a kernel commit made while a band start waits
+harmless by reading the RTL only. This run gives six of them a test or a
+check and the seventh a check of part of its condition, adds a bench run for a kernel commit made while a band start waits
 behind the output (review row R25), and tests the requantizer at its own
 ports over the whole Q4.8 range. The sign-off command's function group was
 run on commit cf9bac4 (``signoff run signoff/bromo_pec.toml --only
@@ -22,12 +22,13 @@ Survivors
 ---------
 
 The draw is unchanged, and the same seven mutants survive the sign-off
-bench. None of them can be caught there. Each changes a port only under a
-condition that the design never lets arise, and the sign-off bench cannot
-watch these conditions because it also runs on the netlists. The checks
-are therefore bound into the RTL and run with every bench run
-(``make bench-checks``). They are simulation checks of the eleven runs,
-not proofs. The general reason for each stands in the specification.
+bench. Six of them change a port only under a condition inside the block,
+which the sign-off bench cannot watch because it also runs on the
+netlists. Checks of these conditions are therefore bound into the RTL and
+run with every bench run (``make bench-checks``). They are simulation
+checks of the eleven runs, not proofs, and the general reason for each
+stands in the specification. The seventh (101) is caught by the crossing
+stress test.
 
 .. list-table::
    :header-rows: 1
