@@ -110,6 +110,17 @@ involves a macro is an estimate.
      - 0
      - 61,277
      - 30,431 (die)
+   * - :doc:`r11_mutants`
+     - cf9bac4
+     - Function group of sign-off (design, bench, coverage, mutants, gate
+       simulation), PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`.

@@ -13,7 +13,8 @@ SIM_BIN := $(SIM_DIR)/bench/bromo_pec_tb
 MODEL_TEST_BIN := $(SIM_DIR)/model_test/bromo_pec_model_test
 
 # bench runs, one per plusargs entry of the sign-off configuration
-SIM_RUNS := workload backpressure kernel_writes resets frame_end seams saturation malformed register_map coarse_rows
+SIM_RUNS := workload backpressure kernel_writes resets frame_end seams saturation malformed register_map coarse_rows \
+            delayed_start
 SIM_ARGS_backpressure := +seed=7
 SIM_4STATE_RUN ?= resets
 
@@ -63,6 +64,17 @@ sim: $(SIM_BIN)
 	echo "$(words $(SIM_RUNS)) runs, $$failed failed, $$total ms together"; \
 	test $$failed -eq 0
 
+# the delayed_start run with the expectation that every band starts at its first beat must fail on band 2
+.PHONY: bench-fault
+bench-fault: $(SIM_BIN)
+	@mkdir -p $(SIM_DIR)/runs
+	@if $(SIM_BIN) +test=delayed_start +ignore_start_wait +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/runs/delayed_start_fault.log 2>&1; then \
+	  echo "bench-fault: delayed_start passed with the start wait left out of its expectation" >&2; exit 1; fi
+	@grep -q '^BENCH FAIL' $(SIM_DIR)/runs/delayed_start_fault.log || { echo "bench-fault: no BENCH FAIL line" >&2; exit 1; }
+	@grep -q 'frame 0 band 2 beat' $(SIM_DIR)/runs/delayed_start_fault.log || \
+	  { echo "bench-fault: band 2's beats did not differ" >&2; exit 1; }
+	@echo "delayed_start with every start at its first beat: $$(grep -E '^[0-9]+ passed, [0-9]+ failed' $(SIM_DIR)/runs/delayed_start_fault.log), as it must"
+
 $(MODEL_TEST_BIN): model/bromo_pec_model_pkg.sv model/bromo_pec_model_test.sv tools/sim.mk
 	@mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --top-module bromo_pec_model_test -Mdir $(dir $@) -o $(notdir $@) \
@@ -88,3 +100,82 @@ sim-4state: $(SIM_CELLS) $(SIM_RTL_LIST)
 	status=$$?; \
 	grep -E '^FAIL|passed, ' $(SIM_DIR)/poppy/$(SIM_4STATE_RUN).log | head -10; \
 	test $$status -eq 0 && test "$$(grep -v '^poppy:' $(SIM_DIR)/poppy/$(SIM_4STATE_RUN).log | tail -1)" = "BENCH PASS"
+
+# unit test of the requantizer at its own ports, four states, against the model's error diffusion
+REQUANT_DIR := $(SIM_DIR)/requant
+REQUANT_SOURCES = model/bromo_pec_model_pkg.sv tests/requant/requantizer_tb.sv rtl/cg_clock_gate.sv rtl/sram_256x32.sv \
+                  tb/macros/fakeram7_256x32.sv $(SIM_CELLS)
+REQUANT_FAULTS := level_clamp error_clamp
+
+# $(1) is the requantizer source, $(2) the log
+requant_run = poppy sim --threads 4 --seed 1 --top requantizer_tb $(REQUANT_SOURCES) $(1) > $(2) 2>&1
+
+.PHONY: requant-test requant-test-fault
+
+requant-test: $(SIM_CELLS)
+	@mkdir -p $(REQUANT_DIR)
+	@$(call requant_run,rtl/requantizer.sv,$(REQUANT_DIR)/requant.log); \
+	status=$$?; \
+	grep -E '^FAIL|levels checked|passed, ' $(REQUANT_DIR)/requant.log | head -12; \
+	test $$status -eq 0 && test "$$(grep -v '^poppy:' $(REQUANT_DIR)/requant.log | tail -1)" = "REQUANT PASS"
+
+# every copy spoiled by tests/cases/requant_faults.tcl must fail, with the message its expect line gives
+requant-test-fault: $(SIM_CELLS) tests/cases/requant_faults.tcl
+	@mkdir -p $(REQUANT_DIR)/fault
+	tclsh tests/cases/requant_faults.tcl rtl/requantizer.sv $(REQUANT_DIR)/fault
+	@for fault in $(REQUANT_FAULTS); do \
+	  log=$(REQUANT_DIR)/fault/$$fault.log; \
+	  if $(call requant_run,$(REQUANT_DIR)/fault/$$fault.sv,$$log); then \
+	    echo "requant-test-fault: the test passed the requantizer without its $$fault" >&2; exit 1; fi; \
+	  grep -q '^REQUANT FAIL' $$log || { echo "requant-test-fault: $$fault ended without REQUANT FAIL" >&2; exit 1; }; \
+	  expect=$$(sed -n "s/^# expect: $$fault: //p" tests/cases/requant_faults.tcl); \
+	  test -n "$$expect" || { echo "requant-test-fault: no expect line for $$fault" >&2; exit 1; }; \
+	  grep -q -- "$$expect" $$log || { echo "requant-test-fault: $$fault failed without '$$expect'" >&2; exit 1; }; \
+	  echo "$$fault: $$(grep -E '^[0-9]+ passed, [0-9]+ failed' $$log), as it must"; \
+	done
+
+# The bench with checks bound into the RTL, which the sign-off bench cannot hold because it also runs on netlists.
+# The fault run uses a requantizer whose edge-error reads fall in the slots of the writes.
+CHECKS_DIR := $(SIM_DIR)/checks
+CHECKS_BIN := $(CHECKS_DIR)/work/bromo_pec_tb
+CHECKS_FAULT_BIN := $(CHECKS_DIR)/fault/bromo_pec_tb
+CHECKS_FAULT_RTL = $(patsubst rtl/requantizer.sv,$(CHECKS_DIR)/fault/requantizer.sv,$(SIM_RTL))
+
+$(CHECKS_BIN): $(SIM_SOURCES) tests/checks/bromo_pec_checks.sv $(SIM_RTL_LIST) tools/sim.mk
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) --top-module bromo_pec_tb -Mdir $(dir $@) -o $(notdir $@) $(SIM_SOURCES) \
+	  tests/checks/bromo_pec_checks.sv > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+$(CHECKS_DIR)/fault/requantizer.sv: rtl/requantizer.sv
+	@mkdir -p $(dir $@)
+	sed "s/(dose_column\[0\]\[1:0\] == 2'd1);/(dose_column[0][1:0] == 2'd0);/" $< > $@
+	@! cmp -s $< $@ || { echo "the read slot of the edge-error memory was not moved" >&2; exit 1; }
+
+$(CHECKS_FAULT_BIN): $(SIM_BENCH) $(CHECKS_FAULT_RTL) tests/checks/bromo_pec_checks.sv $(SIM_RTL_LIST) tools/sim.mk
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) --top-module bromo_pec_tb -Mdir $(dir $@) -o $(notdir $@) \
+	  $(SIM_BENCH) $(wildcard tb/macros/*.sv) $(SIM_CELLS) $(CHECKS_FAULT_RTL) \
+	  tests/checks/bromo_pec_checks.sv > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+.PHONY: bench-checks bench-checks-fault
+
+# every bench run passes and no bound check fails
+bench-checks: $(CHECKS_BIN)
+	@mkdir -p $(CHECKS_DIR)/runs
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  log=$(CHECKS_DIR)/runs/$$run.log; \
+	  $(CHECKS_BIN) +test=$$run $(SIM_ARGS_$$run) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && grep -q '^bench checks: [0-9]* held, 0 failed' $$log; then result=PASS; \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$run: $$result, $$(grep '^bench checks' $$log | tr '\n' ' ')"; \
+	  grep -E '^CHECK FAIL' $$log | head -3; \
+	done; \
+	test $$failed -eq 0
+
+bench-checks-fault: $(CHECKS_FAULT_BIN)
+	@mkdir -p $(CHECKS_DIR)/runs
+	@$(CHECKS_FAULT_BIN) +test=delayed_start +period_ns=$(SIM_PERIOD_NS) > $(CHECKS_DIR)/runs/fault.log 2>&1; \
+	grep -q 'CHECK FAIL.*meets the pending write' $(CHECKS_DIR)/runs/fault.log \
+	  || { echo "bench-checks-fault: no edge-error read met a pending write" >&2; exit 1; }
+	@echo "bench-checks-fault: $$(grep '^bench checks: [0-9]* held' $(CHECKS_DIR)/runs/fault.log), the read met the pending write, as it must"
