@@ -45,9 +45,36 @@ ci-cdc-fault: cdc-stress-fault
 # must fail.
 .PHONY: layout routed-checks fault-checks signoff
 layout: gds views
-routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt scan-shift
-fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault scan-shift-fault \
-              cdc-stress-fault
+routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt check-boundary scan-shift
+fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault check-boundary-fault \
+              scan-shift-fault cdc-stress-fault
+
+# the GDS and the abstract end exactly at the die, since the chip abuts the
+# block on every side
+PYTHON_EXE ?= python3
+BOUNDARY_INPUTS = $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(VIEW_DIR)/bromo_pec.lef scripts/check_boundary.py
+
+$(FLOW_DIR)/reports/boundary.rpt: $(BOUNDARY_INPUTS)
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/check_boundary.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/final.gds \
+	    --lef $(VIEW_DIR)/bromo_pec.lef --report $@.new
+	@mv $@.new $@
+
+$(FLOW_DIR)/reports/boundary_fault.rpt: $(BOUNDARY_INPUTS) tests/cases/boundary_faults.py
+	@mkdir -p $(dir $@) $(FLOW_DIR)/fault $(FLOW_DIR)/logs
+	$(PYTHON_EXE) tests/cases/boundary_faults.py --gds $(FLOW_DIR)/final.gds --lef $(VIEW_DIR)/bromo_pec.lef \
+	    --faulty-gds $(FLOW_DIR)/fault/boundary.gds --faulty-lef $(FLOW_DIR)/fault/boundary.lef
+	@if $(PYTHON_EXE) scripts/check_boundary.py --def $(FLOW_DIR)/final.def --gds $(FLOW_DIR)/fault/boundary.gds \
+	    --lef $(FLOW_DIR)/fault/boundary.lef --report $@.new > $(FLOW_DIR)/logs/boundary_fault.log 2>&1; then \
+	    echo "$(notdir $@): the check passed a spoiled input" >&2; exit 1; fi
+	@for fault in $$(sed -n 's/^# expect: //p' tests/cases/boundary_faults.py); do \
+	    grep -q -- "FAIL $$fault" $@.new || { echo "$(notdir $@): the check missed $$fault" >&2; exit 1; }; done
+	@mv $@.new $@
+	@echo "boundary_faults: the check failed on the spoiled input, as it must"
+
+.PHONY: check-boundary check-boundary-fault
+check-boundary: $(FLOW_DIR)/reports/boundary.rpt
+check-boundary-fault: $(FLOW_DIR)/reports/boundary_fault.rpt
 
 # the whole flow to GDS, every check of the sign-off command, then the
 # project's own checks, which run whatever the command found

@@ -43,6 +43,11 @@ carries no block wiring. The block is used unrotated; a mirrored copy keeps
 the reservation only if its width stays a whole number of track periods,
 which it does.
 
+Every shape of the block lies inside the die, in the GDS and in the LEF
+abstract, whose SIZE is the die (214.272 by 142.020 um), so copies and
+neighbours may abut the block on every side. No rail, strap or cell of the
+block crosses its boundary.
+
 Density pins are on the west edge and dose pins on the east edge, on M4
 and M5. AHB, interrupt, clock, reset and scan pins are on the north edge,
 on M5. No pin is on M7.

@@ -430,6 +430,14 @@ the deskew and output buffer at the east end, and the register block at
 the north centre under the AHB pins. Macro halos leave room for the hold
 buffers that the fakeram pins need.
 
+The core's rows stop one row (0.27 um) short of the die's south and north
+edges. Rails lie on row boundaries, and the cells of an outer row reach a
+few tens of nm past it, so a core flush with the die would put VSS rails,
+their vias and cell shapes across the boundary of a block that the chip
+abuts. The macros still stand on the die's south edge, below the first
+row. The GDS and the LEF abstract therefore end exactly at the die, and
+``make check-boundary`` holds both to it.
+
 Density pins are on the west edge and dose pins on the east edge, on M4 and
 M6. AHB, interrupt, clocks, resets and scan pins are on the north edge on
 M5. No pin is on M7.
@@ -447,7 +455,9 @@ of 1.6 um, with M4 to M5 connections to the macros' rails. Each rail has an
 M5 strap of 0.12 um every 2.7 um, an M6 strap of 0.288 um every 5.4 um and
 M8 and M9 straps every 5.4 um. The M5 pitch is half the first plan's,
 because the logic power came out well above the estimate below and VSS
-then read 3.4% at the floorplan. M6 to M8
+then read 3.4% at the floorplan. The M5 straps run out to the die's south
+and north edges, because the macros' lowest M4 rails lie below the core's
+first row and meet M5 nowhere else. M6 to M8
 via stacks stand only on free M7 tracks, at most one in each group of three
 tracks, because V6 cuts on two adjacent tracks break the cut spacing.
 

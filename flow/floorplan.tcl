@@ -43,18 +43,20 @@ while {$step % [$row_site getWidth]} {
 }
 set step [expr {$step / double($dbu)}]
 set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
+set core_inset [expr {$core_inset_rows * $row_height}]
 if {[llength $frozen_outline]} {
     lassign $frozen_outline die_width die_height
 } else {
     set die_width [expr {round(sqrt($core_area * $aspect_ratio) / $step) * $step}]
-    set die_height [expr {round($core_area / $die_width / $row_height) * $row_height}]
+    set die_height [expr {(round($core_area / $die_width / $row_height) + 2 * $core_inset_rows) * $row_height}]
 }
-set utilization [expr {($cell_area + $sram_area) / ($die_width * $die_height)}]
+set core_top [expr {$die_height - $core_inset}]
+set utilization [expr {($cell_area + $sram_area) / ($die_width * ($core_top - $core_inset))}]
 puts [format "outline: cells %.1f um2, SRAMs %.1f um2, die %.3f x %.3f um%s, aspect %.3f, utilization %.1f%%" \
           $cell_area $sram_area $die_width $die_height [expr {[llength $frozen_outline] ? " (frozen)" : ""}] \
           [expr {$die_width / $die_height}] [expr {100 * $utilization}]]
 odb::dbDoubleProperty_create $block start_utilization $utilization
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $core_inset $die_width $core_top] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # SRAMs along the south edge
@@ -90,18 +92,27 @@ foreach bank {0 1 2 3} {
     lappend gain_banks [find_sram fakeram_256x128 "^u_scale\\.u_gain_map_$bank\\..*u_macro\$"]
 }
 
+# the SRAMs stand on the die's edge, below the core's first row, which
+# place_macro refuses, so they are placed and fixed through the database
+proc place_sram {inst x y orient} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
 lassign [master_size $line_buffer] line_width line_height
-place_macro -macro_name [$line_buffer getName] -location {0 0} -orientation MY
-place_macro -macro_name [$coarse_rows getName] -location [list 0 [expr {$line_height + $sram_stack_gap}]] -orientation MY
+place_sram $line_buffer 0 0 MY
+place_sram $coarse_rows 0 [expr {$line_height + $sram_stack_gap}] MY
 
 lassign [master_size $edge_errors] edge_width edge_height
-place_macro -macro_name [$edge_errors getName] -location [list [expr {$die_width - $edge_width}] 0] -orientation R0
+place_sram $edge_errors [expr {$die_width - $edge_width}] 0 R0
 
 lassign [master_size [lindex $gain_banks 0]] bank_width bank_height
 set span [expr {4 * $bank_width + 3 * $gain_bank_gap}]
 set bank_x [expr {$line_width + ($die_width - $edge_width - $line_width - $span) / 2}]
 foreach bank $gain_banks {
-    place_macro -macro_name [$bank getName] -location [list [format %.3f $bank_x] 0] -orientation R0
+    place_sram $bank [format %.3f $bank_x] 0 R0
     set bank_x [expr {$bank_x + $bank_width + $gain_bank_gap}]
 }
 

@@ -9,11 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# the M5 straps run out to the die's south edge, since the SRAMs stand
+# below the core's first row and their lowest M4 rails meet M5 nowhere else
 foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M8 $m8_strap M9 $m9_strap] {
     set width [dict get $strap width]
     set pitch [dict get $strap pitch]
     add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
-        -offset [dict get $strap offset] -spacing [expr {$pitch / 2 - $width}]
+        -offset [dict get $strap offset] -spacing [expr {$pitch / 2 - $width}] \
+        {*}[expr {$layer eq "M5" ? "-extend_to_boundary" : ""}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

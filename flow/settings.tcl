@@ -20,6 +20,10 @@ set placed_utilization_ceiling 0.62
 set aspect_ratio 1.5
 set width_step 0.192
 set row_height 0.270
+# the core stands one row inside the die at the south and north edges. the
+# rails lie on row boundaries and the outer cells reach past their rows, so a
+# core flush with the die would put VSS and cell shapes across the boundary.
+set core_inset_rows 1
 set gain_bank_gap 20.0
 # the coarse row store stands this far above the line buffer. its lowest pins
 # sit 48 nm over its edge, and a wire into them breaks the M4 spacing to the
