@@ -4,14 +4,12 @@
 # stages leave that check to the flow's own check of the constraints, which
 # passes exactly those ports and stops on any other. the stages that load the
 # slow and the fast corner let the last checks time the first corner where
-# they name none (STA-1556). the router warns of the rails and M9 straps that
-# reach 9 nm past the die's south and north edges (GRT-0041), which it leaves
-# out of its capacity. the router also notes that no step meets the density
+# they name none (STA-1556). the router notes that no step meets the density
 # rules of M5 in the technology LEF (DRT-9890), because metal fill is left to
 # the chip.
 proc stage_hook {stage} {
     set after_tree [list STA-9764 STA-1556]
-    set routing [concat $after_tree GRT-0041 DRT-9890]
+    set routing [concat $after_tree DRT-9890]
     switch $stage {
         floorplan { check_run {clocked power_grid} }
         floorplan_ir { check_run power_grid }
