@@ -99,9 +99,16 @@ $(FLOW_DIR)/7_detail_route.sha256: FORCE $(FLOW_DIR)/6_global_route.odb
 $(FLOW_DIR)/7_detail_route.odb: $(FLOW_DIR)/7_detail_route.sha256
 	$(call run_logged,env $(LAYOUT_ENV) CORNERS='$(REPAIR_CORNERS)' $(LAYOUT_TOOL) -exit flow/detail_route.tcl,$(FLOW_DIR)/logs/7_detail_route.log)
 
+# repair on extracted parasitics and incremental routing of what it changed
+$(FLOW_DIR)/7_eco.sha256: FORCE $(FLOW_DIR)/7_detail_route.odb
+	$(call content_stamp,$(FLOW_DIR)/7_detail_route.odb $(FLOW_COMMON) flow/eco.tcl $(PLATFORM_DIR)/rcx_patterns.rules,laypnr --version)
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sha256
+	$(call run_logged,env $(LAYOUT_ENV) CORNERS='$(REPAIR_CORNERS)' $(LAYOUT_TOOL) -exit flow/eco.tcl,$(FLOW_DIR)/logs/7_eco.log)
+
 # fillers and the final database, DEF and netlist
-$(FLOW_DIR)/8_fill.sha256: FORCE $(FLOW_DIR)/7_detail_route.odb
-	$(call content_stamp,$(FLOW_DIR)/7_detail_route.odb $(FLOW_COMMON) flow/fill.tcl,laypnr --version)
+$(FLOW_DIR)/8_fill.sha256: FORCE $(FLOW_DIR)/7_eco.odb
+	$(call content_stamp,$(FLOW_DIR)/7_eco.odb $(FLOW_COMMON) flow/fill.tcl,laypnr --version)
 
 $(FLOW_DIR)/8_fill.odb $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/8_fill.sha256
 	$(call run_logged,env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/fill.tcl,$(FLOW_DIR)/logs/8_fill.log)
@@ -279,7 +286,7 @@ $(FLOW_DIR)/reports/eqcheck.rpt: $(FLOW_DIR)/eq.sha256
 	@grep -h 'Verdict' $(EQ_DIR)/eqcheck.log > $@
 
 .PHONY: synth floorplan floorplan-ir place placed-timing check-floorplan check-floorplan-fault eqcheck flow-clean
-.PHONY: cts global-route detail-route fill extract gds views clock-report routed-clock-report routed-timing check-m7 check-vt
+.PHONY: cts global-route detail-route eco fill extract gds views clock-report routed-clock-report routed-timing check-m7 check-vt
 .PHONY: check-m7-fault check-vt-fault loop-slack-fault clock-report-fault
 synth: $(SYNTH_DIR)/bromo_pec.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -292,6 +299,7 @@ eqcheck: $(FLOW_DIR)/reports/eqcheck.rpt
 cts: $(FLOW_DIR)/5_cts.odb
 global-route: $(FLOW_DIR)/6_global_route.odb
 detail-route: $(FLOW_DIR)/7_detail_route.odb
+eco: $(FLOW_DIR)/7_eco.odb
 fill: $(FLOW_DIR)/final.odb
 extract: $(FLOW_DIR)/final.spef
 gds: $(FLOW_DIR)/final.gds

@@ -18,6 +18,7 @@ proc stage_hook {stage} {
         cts { check_run -allow $after_tree {clocked placement power_grid} }
         global_route { check_run -allow $routing {clocked placement power_grid} }
         detail_route { check_run -allow $routing {clocked placement power_grid routed} }
+        eco { check_run -allow $routing {clocked placement power_grid routed} }
         fill { check_run -allow $routing {placement power_grid routed} }
         extract { check_run -allow $routing clocked }
         default { error "no hook for stage $stage" }
