@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 stage_hook fill
-load_stage 7_detail_route
+load_stage 7_eco
 set block [ord::get_db_block]
 
 # fillers
