@@ -24,14 +24,25 @@ proc read_extracted {name} {
 }
 
 proc report_corners {label} {
-    global corners
+    global corners hold_margin
     foreach view_corner $corners {
-        say [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $view_corner \
+        set hold [worst_slack -min -corner $view_corner]
+        say [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps%s" $label $view_corner \
                  [worst_slack -max -corner $view_corner] [total_negative_slack -max -corner $view_corner] \
-                 [worst_slack -min -corner $view_corner] [total_negative_slack -min -corner $view_corner]]
+                 $hold [total_negative_slack -min -corner $view_corner] \
+                 [expr {$hold < $hold_margin ? ", under the hold margin of $hold_margin ps" : ""}]]
     }
     say [format "%s: %d slew, %d capacitance and %d fanout violations" $label [sta::max_slew_violation_count] \
              [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+proc worst_of_corners {side} {
+    global corners
+    set worst 1e30
+    foreach view_corner $corners {
+        set worst [expr {min($worst, [worst_slack $side -corner $view_corner])}]
+    }
+    return $worst
 }
 
 proc cell_states {} {
@@ -60,15 +71,23 @@ set cells_before [cell_states]
 set pins_before [net_pins]
 
 # repair on extracted parasitics
-# hold first, to the margin that the chip needs, then setup and the limits
+# hold first, to the margin that the chip needs, then setup and the limits.
+# each repair runs only where its check misses, because the hold repair also
+# pads ends that meet the margin and would add buffers on every run.
 global_route -start_incremental
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-repair_timing -setup -setup_margin $setup_margin
-repair_design
+if {[worst_of_corners -min] < $hold_margin} {
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+}
+if {[worst_of_corners -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+    repair_design
+}
 
 # changed cells
 set added {}
@@ -124,42 +143,42 @@ dict for {name pins} [net_pins] {
 say [format "eco: %d cells added, %d resized, %d removed, %d moved, %d nets to route again" \
          [dict size $added] [dict size $resized] $removed $moved [dict size $touched]]
 
+# incremental routing of the touched nets
 if {[dict size $touched] == 0} {
     global_route -end_incremental
     say "eco: nothing to repair, the routed database is passed on unchanged"
-    close $report
-    file copy -force $build_dir/7_detail_route.odb $build_dir/7_eco.odb
-    file copy -force $build_dir/7_detail_route.def $build_dir/7_eco.def
-    return
-}
-
-# incremental routing of the touched nets
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+} else {
+    foreach name [dict keys $touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1 \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -verbose 1 \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1]
 
-drt::check_drc -output_file $build_dir/reports/eco_drc.rpt
-set markers 0
-set kinds {}
-foreach category [$block getMarkerCategories] {
-    incr markers [$category getMarkerCount]
-    lappend kinds "[$category getName] [$category getMarkerCount]"
-}
-say "eco: $markers design rule markers after the route[expr {[llength $kinds] ? " ([join $kinds {, }])" : ""}]"
+    drt::check_drc -output_file $build_dir/reports/eco_drc.rpt
+    set markers 0
+    set kinds {}
+    foreach category [$block getMarkerCategories] {
+        incr markers [$category getMarkerCount]
+        lappend kinds "[$category getName] [$category getMarkerCount]"
+    }
+    say "eco: $markers design rule markers after the route[expr {[llength $kinds] ? " ([join $kinds {, }])" : ""}]"
 
-# timing after the repair
-read_extracted 7_eco_after
-report_corners "eco after"
+    read_extracted 7_eco_after
+    report_corners "eco after"
+}
 close $report
 
 check_constraints
 check_srams_legal
 check_supplies
-save_stage 7_eco
+if {[dict size $touched] == 0} {
+    file copy -force $build_dir/7_detail_route.odb $build_dir/7_eco.odb
+    file copy -force $build_dir/7_detail_route.def $build_dir/7_eco.def
+} else {
+    save_stage 7_eco
+}
