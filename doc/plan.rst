@@ -403,13 +403,16 @@ leave from registers, so the 400 ps density budget leaves about 500 ps for
 the input register's path and the 500 ps dose budget leaves about 400 ps.
 The AHB read data is registered in ``hclk``.
 
-Hold is repaired at SS and FF to a margin of 8 ps. Flat timing of the chip
-has read a block's internal hold 4 to 6 ps below the same block timed
+Hold is repaired at SS and FF to a margin of 10 ps. Flat timing of the
+chip has read a block's internal hold 4 to 6 ps below the same block timed
 alone, so the block must keep at least 6 ps in its own sign-off. The
-flow's timing of the routed block and sign-off's also differ by a few ps
-on the same layout (3.2 ps against 3.8 ps at FF for the layout of run r08),
-and 2 ps are added for that. Every repair stage aims at the margin, and the
-post-route repair on extracted parasitics restores what routing took.
+flow's timing of the routed block and sign-off's also differ on the same
+layout, by up to 3.5 ps at FF in run r11 (6.1 ps against 2.6 ps on the
+path from ``scan_in[0]``). Port delays count from the register whose clock
+arrival is nearest the mean, and a session with both corners loaded picks
+one register for both, where sign-off picks one for each corner. 4 ps are
+added for that. Every repair stage aims at the margin, and the post-route
+repair on extracted parasitics restores what routing took.
 
 .. list-table::
    :header-rows: 1
@@ -419,9 +422,9 @@ post-route repair on extracted parasitics restores what routing took.
    * - Loss in the chip's flat timing
      - 6
    * - Flow's timing against sign-off's
-     - 2
+     - 4
    * - Repair margin (``hold_margin``)
-     - 8
+     - 10
    * - Least hold in sign-off, SS and FF
      - 6
 

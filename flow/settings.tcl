@@ -92,12 +92,12 @@ set sram_clock_candidates 12
 # timing repair
 # the repair stages load the slow and the fast corner, so that setup is
 # repaired at SS and hold at both. the hold margin covers the 6 ps by which
-# flat timing of the chip reads a block's hold below the block alone, and 2 ps
+# flat timing of the chip reads a block's hold below the block alone, and 4 ps
 # between the flow's own timing and sign-off's. the stages before routing aim
 # at it too, and the post-route repair restores on extracted parasitics what
 # routing took.
 set setup_margin 0
-set hold_margin 8
+set hold_margin 10
 # the kit's hold buffers fall under the xp pattern of the cells not used, and
 # are freed for hold repair alone. they took a sixth fewer buffers than BUFx2.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
