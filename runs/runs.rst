@@ -110,3 +110,13 @@ involves a macro is an estimate.
      - 0
      - 61,277
      - 30,431 (die)
+   * - :doc:`r11_eco`
+     - 99a68c6
+     - Post-route repair, sign-off timing and layout groups (SIGNOFF PARTIAL)
+     - +28.3
+     - 0
+     - +11.6 (FF)
+     - 1 track (global route)
+     - 0
+     - 64,777
+     - 30,431 (die)
