@@ -6,7 +6,7 @@ report and 3.8 ps in sign-off (run r08), less than the 6 ps that flat
 timing of the chip takes from a block's internal hold. The core also ran
 to the die's south and north edges, so VSS rails, their via stacks and the
 cells of the outer rows reached up to 63 nm past the die, and the router
-warned of it (GRT-0041, 939 times).
+warned 939 times of VSS wires outside the die.
 
 The core now stops one row short of those edges, the M5 straps run out to
 the die so that the SRAMs' lowest M4 rails stay joined, and a new stage
@@ -31,8 +31,6 @@ budgets). The second build uses 10 ps.
 .. code-block:: text
 
    eco before, FF: setup WNS 297.1 ps, TNS 0.0 ps, hold WNS 6.1 ps, TNS 0.0 ps, under the hold margin of 10 ps
-   [INFO RSZ-0046] Found 36 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 1790 hold buffers.
    eco: 1790 cells added, 56 resized, 0 removed, 0 moved, 3689 nets to route again
    eco: 2 design rule markers after the route (PSM 0, Global route 2, DRC 0)
    eco after, FF: setup WNS 297.1 ps, TNS 0.0 ps, hold WNS 12.4 ps, TNS 0.0 ps
@@ -43,8 +41,9 @@ resized cells with every other cell locked (no cell moved), destroyed the
 wires of the 3,689 nets whose pins changed and routed them incrementally,
 in 29 s. The router's checker found no violation. The two markers are the
 global router's congestion markers of the incremental route. The repair
-pads many ends that already meet the margin, so 36 ends below it took
-1,790 hold buffers and FF hold ended 2.4 ps above the margin.
+pads many ends that already meet the margin, so the 36 ends below it took
+1,790 hold buffers (the repair's own messages are in ``tools/``) and FF
+hold ended 2.4 ps above the margin.
 
 Run again on its own result, the first version of the stage added another
 1,480 buffers although no end missed the margin. Each repair now runs only
@@ -122,7 +121,7 @@ the hold margin alone. Its cause has not been isolated.
 
 The boundary check passed on the final GDS and abstract, with the GDS
 bounding box and the LEF SIZE both at 214.272 by 142.020 um, and the
-router gave no GRT-0041 warning. ``make -k routed-checks fault-checks``
+router gave no warning of wires outside the die. ``make -k routed-checks fault-checks``
 passed, and every check failed on its spoiled input.
 
 Not run here: the whole sign-off (DRC, LVS, the function and logic groups
