@@ -48,9 +48,9 @@ abstract, whose SIZE is the die (214.272 by 142.020 um), so copies and
 neighbours may abut the block on every side. No rail, strap or cell of the
 block crosses its boundary. The M5 supply straps, 0.12 um wide every
 1.35 um with VDD and VSS alternating, end exactly on the south and north
-edges, so a copy abutted above or below meets them strap to strap on the
-same nets, and any other neighbour must keep its M5 shapes the layer's
-spacing from those edges.
+edges. A copy abutted above or below at the same x meets them strap to strap on the
+same nets. Any other neighbour must keep its M5 shapes the layer's spacing
+from those edges.
 
 Density pins are on the west edge and dose pins on the east edge, on M4
 and M5. AHB, interrupt, clock, reset and scan pins are on the north edge,
