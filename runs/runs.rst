@@ -122,5 +122,16 @@ involves a macro is an estimate.
      -
      -
 
+   * - :doc:`r12_eco`
+     - 99a68c6
+     - Post-route repair, sign-off timing and layout groups (SIGNOFF PARTIAL)
+     - +28.3
+     - 0
+     - +11.6 (FF)
+     - 1 track (global route)
+     - 0
+     - 64,777
+     - 30,431 (die)
+
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`.
