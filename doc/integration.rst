@@ -79,22 +79,18 @@ Placement
 Every third M7 track, counted from the first track at the block's west edge
 (x = 0.016 um), is reserved for the chip's band-data bus and carries no
 block wiring. The tracks are those of the kit's own grid (offset 0.016 um,
-pitch 0.064 um), which the chip must use too. The core's rows stop one row
-short of the south and north edges, so no rail, strap or cell of the block
-reaches its boundary, and the chip needs no spacing from it beyond the
-kit's rules.
+pitch 0.064 um), which the chip must use too.
+
+The core's rows stop one row short of the south and north edges, so no
+rail or cell of the block reaches its boundary. The M5 supply straps, 0.12
+um wide every 1.35 um with VDD and VSS alternating, end exactly on the
+south and north edges, so that the SRAMs' lowest rails stay joined. A copy
+abutted above or below at the same x meets them strap to strap on the same
+nets. Any other neighbour must keep its M5 shapes the layer's spacing from
+those edges.
 
 Pins
 ----
-
-Every shape of the block lies inside the die, in the GDS and in the LEF
-abstract, whose SIZE is the die (214.272 by 142.020 um), so copies and
-neighbours may abut the block on every side. No rail, strap or cell of the
-block crosses its boundary. The M5 supply straps, 0.12 um wide every
-1.35 um with VDD and VSS alternating, end exactly on the south and north
-edges. A copy abutted above or below at the same x meets them strap to strap on the
-same nets. Any other neighbour must keep its M5 shapes the layer's spacing
-from those edges.
 
 Density pins are on the west edge and dose pins on the east edge, on M4
 and M6. AHB, interrupt, clock, reset and scan pins are on the north edge,
