@@ -30,7 +30,7 @@ proc report_corners {label} {
         say [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps%s" $label $view_corner \
                  [worst_slack -max -corner $view_corner] [total_negative_slack -max -corner $view_corner] \
                  $hold [total_negative_slack -min -corner $view_corner] \
-                 [expr {$hold < $hold_margin ? ", under the hold margin of $hold_margin ps" : ""}]]
+                 [expr {$hold < $hold_margin - 0.05 ? ", under the hold margin of $hold_margin ps" : ""}]]
     }
     say [format "%s: %d slew, %d capacitance and %d fanout violations" $label [sta::max_slew_violation_count] \
              [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
@@ -70,18 +70,66 @@ report_corners "eco before"
 set cells_before [cell_states]
 set pins_before [net_pins]
 
-# repair on extracted parasitics
-# hold first, to the margin that the chip needs, then setup and the limits.
-# each repair runs only where its check misses, because the hold repair also
-# pads ends that meet the margin and would add buffers on every run.
+# hold ends under the margin
+# each end under the margin on the extracted parasitics gets a hold buffer
+# at its own pin, a round at a time. repair_timing would re-estimate every
+# net from the global route instead, and then pad over a thousand ends that
+# the extraction shows above the margin.
+proc hold_misses {} {
+    global corners hold_margin
+    set misses {}
+    foreach view_corner $corners {
+        foreach path [find_timing_paths -path_delay min -corner $view_corner -slack_max [expr {$hold_margin - 0.05}] \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set slack [get_property $path slack]
+            set name [get_full_name $pin]
+            if {![dict exists $misses $name] || $slack < [lindex [dict get $misses $name] 1]} {
+                dict set misses $name [list $pin $slack]
+            }
+        }
+    }
+    return $misses
+}
+
 global_route -start_incremental
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
-if {[worst_of_corners -min] < $hold_margin} {
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use $hold_cells
+set hold_buffer [lindex $hold_cells 0]
+unset_dont_use $hold_cells
+set inserted 0
+set skipped {}
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+    set misses [hold_misses]
+    if {[dict size $misses] == 0} break
+    set count 0
+    dict for {name miss} $misses {
+        lassign $miss pin slack
+        if {[dict exists $skipped $name]} continue
+        set setup [get_property $pin slack_max]
+        if {[get_property $pin is_port] || [get_property $pin is_hierarchical]} {
+            dict set skipped $name "it is a port"
+            continue
+        }
+        if {$setup ne "" && $setup < $hold_buffer_setup_reserve} {
+            dict set skipped $name [format "its setup slack is %.1f ps" $setup]
+            continue
+        }
+        set iterm [$block findITerm $name]
+        set location [lmap value [[$iterm getInst] getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -location $location \
+            -buffer_name eco_hold -net_name eco_hold_net
+        incr count
+    }
+    incr inserted $count
+    say [format "eco hold round %d: %d ends under the margin, %d hold buffers inserted" $round [dict size $misses] $count]
+    if {$count == 0} break
 }
+set_dont_use $hold_cells
+dict for {name reason} $skipped {
+    say "eco hold: $name is left under the margin, since $reason"
+}
+
 if {[worst_of_corners -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
@@ -166,7 +214,9 @@ if {[dict size $touched] == 0} {
         incr markers [$category getMarkerCount]
         lappend kinds "[$category getName] [$category getMarkerCount]"
     }
-    say "eco: $markers design rule markers after the route[expr {[llength $kinds] ? " ([join $kinds {, }])" : ""}]"
+    # the global router's congestion markers stay in the database too, so
+    # each category is named
+    say "eco: $markers markers after the route[expr {[llength $kinds] ? " ([join $kinds {, }])" : ""}]"
 
     read_extracted 7_eco_after
     report_corners "eco after"

@@ -102,6 +102,12 @@ set hold_margin 10
 # are freed for hold repair alone. they took a sixth fewer buffers than BUFx2.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# post-route repair
+# a hold buffer goes only where the end keeps this much setup slack, and at
+# most this many buffers go in a row before an end
+set hold_buffer_setup_reserve 60
+set hold_rounds 4
+
 # scan
 set clk_chains 8
 set scan_row_pitch 3.0
