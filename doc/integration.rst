@@ -135,7 +135,7 @@ clock pin of the register nearest the mean, whose early and late arrival
 carry the 5% derate, and the budget edges below are those two arrivals.
 The mean and the budget edges are given for a clock pin driven by
 BUFx4_ASAP7_75t_L, the driver that the block's constraints assume (routed
-block of the hand-off build, timed with its SPEF).
+block timed with its SPEF).
 
 .. list-table::
    :header-rows: 1
@@ -149,32 +149,32 @@ block of the hand-off build, timed with its SPEF).
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 182.02
-     - 222.22
-     - 222.81
-     - 203.38
-     - 242.24
+     - 190.55
+     - 226.07
+     - 230.63
+     - 212.11
+     - 249.15
    * - ``clk``
      - FF
-     - 109.64
-     - 136.73
-     - 132.43
-     - 122.10
-     - 142.76
+     - 114.45
+     - 143.89
+     - 135.56
+     - 124.50
+     - 146.62
    * - ``hclk``
      - SS
-     - 55.16
-     - 59.72
-     - 70.14
-     - 64.41
-     - 75.85
+     - 53.81
+     - 58.24
+     - 69.43
+     - 63.57
+     - 75.28
    * - ``hclk``
      - FF
-     - 35.49
-     - 38.74
-     - 43.03
-     - 39.72
-     - 46.36
+     - 35.04
+     - 38.23
+     - 42.80
+     - 39.36
+     - 46.22
 
 To time the ports of a copy against the views with the specification's
 budgets, the chip must constrain them as follows:
@@ -195,11 +195,11 @@ budgets, the chip must constrain them as follows:
 
 Timed this way, the views give the slack of the routed block within 4 ps
 at every port group, at SS and FF and in both modes (``make
-check-liberty`` on the hand-off build; the tolerance is derived in
+check-liberty``; the tolerance is derived in
 *Bromo-PEC implementation plan*, section Timing budgets). The block's own
 output slacks include a clock reconvergence credit between the launching
-register and the register that names the budget edge, up to 24.6 ps at
-SS, which a virtual clock can't receive. The chip reading the views is
+register and the register that names the budget edge, up to 10.2 ps,
+which a virtual clock can't receive. The chip reading the views is
 therefore pessimistic at the outputs by that credit.
 
 Port budgets
