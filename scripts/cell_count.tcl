@@ -4,7 +4,7 @@ read_db $::env(DB)
 # instance path), and every later step names its cells by a prefix of its own
 set groups {
     synthesis {_* u_* rst_*}
-    hold      {hold*}
+    hold      {hold* eco_hold*}
     repair    {rebuffer* split* wire* max_* load_slew* input* output*}
     clock     {clkbuf* clkload*}
     scan      {scan_out_inverter*}
