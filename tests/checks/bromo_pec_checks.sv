@@ -48,13 +48,29 @@ module bromo_pec_checks;
   wire band_closing = bromo_pec_tb.dut.u_stream_in.band_closing_q;
   wire band_frame_first = bromo_pec_tb.dut.u_stream_in.band_frame_first_q;
 
+  // interpolation windows, lane 0's loop and the output's closing tag
+  wire adv_coarse = bromo_pec_tb.dut.u_coarse.adv_coarse;
+  wire [LANES-1:0] coarse_valid = bromo_pec_tb.dut.u_coarse.fine_valid;
+  wire [LANES-1:0][9:0] coarse_column = bromo_pec_tb.dut.u_coarse.fine_column;
+  wire signed [7:0] lane0_error_down = bromo_pec_tb.dut.u_requant.g_lane[0].g_down.error_down_q;
+  wire [3:0] lane0_level = bromo_pec_tb.dut.u_requant.g_lane[0].level_q;
+  wire adv_out = bromo_pec_tb.dut.u_stream_out.adv_out_q;
+  wire write_beat = bromo_pec_tb.dut.u_stream_out.write_beat;
+  wire beat_closing = bromo_pec_tb.dut.u_stream_out.beat_closing;
+  wire [LANES-1:0] out_valid = bromo_pec_tb.dut.u_stream_out.out_valid;
+  wire [LANES-1:0] out_closing = bromo_pec_tb.dut.u_stream_out.out_closing;
+  wire [10*LANES-1:0] out_column = bromo_pec_tb.dut.u_stream_out.out_column;
+
   // errors a row's first pixel takes from the left and from above left
   wire signed [7:0] left_error [LANES];
   wire signed [7:0] above_left_error [LANES];
   wire [LANES-1:0] loop_valid;
   wire [9:0] loop_column [LANES];
 
+  wire [LANES-1:0] window_load;
+
   for (genvar r = 0; r < LANES; r++) begin : g_lane
+    assign window_load[r] = bromo_pec_tb.dut.u_coarse.g_lane[r].window_load;
     assign left_error[r] = bromo_pec_tb.dut.u_requant.g_lane[r].carry_error_q;
     assign above_left_error[r] = bromo_pec_tb.dut.u_requant.g_lane[r].above_left_error;
     assign loop_valid[r] = bromo_pec_tb.dut.u_requant.g_lane[r].valid_q;
@@ -72,6 +88,16 @@ module bromo_pec_checks;
   longint slot = 0;
   longint last_write_slot = -1;
   longint closest_read = -1;
+  // column of each lane's last window load since the reset, -1 for none
+  int window_column [LANES];
+  int window_loads = 0;
+  // lane 0's valid, column and closing tag, deskewed like its level
+  bit deskew_valid [2*(LANES-1)];
+  int deskew_column [2*(LANES-1)];
+  bit deskew_closing [2*(LANES-1)];
+  int beats_written = 0;
+  bit lane0_emptied = 0;
+  int empty_slots = 0;
 
   always @(posedge clk) begin
     if (rst_sync) begin
@@ -79,6 +105,8 @@ module bromo_pec_checks;
       foreach (line_written[w]) line_written[w] = 0;
       slots_after_reset = 0;
       last_write_slot = -1;
+      foreach (window_column[r]) window_column[r] = -1;
+      lane0_emptied = 0;
     end else begin
       // a read in the slot of a pending write would delay the write, which the sequencer's gap of 16 slots rules out
       if (adv_requant && edge_pending)
@@ -136,12 +164,58 @@ module bromo_pec_checks;
       // every column of a closing band is tagged as closing and not first
       if (take_column && band_closing)
         check(!band_frame_first, "column of a closing band tagged as a frame's first");
+
+      // A lane copies the window that the lane above loaded for the same column, so a window loaded by a pixel left
+      // over from a reset is replaced before the lane below takes it.
+      if (adv_coarse) begin
+        for (int r = 1; r < LANES; r++) begin
+          if (window_load[r]) begin
+            window_loads++;
+            check(window_column[r-1] == int'(coarse_column[r]),
+                  $sformatf("lane %0d loads the window of column %0d, lane %0d last loaded column %0d", r,
+                            coarse_column[r], r - 1, window_column[r-1]));
+          end
+        end
+        for (int r = 0; r < LANES; r++)
+          if (window_load[r]) window_column[r] = coarse_column[r];
+      end
+
+      // lane 0's tags of an empty slot leave no error and no level behind
+      if (adv_requant && lane0_emptied) begin
+        empty_slots++;
+        check(left_error[0] == 0 && lane0_error_down == 0 && lane0_level == 0,
+              $sformatf("lane 0 after an empty slot: errors %0d %0d, level %0d", left_error[0], lane0_error_down,
+                        lane0_level));
+      end
+      if (adv_requant) lane0_emptied = !loop_valid[0];
+
+      // every beat takes its closing tag from lane 0's pixel of the same column
+      if (write_beat) begin
+        beats_written++;
+        check(deskew_valid[2*(LANES-1)-1] && deskew_column[2*(LANES-1)-1] == int'(out_column[10*LANES-1 -: 10])
+              && deskew_closing[2*(LANES-1)-1] == beat_closing,
+              $sformatf("beat of column %0d closing %0d, lane 0 gave valid %0d column %0d closing %0d",
+                        out_column[10*LANES-1 -: 10], beat_closing, deskew_valid[2*(LANES-1)-1],
+                        deskew_column[2*(LANES-1)-1], deskew_closing[2*(LANES-1)-1]));
+      end
+      if (adv_out) begin
+        for (int k = 2*(LANES-1) - 1; k > 0; k--) begin
+          deskew_valid[k] = deskew_valid[k-1];
+          deskew_column[k] = deskew_column[k-1];
+          deskew_closing[k] = deskew_closing[k-1];
+        end
+        deskew_valid[0] = out_valid[0];
+        deskew_column[0] = out_column[9:0];
+        deskew_closing[0] = out_closing[0];
+      end
     end
   end
 
   final begin
     $display("bench checks: %0d edge-error and %0d line-buffer reads in use, %0d closing slots of lane 3",
              edge_reads_used, line_reads_used, closing_slots);
+    $display("bench checks: %0d window loads below lane 0, %0d beats, %0d slots of lane 0 after an empty one",
+             window_loads, beats_written, empty_slots);
     $display("bench checks: a band's first edge-error read came %0d slots after the last write before it, at the closest",
              closest_read);
     $display("bench checks: %0d held, %0d failed", held, failed);
