@@ -4,13 +4,17 @@ module bromo_pec_checks;
 
   int held = 0;
   int failed = 0;
+  int failures [string];
 
-  function automatic void check(bit condition, string message);
+  // the first five failures of each check are printed
+  function automatic void check(bit condition, string name, string message);
     if (condition) begin
       held++;
     end else begin
       failed++;
-      if (failed <= 20) $display("CHECK FAIL at %0.3f ns: %s", $realtime, message);
+      if (!failures.exists(name)) failures[name] = 0;
+      failures[name]++;
+      if (failures[name] <= 5) $display("CHECK FAIL at %0.3f ns: %s: %s", $realtime, name, message);
     end
   endfunction
 
@@ -110,20 +114,21 @@ module bromo_pec_checks;
     end else begin
       // a read in the slot of a pending write would delay the write, which the sequencer's gap of 16 slots rules out
       if (adv_requant && edge_pending)
-        check(!edge_read, $sformatf("edge-error read of word %0d meets the pending write of word %0d", edge_read_address,
-                                    edge_write_address));
+        check(!edge_read, "read_meets_write",
+              $sformatf("edge-error read of word %0d meets the pending write of word %0d", edge_read_address,
+                        edge_write_address));
 
       // A read serves lane 0 of its own band, or of the next band at column 1021. A first band uses none, and
       // otherwise every word read was written after the reset.
       if (edge_read && (dose_column[0] == 10'd1021 || !dose_first[0])) begin
         edge_reads_used++;
-        check(edge_written[edge_read_address], $sformatf("edge-error word %0d read for use, not written since reset",
-                                                        edge_read_address));
+        check(edge_written[edge_read_address], "edge_unwritten",
+              $sformatf("edge-error word %0d read for use, not written since reset", edge_read_address));
       end
       if (line_read && (lane_column[9:0] == 10'd1022 || !lane_first[0])) begin
         line_reads_used++;
-        check(line_written[line_read_address], $sformatf("line-buffer word %0d read for use, not written since reset",
-                                                        line_read_address));
+        check(line_written[line_read_address], "line_unwritten",
+              $sformatf("line-buffer word %0d read for use, not written since reset", line_read_address));
       end
       if (edge_read && dose_column[0] == 10'd1 && last_write_slot >= 0
           && (closest_read < 0 || slot - last_write_slot < closest_read))
@@ -138,7 +143,8 @@ module bromo_pec_checks;
       // a pixel left behind by a reset is followed by at least 8 empty slots
       if (adv_requant) begin
         if (slots_after_reset < 8)
-          check(dose_valid == '0, $sformatf("pixel at the requantizer %0d slots after reset", slots_after_reset));
+          check(dose_valid == '0, "pixel_after_reset",
+                $sformatf("pixel at the requantizer %0d slots after reset", slots_after_reset));
         slots_after_reset++;
       end
 
@@ -146,24 +152,25 @@ module bromo_pec_checks;
       if (adv_requant) begin
         for (int r = 0; r < LANES; r++) begin
           if (dose_valid[r] && dose_column[r] == 10'd0)
-            check(above_left_error[r] == 0, $sformatf("lane %0d starts a row with error %0d above left", r,
-                                                      above_left_error[r]));
+            check(above_left_error[r] == 0, "row_start_error",
+                  $sformatf("lane %0d starts a row with error %0d above left", r, above_left_error[r]));
           if (loop_valid[r] && loop_column[r] == 10'd0)
-            check(left_error[r] == 0, $sformatf("lane %0d starts a row with error %0d left", r, left_error[r]));
+            check(left_error[r] == 0, "row_start_error",
+                  $sformatf("lane %0d starts a row with error %0d left", r, left_error[r]));
         end
       end
 
       // a closing lane 3 has zero dose and zero errors around it, so taking it as a row of the frame gives 0 too
       if (adv_requant && dose_valid[3] && dose_closing[3]) begin
         closing_slots++;
-        check(dose[3] == 12'd0 && lane2_error == 0 && lane2_prev == 0 && lane3_error == 0,
+        check(dose[3] == 12'd0 && lane2_error == 0 && lane2_prev == 0 && lane3_error == 0, "closing_lane3",
               $sformatf("closing lane 3 at column %0d: dose %0d, errors %0d %0d %0d", dose_column[3], dose[3],
                         lane2_error, lane2_prev, lane3_error));
       end
 
       // every column of a closing band is tagged as closing and not first
       if (take_column && band_closing)
-        check(!band_frame_first, "column of a closing band tagged as a frame's first");
+        check(!band_frame_first, "closing_first", "column of a closing band tagged as a frame's first");
 
       // A lane copies the window that the lane above loaded for the same column, so a window loaded by a pixel left
       // over from a reset is replaced before the lane below takes it.
@@ -171,7 +178,7 @@ module bromo_pec_checks;
         for (int r = 1; r < LANES; r++) begin
           if (window_load[r]) begin
             window_loads++;
-            check(window_column[r-1] == int'(coarse_column[r]),
+            check(window_column[r-1] == int'(coarse_column[r]), "window_source",
                   $sformatf("lane %0d loads the window of column %0d, lane %0d last loaded column %0d", r,
                             coarse_column[r], r - 1, window_column[r-1]));
           end
@@ -183,7 +190,7 @@ module bromo_pec_checks;
       // lane 0's tags of an empty slot leave no error and no level behind
       if (adv_requant && lane0_emptied) begin
         empty_slots++;
-        check(left_error[0] == 0 && lane0_error_down == 0 && lane0_level == 0,
+        check(left_error[0] == 0 && lane0_error_down == 0 && lane0_level == 0, "lane0_empty",
               $sformatf("lane 0 after an empty slot: errors %0d %0d, level %0d", left_error[0], lane0_error_down,
                         lane0_level));
       end
@@ -193,7 +200,7 @@ module bromo_pec_checks;
       if (write_beat) begin
         beats_written++;
         check(deskew_valid[2*(LANES-1)-1] && deskew_column[2*(LANES-1)-1] == int'(out_column[10*LANES-1 -: 10])
-              && deskew_closing[2*(LANES-1)-1] == beat_closing,
+              && deskew_closing[2*(LANES-1)-1] == beat_closing, "beat_closing",
               $sformatf("beat of column %0d closing %0d, lane 0 gave valid %0d column %0d closing %0d",
                         out_column[10*LANES-1 -: 10], beat_closing, deskew_valid[2*(LANES-1)-1],
                         deskew_column[2*(LANES-1)-1], deskew_closing[2*(LANES-1)-1]));
@@ -218,6 +225,7 @@ module bromo_pec_checks;
              window_loads, beats_written, empty_slots);
     $display("bench checks: a band's first edge-error read came %0d slots after the last write before it, at the closest",
              closest_read);
+    foreach (failures[name]) $display("bench checks: %s failed %0d times", name, failures[name]);
     $display("bench checks: %0d held, %0d failed", held, failed);
   end
 
