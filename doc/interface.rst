@@ -208,6 +208,12 @@ lanes 1 to 7 entirely from the new frame (row ``-1`` and its errors are
 taken as 0). If a seam is asked for and no band follows, the last row
 waits for the next band.
 
+Whether a row is outside its frame is decided by each pixel and never by
+an empty slot. An empty slot leaves no carried error and no level in
+lane 0, and ``FRAME_DONE`` takes a band's closing mark from lane 0's pixel
+of the band's last column. Every column of a closing band is marked as
+outside the frame, and none as a first band.
+
 Arithmetic
 ----------
 
@@ -590,6 +596,12 @@ to the line buffer or the edge-error memory before or during the reset
 reaches an output, because each of their words is written again by that
 band before a later band reads it. The first band's columns follow its
 coarse passes, so the lanes see many empty slots before its first pixel.
+No pixel reaches the requantizer in the first eight slots after a reset.
+Between the fine sums and the requantizer, the only state that a pixel
+leaves in its lane is the interpolation window, and each lane loads its
+window from the lane above as that lane loaded it for the same column. A
+lane therefore never uses a window loaded before or during a reset, and
+the carried errors are cleared by the empty slots before the first pixel.
 
 ``hresetn`` resets the fabric side: ``IRQ_STATUS``, ``IRQ_ENABLE``,
 ``hreadyout`` = 1, ``hresp`` = OKAY and ``irq`` = 0. It must be low for at
