@@ -22,7 +22,8 @@ set rtl [lindex $argv 0]
 set folder [lindex $argv 1]
 
 # Each copy makes one checked condition arise. A copy is rewritten only when
-# its text changes, so that the simulator rebuilds only what moved.
+# its text changes, so that the simulator rebuilds only what moved. Input row
+# 2 of a band leaves in lane 3, which is where closing_lane3 puts density.
 set faults {
     read_meets_write requantizer.sv
     {(dose_column[0][1:0] == 2'd1);}
@@ -46,7 +47,7 @@ set faults {
 
     closing_lane3 stream_in.sv
     {assign slot_density = zero_source ? '0 : head.data;}
-    {assign slot_density = zero_source ? (8*LANES)'(32'h8000_0000) : head.data;}
+    {assign slot_density = zero_source ? (8*LANES)'(24'h80_0000) : head.data;}
 
     closing_first stream_in.sv
     "          band_frame_first_q <= 1'b0;\n          band_frame_last_q <= 1'b0;\n"
