@@ -135,27 +135,37 @@ requant-test-fault: $(SIM_CELLS) tests/cases/requant_faults.tcl
 	done
 
 # The bench with checks bound into the RTL, which the sign-off bench cannot hold because it also runs on netlists.
-# The fault run uses a requantizer whose edge-error reads fall in the slots of the writes.
+# Every check must also fail on a copy of the RTL spoiled by tests/cases/checks_faults.tcl.
 CHECKS_DIR := $(SIM_DIR)/checks
 CHECKS_BIN := $(CHECKS_DIR)/work/bromo_pec_tb
-CHECKS_FAULT_BIN := $(CHECKS_DIR)/fault/bromo_pec_tb
-CHECKS_FAULT_RTL = $(patsubst rtl/requantizer.sv,$(CHECKS_DIR)/fault/requantizer.sv,$(SIM_RTL))
+CHECKS_FAULT_DIR := $(CHECKS_DIR)/fault
+CHECKS_FAULTS := $(shell sed -n 's/^# expect: \([a-z0-9_]*\):.*/\1/p' tests/cases/checks_faults.tcl)
+CHECKS_FAULT_BINS := $(foreach case,$(CHECKS_FAULTS),$(CHECKS_FAULT_DIR)/$(case)/obj/bromo_pec_tb)
+# the spoiled copies are compiled without optimization, because ten builds take far longer than their runs
+CHECKS_FAULT_FLAGS := -MAKEFLAGS "OPT=-O0 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 $(CHECKS_BIN): $(SIM_SOURCES) tests/checks/bromo_pec_checks.sv $(SIM_RTL_LIST) tools/sim.mk
 	@mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --top-module bromo_pec_tb -Mdir $(dir $@) -o $(notdir $@) $(SIM_SOURCES) \
 	  tests/checks/bromo_pec_checks.sv > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
 
-$(CHECKS_DIR)/fault/requantizer.sv: rtl/requantizer.sv
+$(CHECKS_FAULT_DIR)/spoiled.stamp: tests/cases/checks_faults.tcl $(SIM_RTL)
 	@mkdir -p $(dir $@)
-	sed "s/(dose_column\[0\]\[1:0\] == 2'd1);/(dose_column[0][1:0] == 2'd0);/" $< > $@
-	@! cmp -s $< $@ || { echo "the read slot of the edge-error memory was not moved" >&2; exit 1; }
+	tclsh tests/cases/checks_faults.tcl rtl $(CHECKS_FAULT_DIR)
+	@touch $@
 
-$(CHECKS_FAULT_BIN): $(SIM_BENCH) $(CHECKS_FAULT_RTL) tests/checks/bromo_pec_checks.sv $(SIM_RTL_LIST) tools/sim.mk
+# a case's spoiled copy stands in for the RTL file of the same name
+$(CHECKS_FAULT_DIR)/%/obj/bromo_pec_tb: $(CHECKS_FAULT_DIR)/spoiled.stamp $(SIM_SOURCES) tests/checks/bromo_pec_checks.sv \
+                                        $(SIM_RTL_LIST) tools/sim.mk
 	@mkdir -p $(dir $@)
-	verilator $(VERILATOR_FLAGS) --top-module bromo_pec_tb -Mdir $(dir $@) -o $(notdir $@) \
-	  $(SIM_BENCH) $(wildcard tb/macros/*.sv) $(SIM_CELLS) $(CHECKS_FAULT_RTL) \
-	  tests/checks/bromo_pec_checks.sv > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+	@spoiled=$$(ls $(CHECKS_FAULT_DIR)/$*/*.sv); \
+	test -n "$$spoiled" || { echo "no spoiled copy for $*" >&2; exit 1; }; \
+	rtl=$$(for file in $(SIM_RTL); do \
+	  if [ $$(basename $$file) = $$(basename $$spoiled) ]; then echo $$spoiled; else echo $$file; fi; done); \
+	echo "verilator: $* with $$spoiled"; \
+	verilator $(VERILATOR_FLAGS) $(CHECKS_FAULT_FLAGS) --top-module bromo_pec_tb -Mdir $(dir $@) -o $(notdir $@) \
+	  $(SIM_BENCH) $(wildcard tb/macros/*.sv) $(SIM_CELLS) $$rtl tests/checks/bromo_pec_checks.sv \
+	  > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
 
 .PHONY: bench-checks bench-checks-fault
 
@@ -173,9 +183,27 @@ bench-checks: $(CHECKS_BIN)
 	done; \
 	test $$failed -eq 0
 
-bench-checks-fault: $(CHECKS_FAULT_BIN)
-	@mkdir -p $(CHECKS_DIR)/runs
-	@$(CHECKS_FAULT_BIN) +test=delayed_start +period_ns=$(SIM_PERIOD_NS) > $(CHECKS_DIR)/runs/fault.log 2>&1; \
-	grep -q 'CHECK FAIL.*meets the pending write' $(CHECKS_DIR)/runs/fault.log \
-	  || { echo "bench-checks-fault: no edge-error read met a pending write" >&2; exit 1; }
-	@echo "bench-checks-fault: $$(grep '^bench checks: [0-9]* held' $(CHECKS_DIR)/runs/fault.log), the read met the pending write, as it must"
+# each case runs its bench run on its spoiled copy, and its check must report failures
+bench-checks-fault: $(CHECKS_FAULT_BINS)
+	@silent=""; \
+	for case in $(CHECKS_FAULTS); do \
+	  run=$$(sed -n "s/^# run: $$case: //p" tests/cases/checks_faults.tcl); \
+	  expect=$$(sed -n "s/^# expect: $$case: //p" tests/cases/checks_faults.tcl); \
+	  if [ -z "$$run" ] || [ -z "$$expect" ]; then \
+	    echo "$$case: no run or expect line" >&2; silent="$$silent $$case"; continue; fi; \
+	  log=$(CHECKS_FAULT_DIR)/$$case/$$run.log; \
+	  timeout 300 $(CHECKS_FAULT_DIR)/$$case/obj/bromo_pec_tb +test=$$run +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  count=$$(sed -n "s/^bench checks: $$expect failed \([0-9]*\) times$$/\1/p" $$log); \
+	  printed=$$(grep -c "^CHECK FAIL at [0-9.]* ns: $$expect: " $$log); \
+	  others=$$(sed -n "s/^CHECK FAIL at [0-9.]* ns: \([a-z0-9_]*\): .*/\1/p" $$log | sort -u | grep -vx "$$expect" \
+	    | tr '\n' ' ' | sed 's/ $$//; s/ /, /g'); \
+	  if [ -n "$$count" ]; then result="failed $$count times"; \
+	  elif [ "$$printed" -gt 0 ]; then result="failed at least $$printed times before the bench stopped"; \
+	  else result=""; fi; \
+	  if [ -n "$$result" ]; then \
+	    echo "$$case: $$expect $$result in $$run, as it must$${others:+ (also $$others)}"; \
+	    grep -m 1 "^CHECK FAIL at [0-9.]* ns: $$expect: " $$log; \
+	  else \
+	    echo "$$case: $$expect stayed silent in $$run" >&2; silent="$$silent $$case"; fi; \
+	done; \
+	test -z "$$silent" || { echo "bench-checks-fault: silent on$$silent" >&2; exit 1; }
