@@ -51,6 +51,11 @@ module bromo_pec_checks;
   wire take_column = bromo_pec_tb.dut.u_stream_in.take_column;
   wire band_closing = bromo_pec_tb.dut.u_stream_in.band_closing_q;
   wire band_frame_first = bromo_pec_tb.dut.u_stream_in.band_frame_first_q;
+  wire band_frame_last = bromo_pec_tb.dut.u_stream_in.band_frame_last_q;
+  wire band_seam = bromo_pec_tb.dut.u_stream_in.band_seam_q;
+  wire band_open = bromo_pec_tb.dut.u_stream_in.band_open_q;
+  wire band_finish = bromo_pec_tb.dut.u_stream_in.band_finish;
+  wire seam_follows = bromo_pec_tb.dut.u_stream_in.seam_follows;
 
   // interpolation windows, lane 0's loop and the output's closing tag
   wire adv_coarse = bromo_pec_tb.dut.u_coarse.adv_coarse;
@@ -102,6 +107,9 @@ module bromo_pec_checks;
   int beats_written = 0;
   bit lane0_emptied = 0;
   int empty_slots = 0;
+  // slots whose seam tag depends on how the seam register is cleared
+  int seam_empty_slots = 0;
+  int seam_closing_bands = 0;
 
   always @(posedge clk) begin
     if (rst_sync) begin
@@ -168,6 +176,9 @@ module bromo_pec_checks;
                         lane2_error, lane2_prev, lane3_error));
       end
 
+      if (decide && !take_column && !band_open && band_seam) seam_empty_slots++;
+      if (band_finish && band_frame_last && !band_closing && !seam_follows && band_seam) seam_closing_bands++;
+
       // every column of a closing band is tagged as closing and not first
       if (take_column && band_closing)
         check(!band_frame_first, "closing_first", "column of a closing band tagged as a frame's first");
@@ -223,6 +234,8 @@ module bromo_pec_checks;
              edge_reads_used, line_reads_used, closing_slots);
     $display("bench checks: %0d window loads below lane 0, %0d beats, %0d slots of lane 0 after an empty one",
              window_loads, beats_written, empty_slots);
+    $display("bench checks: %0d empty slots between bands tagged as a seam, %0d closing bands after a seam band",
+             seam_empty_slots, seam_closing_bands);
     $display("bench checks: a band's first edge-error read came %0d slots after the last write before it, at the closest",
              closest_read);
     foreach (failures[name]) $display("bench checks: %s failed %0d times", name, failures[name]);
