@@ -43,7 +43,10 @@ ci-cdc-fault: cdc-stress-fault
 ci-requant: requant-test
 ci-requant-fault: requant-test-fault
 ci-checks: bench-checks
-ci-checks-fault: bench-checks-fault
+
+# the bound checks' fault run builds the bench once for each check, three at a time
+ci-checks-fault:
+	$(MAKE) --no-print-directory -j3 bench-checks-fault
 
 # the routed block with its hand-off views, and the project's own checks of
 # it. each check is also run once on an input spoiled on purpose, where it
