@@ -197,8 +197,8 @@ of 8, and in the requantizer its carried errors. The new check
 lane above loaded for the same column since the reset, so a window loaded
 by a left-over pixel is never passed on. The requantizer's part is covered
 by ``pixel_after_reset`` and ``row_start_error``. On mutant 93's own change
-the bench passes, while ``pixel_after_reset`` and ``window_source`` fail
-once for each of the five resets of the run.
+the bench passes ``resets``, while ``pixel_after_reset`` and
+``window_source`` fail once for each of the five resets of the run.
 
 Mutant 108 changes the seam tag only between a band's last column and the
 next band's opening. It therefore changes lane 0's tags only in the
@@ -208,16 +208,24 @@ in two places: the requantizer's lane 0, which ``lane0_empty`` shows to
 hold no error and level 0 after every empty slot, and the closing mark of
 a beat, which ``beat_closing`` shows to come from lane 0's pixel of the
 same column. That list of places was found by reading the RTL. The checks
-cover the places, but not the completeness of the list. A copy of
-``stream_in.sv`` with mutant 108's change passes the bench and every check
-in ``resets``, ``frame_end``, ``seams`` and ``workload``, as it should if
-the change reaches no port. Whether the mutant's condition arises in those
-runs was not measured, and the copy is not committed.
+cover the places, but not the completeness of the list.
+
+The condition of mutant 108 does arise in the bench. The checks count 365 empty slots between bands that carry a
+seam tag (2 in ``workload``, 3 in ``seams`` and 360 in ``malformed``),
+which the mutant clears, and two closing bands after a seam band (one each
+in ``frame_end`` and ``malformed``), into which the mutant keeps it. A copy
+of ``stream_in.sv`` with mutant 108's change passes the bench and every
+check in ``resets``, ``frame_end``, ``seams``, ``workload`` and
+``malformed``, as it should if the change reaches no port. The copy is not
+committed.
 
 With the new checks, ``make bench-checks`` passes all eleven runs on
-b93b7d2 with no check failing, between 12,629 (``register_map``) and
+a4f50b2 with no check failing, between 12,629 (``register_map``) and
 196,112 (``workload``) checks held in a run. ``make bench-checks-fault``
-passes, every check failing on its own copy.
+passes, every check failing on its own copy. After a change of the checks
+it rebuilds the bench ten times, and took about 7.5 minutes with three
+builds at a time (``make -j3``), as ``ci-checks-fault`` now runs it. Only
+about 2 minutes of that are the runs.
 
 Delayed band start
 ------------------
@@ -261,7 +269,7 @@ error clamp, and each must fail.
    * - Figure
      - Run r08 (b6a59f8)
      - This run (cf9bac4)
-     - Fault runs (b93b7d2)
+     - Fault runs (a4f50b2)
    * - Bench runs
      - 10
      - 11
