@@ -119,6 +119,35 @@ margin reached +21.3 ps, and a build with only the core inset, before the
 M5 straps ran to the die's edges, +38.0 ps, so the loss does not come from
 the hold margin alone. Its cause has not been isolated.
 
+Hold buffers at the ends alone
+------------------------------
+
+The 1,790 buffers for 36 ends came from the repair command itself. Once it
+starts, it estimates every net again from the global route and no longer
+reads the extracted parasitics, and on those estimates 1,304 ends lay
+under 10 ps, each of which got a buffer. From commit 9c0b380 the stage
+finds the ends under the margin on the extracted parasitics at SS and FF
+and puts one hold buffer (``HB1xp67``) at each end's own pin, a round at a
+time until no end misses. An end whose setup slack is below 60 ps, or that
+is a port, is left and named in the report. ``make layout THREADS=8``
+then gave:
+
+.. code-block:: text
+
+   eco before, FF: setup WNS 297.1 ps, TNS 0.0 ps, hold WNS 6.1 ps, TNS 0.0 ps, under the hold margin of 10 ps
+   eco hold round 1: 33 ends under the margin, 33 hold buffers inserted
+   eco: 33 cells added, 0 resized, 0 removed, 0 moved, 66 nets to route again
+   eco: 2 markers after the route (PSM 0, Global route 2, DRC 0)
+   eco after, SS: setup WNS 19.7 ps, TNS 0.0 ps, hold WNS 15.5 ps, TNS 0.0 ps
+   eco after, FF: setup WNS 297.0 ps, TNS 0.0 ps, hold WNS 10.0 ps, TNS 0.0 ps
+
+One round sufficed, and the router's checker found no violation after the
+incremental route of 66 nets. The routed block has 63,020 placed cells
+(``make cell-count``, taps, fillers and macros left out), 1,757 fewer than
+with the repair command, and hold at SS stays at 15.5 ps, where the padding
+had raised it to 24.1 ps. The sign-off figures of this layout are those of
+run r13.
+
 The boundary check passed on the final GDS and abstract, with the GDS
 bounding box and the LEF SIZE both at 214.272 by 142.020 um, and the
 router gave no warning of wires outside the die. ``make -k routed-checks fault-checks``
