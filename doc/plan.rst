@@ -81,7 +81,8 @@ Measured size
 The block has grown past the planned 50,000 cells for function that the
 specification needs and for what layout adds. The synthesized counts below
 are from the sign-off runs named, and the placed count is split by the step
-that added each cell (``make cell-count``, run r08's routed block).
+that added each cell (``make cell-count``, for run r08 on a rebuild of
+its commit that gave the same 61,277 cells).
 
 .. list-table::
    :header-rows: 1
@@ -110,6 +111,12 @@ that added each cell (``make cell-count``, run r08's routed block).
      - 54,272 synthesized cells after repair, 4,512 hold buffers, 1,798
        setup, slew and port buffers, 689 clock tree buffers and 6 scan
        output inverters. Taps, fillers and the macros are left out.
+   * - Hold margin of 10 ps
+     - 63,020
+     - e2a4cff, r13
+     - 54,268 synthesized cells after repair, 6,333 hold buffers (33 of
+       them from the post-route repair), 1,804 setup, slew and port
+       buffers, 609 clock tree buffers and 6 scan output inverters
 
 Units
 -----
@@ -520,8 +527,8 @@ The first estimate was 50,000 cells of about 7,500 um2 with scan and
 203 by 135 um at 1.5 to 1. The outline is computed by the floorplan script
 from the synthesized area and is fixed at RTL freeze. At the second freeze
 it came to 214.272 by 142.020 um (30,431 um2, see RTL freeze), and the
-block as measured (run r08) fills it at 53.5% after synthesis and 61,277
-placed cells after routing. Its width is a multiple of 0.192 um (three M7
+block as measured (run r13) fills 53.7% of its core after synthesis and
+has 63,020 placed cells after routing. Its width is a multiple of 0.192 um (three M7
 tracks of 0.064 um), so that the reserved tracks of abutted copies line up
 when copies are placed on a 0.192 um grid in x.
 

@@ -121,7 +121,6 @@ involves a macro is an estimate.
      -
      -
      -
-
    * - :doc:`r12_eco`
      - 99a68c6
      - Post-route repair, sign-off timing and layout groups (SIGNOFF PARTIAL)
@@ -131,6 +130,16 @@ involves a macro is an estimate.
      - 1 track (global route)
      - 0
      - 64,777
+     - 30,431 (die)
+   * - :doc:`r13_closure`
+     - e2a4cff
+     - Sign-off after closure, SIGNOFF PASS
+     - +28.3
+     - 0
+     - +9.1 (FF)
+     - 2 tracks (global route)
+     - 0
+     - 63,020
      - 30,431 (die)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
