@@ -141,6 +141,17 @@ involves a macro is an estimate.
      - 0
      - 63,020
      - 30,431 (die)
+   * - :doc:`r14_release`
+     - 8477311
+     - Release 1.0: release bars, clean rebuild, sign-off and hand-off,
+       SIGNOFF PASS
+     - +28.3
+     - 0
+     - +9.1 (FF)
+     - 2 tracks (global route)
+     - 0
+     - 63,020
+     - 30,431 (die)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`.
