@@ -292,7 +292,7 @@ $(FLOW_DIR)/reports/eqcheck.rpt: $(FLOW_DIR)/eq.sha256
 	$(call run_logged,bash -c 'cd $(EQ_DIR) && eqcheck --config job.yaml',$(FLOW_DIR)/logs/eqcheck.log)
 	@grep -h 'Verdict' $(EQ_DIR)/eqcheck.log > $@
 
-.PHONY: synth floorplan floorplan-ir place placed-timing check-floorplan check-floorplan-fault eqcheck flow-clean
+.PHONY: synth floorplan floorplan-ir place placed-timing check-floorplan check-floorplan-fault equivalence flow-clean
 .PHONY: cts global-route detail-route eco fill extract gds views clock-report routed-clock-report routed-timing check-m7 check-vt cell-count
 .PHONY: check-m7-fault check-vt-fault loop-slack-fault clock-report-fault
 synth: $(SYNTH_DIR)/bromo_pec.v
@@ -302,7 +302,7 @@ place: $(FLOW_DIR)/4_detail_place.odb
 placed-timing: $(FLOW_DIR)/reports/placed_timing.rpt
 check-floorplan: $(FLOW_DIR)/reports/floorplan_check.rpt
 check-floorplan-fault: $(FLOW_DIR)/reports/floorplan_fault.rpt
-eqcheck: $(FLOW_DIR)/reports/eqcheck.rpt
+equivalence: $(FLOW_DIR)/reports/eqcheck.rpt
 cts: $(FLOW_DIR)/5_cts.odb
 global-route: $(FLOW_DIR)/6_global_route.odb
 detail-route: $(FLOW_DIR)/7_detail_route.odb
