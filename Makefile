@@ -36,7 +36,7 @@ ci-model: model-test
 ci-place: place
 ci-floorplan: check-floorplan
 ci-floorplan-fault: check-floorplan-fault
-ci-equivalence: eqcheck
+ci-equivalence: equivalence
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_detail_place.def --out build/signoff/ci-early
 ci-cdc: cdc-stress
