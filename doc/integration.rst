@@ -320,9 +320,28 @@ The block's drop analysis models the chip's bump pads as 16 um squares on a
 50 um pitch for each rail, with a source point every 2 um along the M9
 straps under each pad. The chip's grid must feed the block at least that
 densely. The limit of 3% of the supply (21 mV at 0.7 V) covers the whole
-path from the bump, so the chip grid's share is what the block's own drop
-leaves. The block's measured drop and the chip's share are in the README's
-targets table.
+path from the bump, so the chip grid's share on each rail is what remains
+of 3% after the block's own drop. The block's drop is taken at its power while density
+streams at the full rate, 86.6 mW at the typical corner (run r15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's static drop (r15)
+     - Chip grid's share
+   * - VDD
+     - 1.88% (13.1 mV)
+     - 1.12% (7.9 mV)
+   * - VSS
+     - 1.07% (7.5 mV)
+     - 1.93% (13.5 mV)
+
+The worst point of both rails is at the coarse row store in the south-west
+corner. The logic's part of that power is a low bound, because the
+testbench's density toggles far less than random density would
+(*Bromo-PEC implementation plan*, section Power on the stream). The
+SRAMs' 66.8 mW are taken at fixed figures that do not follow the data.
 
 Scan
 ----

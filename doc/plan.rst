@@ -582,15 +582,135 @@ tracks, because V6 cuts on two adjacent tracks break the cut spacing.
 Static IR drop is limited to 3% per rail. The macros are taken at 5 mW for
 each 256x64, 128x64 and 256x32 macro and 8 mW for each 256x128 macro, 47 mW
 in all, and the logic was first estimated at about 30 mW, about 2.9 W/mm2
-over the core. The sustained workload on the routed netlist gives 79.7 mW
-in all at the typical corner, and the floorplan's own estimate at an input
-activity of 0.1 is higher still, about 91 mW of logic; the grid is checked
-against the latter. The
-feed is modelled as the chip's bump pads, 16 um squares on a 50 um pitch
-for each rail, with source points on the M9 straps under each pad. The
-grid is checked for drop at the floorplan stage. On the chip, the block's
-drop adds to that of the chip grid above it, so the chip grid's budget is
-what remains of the chip's total after this block's measured drop.
+over the core. The floorplan's own estimate, at an input activity of 0.1,
+is about 91 mW of logic, and the grid is checked against it. On the routed
+netlist, while density streams at the full rate, sign-off measures 86.6 mW
+at the typical corner and a static drop of 1.88% on VDD and 1.07% on VSS
+(run r15, see Power on the stream). Both worst points lie at the coarse
+row store in the south-west corner. The feed is modelled as the chip's
+bump pads, 16 um squares on a 50 um pitch for each rail, with source
+points on the M9 straps under each pad. The grid is checked for drop at
+the floorplan stage. On the chip, the block's drop adds to that of the
+chip grid above it, so the chip grid's budget is what remains of the
+chip's total after this block's measured drop.
+
+Power on the stream
+~~~~~~~~~~~~~~~~~~~
+
+Power and the static drop are judged over the stream window of the
+testbench's ``workload`` run, between the times that the run prints as
+``stream_start_ns`` and ``stream_end_ns``. The window opens when the first
+header beat is offered, after the resets and the kernel and gain map loads
+over AHB, and it closes 300 cycles after the last dose beat has left. In
+the workload run it spans 163,986 to 176,075 ns, 12,089 ``clk`` cycles of
+the run's 176.1 us. The loading before it, 93% of the run, is left out,
+because no density streams during it.
+
+The workload streams three frames of 5, 2 and 3 bands joined by frame
+seams, and the last frame ends with a closing band. That is 10 input bands
+(10,240 column beats and 224 header beats) and 11 output bands. The input
+is valid whenever the testbench has a beat, and ``m_axis_tready`` is held
+at 1. The data are these:
+
+- Density is a layout-like pattern drawn from a seed for each frame.
+  Columns 0 to 299 hold vertical lines on a pitch of 6 to 16 pixels with a
+  pixel of 96 at each line's right edge. Columns 300 to 559 hold horizontal
+  lines, pairs of full and empty rows with a row of 140 after each pair.
+  Columns 560 to 799 hold square contacts of 5 to 11 pixels, and columns
+  800 to 1023 a diagonal edge with a five-pixel ramp and full coverage to
+  its right. Of the pixels sent, 35% are 0, 54% are 255 and 11% lie
+  between.
+- One tap set, committed before the window: fine taps 0x250, 0x060 and
+  0x00C (the kernel sums to 1.0), coarse taps 0x040, 0x034, 0x02A, 0x01C,
+  0x016 and 0x00C, ``mb`` 0x580 (1.375), ``mf`` 0x0C0 (0.1875) and ``mc``
+  0x1C0 (0.4375). Every tap is non-zero. The factor ``M`` stays between about
+  0.86 under full coverage and 1.375 in empty areas, and is never
+  clamped.
+- Gains drawn at random for each column and lane from 0x7C0 to 0x83F (0.97
+  to 1.03), in all four banks.
+- Doses of at most 313 (Q4.8), so the levels are 0, 1 and 2 only, in 45.0%,
+  53.8% and 1.2% of the output pixels.
+
+The activity in the window was measured in an RTL simulation of the
+workload run with the RTL and testbench of commit e2a4cff, from which the
+release layout was built. The netlist simulation that sign-off uses prints
+the same window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity in the window
+     - Measured
+   * - ``s_axis`` transfers
+     - 10,464 in 12,089 cycles (86.6%), with ``s_axis_tvalid`` high in
+       88.6% and ``s_axis_tready`` in 89.3%
+   * - Column beats, first to last
+     - 10,240 in 10,416 cycles (98.3%)
+   * - ``m_axis`` transfers
+     - 11,264 in 12,089 cycles (93.2%), with ``m_axis_tready`` high in all
+   * - Output beats, first to last
+     - 11,264 in 11,456 cycles (98.3%)
+   * - Pipeline advance
+     - High in every cycle
+   * - Density bits (``s_axis_tdata``)
+     - 0.067 toggles a bit per column beat
+   * - Dose bits (``m_axis_tdata``)
+     - 0.040 toggles a bit per output beat
+
+The first 300 cycles hold the first band's 48 header beats and its coarse
+passes, and the last 300 follow the last dose. The closing band takes
+about 1,040 cycles between them, in which no input is read and lanes 1 to
+7 carry zero density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT, stream window
+     - mW
+   * - Clock network
+     - 5.2
+   * - Registers
+     - 10.8
+   * - Combinational logic
+     - 3.8
+   * - SRAM macros
+     - 66.8
+   * - Total
+     - 86.6
+
+These are the figures of run r15 (``signoff run --only power,ir`` on the
+release layout). The macros' share is the 47 mW above plus 19.8 mW from
+their Liberty views, about 2.8 mW each whatever their accesses, so it is an
+estimate and does not follow the data. The hold buffers draw 0.19 mW.
+
+The flow of the workload stands for the block at full rate. The pipeline
+advances in every cycle, so every clock gate stays open, and columns enter
+at 1024 in 1040 cycles, the specified sustained rate. The clock power,
+including that of the registers' clock pins, is therefore that of full
+rate. The data do not stand for it. The density bits toggle 0.067 times a
+column beat, against 0.5 for random density and the 0.1 that the
+floorplan's estimate assumes, and the doses reach three of the 16 levels,
+so the combinational power and the data part of the register power are
+low bounds. The workload lacks the following:
+
+- Density with a high toggle rate, random or mostly grey. 89% of its
+  pixels are 0 or 255.
+- High doses. With gains within 3% of unity and the factor below 1.375,
+  no dose reaches 512, so the top bits of the dose products and levels 3
+  to 15 never switch. Gains at the ends of their range and factors at the
+  clamps occur only in other runs.
+- Kernel changes. One tap set holds through the window, with no commit and
+  no change of set at a band start.
+- Backpressure and input gaps. ``m_axis_tready`` never falls and the
+  input never pauses within a band, so no stall closes the clock gates.
+- Register traffic. No AHB access falls in the window, so the ``hclk``
+  domain and the crossing are idle.
+- Length. The window holds 10 bands in 12.1 us, and about 1,640 of its
+  cycles carry no frame data at full rate (the first band's coarse passes,
+  the closing band and the tail), so the power averaged over it lies
+  below that of an endless stream of frames joined by seams.
+- Glitches. The activity comes from a simulation without cell delays, so
+  the glitch power of the adder and multiplier trees is left out.
 
 Clock tree
 ----------

@@ -154,4 +154,4 @@ involves a macro is an estimate.
      - 30,431 (die)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
-have a record but no row: :doc:`r10_liberty_views`.
+have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`.

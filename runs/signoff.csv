@@ -12,7 +12,7 @@ bromo_pec,exceptions,13
 bromo_pec,hold_slack_ns,0.009098
 bromo_pec,max_delays_ns,1
 bromo_pec,period_ns,1
-bromo_pec,power_mw,80.3752
+bromo_pec,power_mw,86.6158
 bromo_pec,setup_slack_ns,0.028294
 bromo_pec,synth_cells,54339
 bromo_pec,timed_endpoints,62854
