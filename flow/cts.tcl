@@ -106,6 +106,7 @@ foreach inst $srams {
     [$buffer findITerm A] connect $tree_net
     puts [format "cts: %s clocked from %s through %s at %.1f ps" $sram_name [$tree_net getName] $master_name $best_arrival]
 }
+source [file join [file dirname [info script]] scan_order.tcl]
 global_connect
 detailed_placement
 

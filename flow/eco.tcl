@@ -130,8 +130,10 @@ dict for {name reason} $skipped {
     say "eco hold: $name is left under the margin, since $reason"
 }
 
-if {[worst_of_corners -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+# setup is repaired here only where it fails, since the margin that the
+# earlier stages aim at is spent on estimated wires
+if {[worst_of_corners -max] < 0} {
+    repair_timing -setup
 }
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
     repair_design

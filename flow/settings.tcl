@@ -95,8 +95,10 @@ set sram_clock_candidates 12
 # flat timing of the chip reads a block's hold below the block alone, and 4 ps
 # between the flow's own timing and sign-off's. the stages before routing aim
 # at it too, and the post-route repair restores on extracted parasitics what
-# routing took.
-set setup_margin 0
+# routing took. setup is repaired to 40 ps on estimated wires, below the
+# block's setup target of 45 ps, because the routed block has come out 15 to
+# 35 ps above the estimate at the tree.
+set setup_margin 40
 set hold_margin 10
 # the kit's hold buffers fall under the xp pattern of the cells not used, and
 # are freed for hold repair alone. they took a sixth fewer buffers than BUFx2.
@@ -111,6 +113,7 @@ set hold_rounds 4
 # scan
 set clk_chains 8
 set scan_row_pitch 3.0
+set scan_group_row_pitch 10.0
 set chain_balance 0.05
 set scan_enable_fanout 64
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -5,7 +5,7 @@ read_db $::env(DB)
 set groups {
     synthesis {_* u_* rst_*}
     hold      {hold* eco_hold*}
-    repair    {rebuffer* split* wire* max_* load_slew* input* output*}
+    repair    {rebuffer* split* wire* max_* load_slew* input* output* remap* clone*}
     clock     {clkbuf* clkload*}
     scan      {scan_out_inverter*}
     tap       {TAP_* ENDCAP*}
