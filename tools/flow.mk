@@ -64,7 +64,7 @@ $(FLOW_DIR)/reports/floorplan_ir.rpt: $(FLOW_DIR)/reports/floorplan_ir.sha256
 
 # global placement and scan stitching
 $(FLOW_DIR)/3_scan_stitch.sha256: FORCE $(FLOW_DIR)/1_floorplan.odb
-	$(call content_stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl,laypnr --version)
+	$(call content_stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl,laypnr --version)
 
 $(FLOW_DIR)/3_scan_stitch.odb: $(FLOW_DIR)/3_scan_stitch.sha256
 	$(call run_logged,env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/global_place.tcl,$(FLOW_DIR)/logs/2_global_place.log)
@@ -80,7 +80,7 @@ $(FLOW_DIR)/4_detail_place.odb: $(FLOW_DIR)/4_detail_place.sha256
 REPAIR_CORNERS := SS FF
 
 $(FLOW_DIR)/5_cts.sha256: FORCE $(FLOW_DIR)/4_detail_place.odb
-	$(call content_stamp,$(FLOW_DIR)/4_detail_place.odb $(FLOW_COMMON) flow/cts.tcl,laypnr --version)
+	$(call content_stamp,$(FLOW_DIR)/4_detail_place.odb $(FLOW_COMMON) flow/cts.tcl flow/scan_order.tcl flow/scan_procs.tcl,laypnr --version)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha256
 	$(call run_logged,env $(LAYOUT_ENV) CORNERS='$(REPAIR_CORNERS)' $(LAYOUT_TOOL) -exit flow/cts.tcl,$(FLOW_DIR)/logs/5_cts.log)
@@ -247,7 +247,7 @@ $(FLOW_DIR)/reports/placed_timing.rpt: $(FLOW_DIR)/reports/placed_timing.sha256
 
 # floorplan and scan targets on the placed design
 $(FLOW_DIR)/reports/floorplan_check.sha256: FORCE $(FLOW_DIR)/4_detail_place.odb
-	$(call content_stamp,$(FLOW_DIR)/4_detail_place.odb $(FLOW_COMMON) scripts/check_floorplan.tcl,laypnr --version)
+	$(call content_stamp,$(FLOW_DIR)/4_detail_place.odb $(FLOW_COMMON) scripts/check_floorplan.tcl scripts/scan_checks.tcl,laypnr --version)
 
 $(FLOW_DIR)/reports/floorplan_check.rpt: $(FLOW_DIR)/reports/floorplan_check.sha256
 	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/4_detail_place.odb) REPORT=$(abspath $@).new laypnr -exit scripts/check_floorplan.tcl,$(FLOW_DIR)/logs/floorplan_check.log)
@@ -255,7 +255,7 @@ $(FLOW_DIR)/reports/floorplan_check.rpt: $(FLOW_DIR)/reports/floorplan_check.sha
 
 # the same check on a placed design spoiled on purpose must fail, and name
 # every fault that was planted
-$(FLOW_DIR)/reports/floorplan_fault.rpt: $(FLOW_DIR)/4_detail_place.odb scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl flow/lefs.tcl
+$(FLOW_DIR)/reports/floorplan_fault.rpt: $(FLOW_DIR)/4_detail_place.odb scripts/check_floorplan.tcl scripts/scan_checks.tcl tests/cases/floorplan_faults.tcl flow/lefs.tcl
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	env $(LAYOUT_ENV) DB=$(abspath $<) FAULTY_DB=$(abspath $(FLOW_DIR)/fault/4_detail_place.odb) \
 	    laypnr -exit tests/cases/floorplan_faults.tcl > $(FLOW_DIR)/logs/floorplan_fault_make.log 2>&1 \
@@ -267,6 +267,27 @@ $(FLOW_DIR)/reports/floorplan_fault.rpt: $(FLOW_DIR)/4_detail_place.odb scripts/
 	    grep -q -- "FAIL $$fault" $@.new || { echo "the floorplan check missed: $$fault" >&2; exit 1; }; done
 	@mv $@.new $@
 	@echo "floorplan check failed on the spoiled design, as it must"
+
+# the chains again on the final database, since they are ordered anew on the
+# clock tree, and once on a copy with a chain cut
+CHAIN_CHECK_INPUTS = $(FLOW_DIR)/final.odb scripts/check_chains.tcl scripts/scan_checks.tcl flow/settings.tcl flow/lefs.tcl
+
+$(FLOW_DIR)/reports/chains.rpt: $(CHAIN_CHECK_INPUTS)
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) REPORT=$(abspath $@).new laypnr -exit scripts/check_chains.tcl,$(FLOW_DIR)/logs/chain_check.log)
+	@mv $@.new $@
+
+$(FLOW_DIR)/reports/chains_fault.rpt: $(CHAIN_CHECK_INPUTS) tests/cases/chain_faults.tcl
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) FAULTY_DB=$(abspath $(FLOW_DIR)/fault/chains.odb) \
+	    laypnr -exit tests/cases/chain_faults.tcl > $(FLOW_DIR)/logs/chain_fault_make.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/chain_fault_make.log; exit 1; }
+	@if env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/fault/chains.odb) REPORT=$(abspath $@).new \
+	    laypnr -exit scripts/check_chains.tcl > $(FLOW_DIR)/logs/chain_fault.log 2>&1; then \
+	    echo "the chain check passed a spoiled design" >&2; exit 1; fi
+	@for fault in $$(sed -n 's/^# expect: //p' tests/cases/chain_faults.tcl); do \
+	    grep -q -- "FAIL $$fault" $@.new || { echo "the chain check missed: $$fault" >&2; exit 1; }; done
+	@mv $@.new $@
+	@echo "chain check failed on the spoiled design, as it must"
 
 # the placed netlist against the RTL
 # eqcheck refuses inputs behind a symbolic link or in its working folder, so
@@ -294,7 +315,7 @@ $(FLOW_DIR)/reports/eqcheck.rpt: $(FLOW_DIR)/eq.sha256
 
 .PHONY: synth floorplan floorplan-ir place placed-timing check-floorplan check-floorplan-fault equivalence flow-clean
 .PHONY: cts global-route detail-route eco fill extract gds views clock-report routed-clock-report routed-timing check-m7 check-vt cell-count
-.PHONY: check-m7-fault check-vt-fault loop-slack-fault clock-report-fault
+.PHONY: check-m7-fault check-vt-fault loop-slack-fault clock-report-fault check-chains check-chains-fault
 synth: $(SYNTH_DIR)/bromo_pec.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 floorplan-ir: $(FLOW_DIR)/reports/floorplan_ir.rpt
@@ -317,6 +338,8 @@ routed-timing: $(FLOW_DIR)/reports/routed_timing.rpt
 check-m7: $(FLOW_DIR)/reports/m7_reservation.rpt
 check-vt: $(FLOW_DIR)/reports/vt_share.rpt
 cell-count: $(FLOW_DIR)/reports/cell_count.rpt
+check-chains: $(FLOW_DIR)/reports/chains.rpt
+check-chains-fault: $(FLOW_DIR)/reports/chains_fault.rpt
 check-m7-fault: $(FLOW_DIR)/reports/m7_fault.rpt
 check-vt-fault: $(FLOW_DIR)/reports/vt_fault.rpt
 loop-slack-fault: $(FLOW_DIR)/reports/loop_fault.rpt

@@ -11,8 +11,8 @@ $(VIEW_DIR)/bromo_pec_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef constr
 
 MODE_SDCS = $(foreach mode,$(MODES),$(VIEW_DIR)/bromo_pec_$(mode).sdc)
 
-# the chain order is written when the chains are stitched
-$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/3_scan_stitch.odb ;
+# the chain order is written when the chains are ordered on the clock tree
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_cts.odb ;
 
 # the hand-off folder and its manifest, rewritten on every call so that the
 # manifest names the commit of the checkout that collected it
