@@ -149,32 +149,32 @@ block timed with its SPEF).
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 190.55
-     - 226.07
-     - 230.63
-     - 212.11
-     - 249.15
+     - 190.23
+     - 225.48
+     - 231.03
+     - 212.27
+     - 249.79
    * - ``clk``
      - FF
-     - 114.45
-     - 143.89
-     - 135.56
-     - 124.50
-     - 146.62
+     - 114.55
+     - 143.49
+     - 135.74
+     - 125.47
+     - 146.01
    * - ``hclk``
      - SS
-     - 53.81
-     - 58.24
-     - 69.43
-     - 63.57
-     - 75.28
+     - 53.49
+     - 58.12
+     - 68.95
+     - 63.11
+     - 74.81
    * - ``hclk``
      - FF
-     - 35.04
-     - 38.23
-     - 42.80
-     - 39.36
-     - 46.22
+     - 34.87
+     - 38.15
+     - 42.56
+     - 39.21
+     - 45.91
 
 To time the ports of a copy against the views with the specification's
 budgets, the chip must constrain them as follows:
@@ -366,7 +366,27 @@ Each chain stays on one clock, so it needs no lockup latch. The chains
 invert at every stage, and an inverter before each odd-length chain's
 output makes every chain pass its data through uninverted. The order file
 of the views gives each chain from input to output. The chains are
-stitched by location in layout, so their order changes with every layout.
+stitched by location after placement and ordered again once the clock tree
+is built, so that neighbours in a chain share their clock gate and leaf
+clock buffer wherever they can. Their order changes with every layout.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 changes no port, pin, outline, budget or RTL. These change for
+the chip:
+
+- The chain order file is new, since the chains are ordered on the clock
+  tree. Chain lengths and ports are unchanged.
+- The clock insertion and budget edges in the table under Clocks moved by
+  at most 1 ps.
+- The block has 2,089 hold buffers in place of 6,333 and 58,605 placed
+  cells in place of 63,020, and its setup slack at SS is +67.1 ps in place
+  of +28.3 ps (run r16). Hold at FF is +9.5 ps in place of +9.1 ps.
+- The block's drop and the chip grid's share under Power are taken at the
+  power while density streams (86.6 mW), no longer averaged over register
+  loading (80.4 mW). The block's drop hardly moved, so the chip grid's
+  share is 0.02 points lower on VDD and 0.01 on VSS.
 
 What the views rest on
 ----------------------

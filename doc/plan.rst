@@ -726,7 +726,14 @@ Scan
 ----
 
 Flip-flops are swapped for scan flip-flops after the floorplan and
-stitched by location after the first global placement. ASAP7's scan
+stitched by location after the first global placement. Once the clock tree
+is built the chains are ordered again: the flip-flops are grouped by the
+leaf buffer that clocks them, the groups are walked in rows that turn at
+the edges (10 um apart), and each group is walked the same way inside, in
+rows 3 um apart. The sequence is then cut into eight ``clk`` chains of
+equal length, and the ``hclk`` chain is ordered the same way. Neighbours
+that share a leaf buffer see almost no skew, so their scan paths need no
+hold buffer (see Timing budgets). ASAP7's scan
 flip-flop has only an inverted output, so the chains invert at every
 stage; the shift test accounts for it. No chain ends on a synchronizer's
 first stage.

@@ -152,6 +152,17 @@ involves a macro is an estimate.
      - 0
      - 63,020
      - 30,431 (die)
+   * - :doc:`r16_hold_recovery`
+     - 58c90fd
+     - Chains ordered on the clock tree, setup margin 40 ps; sign-off,
+       SIGNOFF PASS
+     - +67.1
+     - 0
+     - +9.5 (FF)
+     - 5 tracks (global route)
+     - 0
+     - 58,605
+     - 30,431 (die)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`.
