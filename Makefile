@@ -1,4 +1,5 @@
 include tools/flow.mk
+include tools/analysis.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include tools/cdc.mk

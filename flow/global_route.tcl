@@ -23,8 +23,11 @@ set_dont_use $dont_use_cells
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# the repair here should touch only ends under the margin. left to itself it
+# padded about 2,000 ends that met the margin by 5 ps on average, once the
+# clock nets were estimated on their routes, so the tool's hooks may narrow it.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options global_route]
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt

@@ -2,8 +2,10 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 file mkdir $build_dir/reports
 
-# a stage may be given extra steps by the tool that runs it
+# a stage may be given extra steps, and its hold repair extra options, by
+# the tool that runs it
 proc stage_hook {stage} {}
+proc hold_repair_options {stage} { return {} }
 if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     source $::env(FLOW_HOOKS)
 }
