@@ -28,3 +28,9 @@ proc stage_hook {stage} {
 # the SRAMs' one typical view serves every corner of a session, so a session
 # with two corners reads it twice
 check_run -allow STA-1140
+
+# hold repair at global route pads only the ends under the margin; without
+# -hold_missed_only it keeps extra slack at ends that already meet it
+proc hold_repair_options {stage} {
+    expr {$stage eq "global_route" ? {-hold_missed_only} : {}}
+}
