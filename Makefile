@@ -46,9 +46,10 @@ ci-requant: requant-test
 ci-requant-fault: requant-test-fault
 ci-checks: bench-checks
 
-# the bound checks' fault run builds the bench once for each check, three at a time
+# the bound checks' fault run builds the bench once for each check, five at
+# a time on three threads each
 ci-checks-fault:
-	$(MAKE) --no-print-directory -j3 bench-checks-fault
+	$(MAKE) --no-print-directory -j5 SIM_THREADS=3 bench-checks-fault
 
 # the routed block with its hand-off views, and the project's own checks of
 # it. each check is also run once on an input spoiled on purpose, where it
