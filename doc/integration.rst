@@ -149,32 +149,32 @@ block timed with its SPEF).
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 190.23
-     - 225.48
-     - 231.03
-     - 212.27
-     - 249.79
+     - 190.62
+     - 226.20
+     - 231.28
+     - 211.95
+     - 250.61
    * - ``clk``
      - FF
-     - 114.55
-     - 143.49
-     - 135.74
-     - 125.47
-     - 146.01
+     - 114.87
+     - 143.81
+     - 135.90
+     - 125.49
+     - 146.31
    * - ``hclk``
      - SS
-     - 53.49
-     - 58.12
-     - 68.95
-     - 63.11
-     - 74.81
+     - 53.47
+     - 58.07
+     - 68.88
+     - 63.03
+     - 74.73
    * - ``hclk``
      - FF
-     - 34.87
-     - 38.15
-     - 42.56
-     - 39.21
-     - 45.91
+     - 34.85
+     - 38.10
+     - 42.52
+     - 39.17
+     - 45.87
 
 To time the ports of a copy against the views with the specification's
 budgets, the chip must constrain them as follows:
@@ -380,9 +380,9 @@ the chip:
   tree. Chain lengths and ports are unchanged.
 - The clock insertion and budget edges in the table under Clocks moved by
   at most 1 ps.
-- The block has 2,089 hold buffers in place of 6,333 and 58,605 placed
-  cells in place of 63,020, and its setup slack at SS is +67.1 ps in place
-  of +28.3 ps (run r16). Hold at FF is +9.5 ps in place of +9.1 ps.
+- The block has 1,051 hold buffers in place of 6,333 and 57,567 placed
+  cells in place of 63,020, and its setup slack at SS is +67.6 ps in place
+  of +28.3 ps (run r18). Hold at FF is +7.6 ps in place of +9.1 ps.
 - The block's drop and the chip grid's share under Power are taken at the
   power while density streams (86.6 mW), no longer averaged over register
   loading (80.4 mW). The block's drop hardly moved, so the chip grid's

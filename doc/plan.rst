@@ -117,6 +117,13 @@ its commit that gave the same 61,277 cells).
      - 54,268 synthesized cells after repair, 6,333 hold buffers (33 of
        them from the post-route repair), 1,804 setup, slew and port
        buffers, 609 clock tree buffers and 6 scan output inverters
+   * - Chains ordered on the clock tree, hold repair at global route of
+       missed ends only, setup repaired to 40 ps
+     - 57,567
+     - 9afabc7, r18
+     - 53,777 synthesized cells after repair, 1,051 hold buffers (19 of
+       them from the post-route repair), 2,124 setup, slew and port
+       buffers, 609 clock tree buffers and 6 scan output inverters
 
 Units
 -----
@@ -494,6 +501,56 @@ repair on extracted parasitics restores what routing took.
      - 10
    * - Least hold in sign-off, SS and FF
      - 6
+
+The margin is what makes most hold buffers. In release 1.0 (run r13) the
+block carried 6,333 of them, and the table of their ends (run r17) shows
+two causes. Scan chains were stitched by location before the clock tree
+existed, so 3,614 buffered scan inputs were launched from a flip-flop
+under another clock gate, while no scan hop within one leaf buffer had a
+buffer. At FF the mean buffered end had 6.5 ps of skew and 7.9 ps of
+derates where its clock paths part, against 30.7 ps of clock-to-output
+less 10.3 ps of hold time and 8 ps of uncertainty, so the 10 ps margin
+decided it; without the margin sign-off would buffer only 35% of these
+ends. The global route stage also padded 2,091 ends that already met the
+margin. The flow's timing credits the shared clock path exactly as
+sign-off does, so neither the credit nor the margin was changed. The
+chains are instead ordered on the clock tree (see Scan), and hold repair at
+global route touches only ends under the margin. The block then carries
+1,051 hold buffers (run r18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean hold parts at FF, buffered ends of r13 (ps)
+     - Clock tree stage
+     - Sign-off
+   * - Skew, launch to capture
+     - 6.3
+     - 6.5
+   * - Derates where the clock paths part
+     - 8.5
+     - 7.9
+   * - Clock-to-output
+     - 31.6
+     - 30.7
+   * - Hold time
+     - 10.3
+     - 10.3
+   * - Uncertainty
+     - 8.0
+     - 8.0
+   * - Repair margin
+     - 10.0
+     - 0
+   * - Data delay needed beyond clock-to-output
+     - 11.5
+     - 1.9
+
+Setup is repaired to 40 ps before routing. The block aims at 45 ps at SS
+in sign-off, and the routed and extracted block has come out 15 to 35 ps
+above the clock tree stage's estimate. With no margin the loop of one lane
+kept only 44.3 ps, and 55 ps bought 20 ps more slack for an SLVT share of
+9% (trial builds in run r16).
 
 The Liberty views are held to the routed block at every port group. A
 one-instance wrapper of each view is timed with the block's own port

@@ -163,6 +163,18 @@ involves a macro is an estimate.
      - 0
      - 58,605
      - 30,431 (die)
+   * - :doc:`r18_hold_missed_only`
+     - f031d52
+     - Hold repair at global route of missed ends only; sign-off, SIGNOFF
+       PASS
+     - +67.6
+     - 0
+     - +7.6 (FF)
+     - 5 tracks (global route)
+     - 0
+     - 57,567
+     - 30,431 (die)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
-have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`.
+have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,
+:doc:`r17_hold_cause`.
