@@ -75,3 +75,40 @@ Hold at FF fell by 1.9 ps, since fewer ends now stand well above the
 margin, and keeps 1.6 ps over the 6 ps that the block must keep. The
 flow's own reading after the post-route stage is 10.0 ps, so the flow and
 sign-off differ by 2.4 ps, within the 4 ps that the hold budget allows.
+
+The hold table of this layout
+-----------------------------
+
+``make hold-table HOLD_TABLE_DIR=build/hold_table
+SIGNOFF_PARASITICS=build/signoff/r18/parasitics`` ran on this layout with
+sign-off's parasitics of this run (3 minutes at four threads). Against
+release 1.0 (run r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ends with hold buffers
+     - r13
+     - r18
+   * - Scan inputs
+     - 3,667
+     - 133
+   * - Functional D inputs
+     - 1,046
+     - 721
+   * - Other pins (mostly SRAM inputs)
+     - 474
+     - 311
+   * - Scan hops within one leaf buffer, of all 12,194 to 12,209
+     - 6,788
+     - 11,727
+   * - Scan hops across clock gates, and those buffered
+     - 4,641, 3,614
+     - 401, 124
+
+The ends that keep buffers are mostly ones that sign-off would pad too. At
+FF, 77% of them need data delay beyond clock-to-output in sign-off's view
+without any margin (35% in r13), and their hold times average 17.4 ps,
+because the SRAM inputs ask for about 50 ps. The flow's slack at the clock
+tree stage and sign-off's differ by 0.0 ps on average over all ends at FF,
+and the worst setup path holds no hold buffer.

@@ -174,6 +174,17 @@ involves a macro is an estimate.
      - 0
      - 57,567
      - 30,431 (die)
+   * - :doc:`r19_release`
+     - 97fd819
+     - Release 1.1: release bars, clean rebuild, sign-off and hand-off,
+       SIGNOFF PASS
+     - +67.6
+     - 0
+     - +7.6 (FF)
+     - 5 tracks (global route)
+     - 0
+     - 57,567
+     - 30,431 (die)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,
