@@ -45,6 +45,11 @@ held the routed database and DEF, GDS, LEF, Liberty at SS and FF, netlist,
 SPEF, the constraints of both modes and the new scan chain order, each
 listed in ``manifest.tsv`` with commit 97fd819 and its sha256.
 
+CI (``.ci/run``) in a fresh clone of 97fd819 with an empty home folder,
+run alone afterwards, ended "13 passed, 0 failed" in 18 minutes, within
+its aim of 20. The bound checks' spoiled benches now build five at a time
+on three threads each.
+
 Two earlier runs of the same kind were stopped when the hold repair at
 global route changed: a release run on commit a8878da (the layout of run
 r16), and the own checks and hand-off of a fresh clone of dff1ab3, whose
