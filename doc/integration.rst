@@ -379,7 +379,7 @@ the chip:
 - The chain order file is new, since the chains are ordered on the clock
   tree. Chain lengths and ports are unchanged.
 - The clock insertion and budget edges in the table under Clocks moved by
-  at most 1 ps.
+  at most 1.5 ps.
 - The block has 1,051 hold buffers in place of 6,333 and 57,567 placed
   cells in place of 63,020, and its setup slack at SS is +67.6 ps in place
   of +28.3 ps (run r18). Hold at FF is +7.6 ps in place of +9.1 ps.

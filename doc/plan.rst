@@ -510,7 +510,7 @@ under another clock gate, while no scan hop within one leaf buffer had a
 buffer. At FF the mean buffered end had 6.5 ps of skew and 7.9 ps of
 derates where its clock paths part, against 30.7 ps of clock-to-output
 less 10.3 ps of hold time and 8 ps of uncertainty, so the 10 ps margin
-decided it; without the margin sign-off would buffer only 35% of these
+decided it. Without the margin sign-off would buffer only 35% of these
 ends. The global route stage also padded 2,091 ends that already met the
 margin. The flow's timing credits the shared clock path exactly as
 sign-off does, so neither the credit nor the margin was changed. The
