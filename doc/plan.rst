@@ -809,6 +809,144 @@ scan-shift`` runs the test. ``make scan-shift-fault`` runs it on a copy of
 the netlist in which two flip-flops of chain 3 have traded scan inputs, and
 requires it to fail on chain 3 alone.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The chip carries 16 copies of the block, so a fix found after the base
+layers are made must be possible by changing metal alone. The layout
+therefore carries spare cells, spread over the core, and a metal-only ECO
+stage maps a fix onto them.
+
+A late fix in this block most likely needs one of the following:
+
+- a register bit, such as a sticky status or an enable in the register
+  block, or a pipeline bit that holds a condition for one more cycle
+- a compare of a count or a field against a register value
+- a select in a read path (the register read data, a gain or edge-error
+  read) or in a control path
+- a gate in a handshake (the stream ready and valid, the register request
+  and acknowledge) or in a stall condition
+
+Each takes a few gates of common functions, sometimes a flip-flop, a
+buffer where the new wire is long, and hold delay where a new path runs
+from one flip-flop to another under a different clock gate.
+
+Spare groups
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Use
+   * - Gate group
+     - ``INVx2``, ``BUFx4f``, ``NAND2x1``, ``NOR2x1``, ``XOR2x1``,
+       ``AO22x1``, ``AOI21x1``, ``OAI21x1``, ``HB1xp67``, ``TIEHIx1``,
+       ``TIELOx1``
+     - Logic of a fix, a buffer that drives a long ECO wire, hold delay, a
+       constant one, and the tie that holds the group's spare inputs low
+   * - Flip-flop group
+     - Two ``SDFHx1`` on ``clk`` and two ``HB1xp67``, beside a gate group
+     - A new register of the compute side, with hold delay for its paths
+   * - Register block group
+     - Four ``SDFHx1`` on ``hclk`` and a gate group, near the register
+       block
+     - A register bit or response condition of the AHB slave
+
+Other functions are built from these. An AND or OR is a NAND or NOR and an
+inverter, a two-way select is an ``AO22x1`` with the select inverted, an
+equality compare is ``XOR2x1`` into a NOR or NAND, and a register with an
+enable is a spare flip-flop whose D takes an ``AO22x1`` that recirculates
+its value. ``SDFHx1`` has only the inverted output, which the fix takes
+through an inverter or absorbs into the logic it feeds.
+
+Every input of a spare gate and hold buffer, and the D input of each spare
+flip-flop, is tied to the group's ``TIELOx1``, and outputs are left open.
+A tied input keeps a spare from floating and from switching. The gates,
+hold buffers and ties are kept from the optimiser (dont_touch), so that
+no repair stage resizes, removes or uses them.
+
+The spare flip-flops are ``SDFHx1``, the scan flip-flop that the RTL's
+flip-flops map to. They are created after the first global placement,
+with their clock pin on the ``clk`` port's net (``hclk`` for the register
+block group), before the chains are stitched. The tree builder then makes
+them sinks of leaf buffers of the compute tree, so using one changes no
+clock cell, wire or sink. Stitching, the order on the clock tree, the
+chain balance, the chain checks and the shift test all include them, and a
+used spare stays in its chain. The flip-flops are not kept from the
+optimiser, because the tree builder refuses a kept sink.
+
+There is no spare clock gate. A gate would need its own clock pin on a
+leaf and new sinks behind it, which changes the clock tree, while a
+register with an enable costs one ``AO22x1`` on a free-running spare.
+
+No spare may become a synchronizer stage. A new crossing needs two
+flip-flops placed together with a bounded wire between them, in the
+synchronizer wrapper that the crossing check knows, so a fix that needs
+one needs base layers.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Gate groups stand on a regular grid over the core, at every grid point
+whose tile holds rows of standard cells, moved to the nearest free place
+clear of the macros and their halos. Flip-flop groups stand at every
+second grid point in each direction. The requantizer's loop has a second
+set of gate groups offset by half a pitch in both directions, because a
+fix inside the one-cycle loop has little slack for wire. The register
+block has its own group on ``hclk``. The pitch and the regions are
+settings of the flow, and the regions follow where each unit's
+flip-flops lie.
+
+The spread is judged by two figures on the routed block: the largest
+Manhattan distance from the centre of any standard cell to the centre of
+the nearest spare gate, and to the nearest spare flip-flop. The limits are
+20 um and 40 um (``make check-spares``, which names the region and cell of
+any miss). At about 1% of the placed cells, this is a grid of about 18 um
+for gates and 36 um for flip-flops.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix may change M1 to M7 and the vias V1 to V6. V7, M8, V8 and M9 stay
+as built, because they carry the supply mesh and its vias, on which the
+chip's drop budget rests. New wires of a fix go on M2 to M6 only, so the
+reserved M7 tracks of the chip's band-data bus stay free, and M7 and V6
+change only where a changed net loses wires that it had there. Every
+other net keeps its wires. The stage reports the shapes that a fix
+changed on each layer, which tells the chip team the masks to order.
+
+The change list is derived from the corrected RTL, since no tool computes
+a functional patch:
+
+1. Correct the RTL and synthesize it with the released script, whose
+   register policy keeps every register under its RTL name.
+2. Compare the new netlist's registers with the layout's. The registers
+   to change are those whose next state differs, as the equivalence
+   checker reports them against the layout's netlist, and those that are
+   new.
+3. Take each such register's fan-in cone in the new netlist back to
+   registers and ports that exist in the layout, and write it in the
+   spare functions, decomposing as above. A new register is named in the
+   change file by its RTL name, and the stage gives the spare that stands
+   for it.
+4. The metal-only ECO stage maps each new gate and flip-flop onto the
+   nearest free spare of its function, reconnects the pins, reroutes the
+   changed nets alone, times the changed ends at SS and FF on extracted
+   parasitics, and pads any end under the hold margin with free spare hold
+   buffers. It lists the spares it used in the change file.
+5. Sign-off proves the result: the fixed netlist against the new
+   synthesis and against the corrected RTL, the bench and its gate-level
+   run on the fixed netlist, the layout against the one before the fix
+   with no cell added, moved or removed and the held layers unchanged,
+   and timing in both modes at SS and FF.
+
+A new register hop between flip-flops under different clock gates must
+keep the block's 6 ps of hold. By the parts of the hold table (see Timing
+budgets), such a hop needs about 8 ps of data delay beyond the
+clock-to-output, which the stage's 10 ps margin covers.
+
 RTL freeze
 ----------
 
