@@ -909,11 +909,14 @@ for gates and 36 um for flip-flops.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A fix may change M1 to M7 and the vias V1 to V6. V7, M8, V8 and M9 stay
-as built, because they carry the supply mesh and its vias, on which the
-chip's drop budget rests. New wires of a fix go on M2 to M6 only, so the
-reserved M7 tracks of the chip's band-data bus stay free, and M7 and V6
-change only where a changed net loses wires that it had there. Every
+A fix may change M1 to M6 and the vias V1 to V5. V6 and everything above
+it stays as built: M7 holds the reserved tracks of the chip's band-data
+bus and the grid's M6 to M8 via stacks, and M8 and M9 carry the supply mesh
+on which the chip's drop budget rests. New wires of a fix go on M2 to M6
+only. A changed net keeps every shape that still serves it, and where it
+runs on M7 its wire there is kept and the new branches join it below. A
+fix that would have to take a pin off a net that reaches it over M7 is
+refused, since it would change M7, and needs those masks as well. Every
 other net keeps its wires. The stage reports the shapes that a fix
 changed on each layer, which tells the chip team the masks to order.
 
