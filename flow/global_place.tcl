@@ -8,6 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $slvt_cells
 
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+source [file join [file dirname [info script]] spares.tcl]
 save_stage 2_global_place
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
