@@ -64,7 +64,7 @@ $(FLOW_DIR)/reports/floorplan_ir.rpt: $(FLOW_DIR)/reports/floorplan_ir.sha256
 
 # global placement and scan stitching
 $(FLOW_DIR)/3_scan_stitch.sha256: FORCE $(FLOW_DIR)/1_floorplan.odb
-	$(call content_stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl,laypnr --version)
+	$(call content_stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_procs.tcl,laypnr --version)
 
 $(FLOW_DIR)/3_scan_stitch.odb: $(FLOW_DIR)/3_scan_stitch.sha256
 	$(call run_logged,env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/global_place.tcl,$(FLOW_DIR)/logs/2_global_place.log)
