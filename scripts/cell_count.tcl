@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] spare_procs.tcl]
 read_db $::env(DB)
 
 # the flat netlist keeps synthesis names (a leading underscore or a unit's
@@ -8,6 +9,7 @@ set groups {
     repair    {rebuffer* split* wire* max_* load_slew* input* output* remap* clone*}
     clock     {clkbuf* clkload*}
     scan      {scan_out_inverter*}
+    spare     {spare_*}
     tap       {TAP_* ENDCAP*}
     fill      {FILLER*}
 }
@@ -17,6 +19,7 @@ foreach group [dict keys $groups] {
 }
 set macros 0
 set unknown {}
+set functions {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         incr macros
@@ -38,10 +41,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     } else {
         dict incr counts $found
     }
+    if {$found eq "spare"} {
+        dict incr functions [spare_function $inst]
+    }
 }
 
 set placed 0
-foreach group {synthesis hold repair clock scan} {
+foreach group {synthesis hold repair clock scan spare} {
     incr placed [dict get $counts $group]
 }
 set report [open $::env(REPORT) w]
@@ -50,6 +56,10 @@ foreach group [dict keys $groups] {
 }
 puts $report [format "%-10s %6d" macros $macros]
 puts $report [format "%-10s %6d  (taps, fillers and macros left out)" placed $placed]
+puts $report "spares by function"
+dict for {function count} $functions {
+    puts $report [format "  %-8s %6d" $function $count]
+}
 close $report
 if {[llength $unknown]} {
     error "[llength $unknown] cells of no known group, such as [lindex $unknown 0]"
