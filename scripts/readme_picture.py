@@ -19,6 +19,7 @@ units = [
     ("u_regs", "registers", "#76b7b2"),
 ]
 unnamed_colour = "#bab0ac"
+spare_colour = "#ff00ff"
 reserved_colour = "#1f1f1f"
 physical_only = re.compile(r"^(FILLER|DECAP|TAPCELL|ENDCAP)|^(FILLER|TAP|ENDCAP)_")
 
@@ -78,7 +79,7 @@ for name in cells:
 for _ in range(12):
     changed = {}
     for name, (master, *_) in cells.items():
-        if name in unit_of or physical_only.search(master) or physical_only.search(name):
+        if name in unit_of or name.startswith("spare_") or physical_only.search(master) or physical_only.search(name):
             continue
         votes = collections.Counter(unit_of[other] for other in neighbours[name] if other in unit_of)
         if votes:
@@ -95,6 +96,7 @@ layers = {}
 for number, (prefix, _, _) in enumerate(units):
     layers[prefix] = layout.layer(number + 1, 0)
 layers["unnamed"] = layout.layer(20, 0)
+layers["spare"] = layout.layer(21, 0)
 layers["macro"] = layout.layer(30, 0)
 layers["reserved"] = layout.layer(40, 0)
 layers["outline"] = layout.layer(50, 0)
@@ -112,6 +114,8 @@ for name, (master, x, y, orient) in cells.items():
     if master.startswith("fakeram"):
         macros.append((name, box))
         top.shapes(layers["macro"]).insert(box)
+    elif name.startswith("spare_"):
+        top.shapes(layers["spare"]).insert(box)
     else:
         top.shapes(layers[unit_of.get(name, "unnamed")]).insert(box)
 
@@ -135,7 +139,7 @@ window = db.Box(150 * dbu, 100 * dbu, 154 * dbu, 102 * dbu + dbu // 2)
 inset_origin = (right + 10 * dbu, bottom + 2 * dbu)
 inset = layout.create_cell("inset")
 track_width = 32
-for layer_name in [prefix for prefix, _, _ in units] + ["unnamed"]:
+for layer_name in [prefix for prefix, _, _ in units] + ["unnamed", "spare"]:
     for shape in top.shapes(layers[layer_name]).each_overlapping(window):
         inset.shapes(layers[layer_name]).insert(shape.box & window)
 for index in range(track_count):
@@ -154,7 +158,8 @@ key_x = right + 10 * dbu
 key_y = die_top - 4 * dbu
 step = 6 * dbu
 entries = [(prefix, label) for prefix, label, _ in units] + [
-    ("unnamed", "not traced to a unit"), ("macro", "SRAM macro"), ("reserved", "reserved M7 track")]
+    ("unnamed", "not traced to a unit"), ("spare", "spare cell"), ("macro", "SRAM macro"),
+    ("reserved", "reserved M7 track")]
 for row, (layer_name, label) in enumerate(entries):
     y = key_y - row * step
     top.shapes(layers[layer_name]).insert(db.Box(key_x, y - 4 * dbu, key_x + 4 * dbu, y))
@@ -189,6 +194,7 @@ def show(layer_name, fill, frame, dither, width=0, transparent=False):
 for prefix, _, colour in units:
     show(prefix, colour, colour, 0)
 show("unnamed", unnamed_colour, unnamed_colour, 0)
+show("spare", spare_colour, spare_colour, 0, width=2)
 show("reserved", reserved_colour, reserved_colour, 0)
 show("macro", "#ffffff", "#000000", 1, width=2)
 show("outline", "#000000", "#000000", 1, width=1)
@@ -200,8 +206,9 @@ frame = db.DBox(-2, -2, width_um + 100, height_um + 2)
 pixels_wide = 900
 pixels_high = int(pixels_wide * frame.height() / frame.width())
 view.save_image_with_options(picture, pixels_wide, pixels_high, 0, 0, 0, frame, False)
-print("%s: %d cells, %d named, %d traced to a unit through their nets, %d left unnamed" % (
-    picture, len(cells), sum(1 for name in unit_of if any(name.startswith(p + ".") for p, _, _ in units)),
+print("%s: %d cells, %d spares, %d named, %d traced to a unit through their nets, %d left unnamed" % (
+    picture, len(cells), sum(1 for name in cells if name.startswith("spare_")), sum(1 for name in unit_of if any(name.startswith(p + ".") for p, _, _ in units)),
     len(unit_of) - sum(1 for name in unit_of if any(name.startswith(p + ".") for p, _, _ in units)),
     sum(1 for name, (master, *_) in cells.items()
-        if name not in unit_of and not physical_only.search(master) and not physical_only.search(name))))
+        if name not in unit_of and not name.startswith("spare_") and not physical_only.search(master)
+        and not physical_only.search(name))))
