@@ -57,10 +57,10 @@ ci-checks-fault:
 .PHONY: layout routed-checks fault-checks signoff
 layout: gds views
 routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt check-boundary scan-shift \
-               check-lef check-liberty cell-count check-chains
+               check-lef check-liberty cell-count check-chains check-spares
 fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault check-boundary-fault \
               scan-shift-fault cdc-stress-fault check-lef-fault check-liberty-fault requant-test-fault bench-fault \
-              bench-checks-fault check-chains-fault
+              bench-checks-fault check-chains-fault check-spares-fault
 
 # the GDS and the abstract end exactly at the die, since the chip abuts the
 # block on every side
