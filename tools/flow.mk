@@ -289,6 +289,36 @@ $(FLOW_DIR)/reports/chains_fault.rpt: $(CHAIN_CHECK_INPUTS) tests/cases/chain_fa
 	@mv $@.new $@
 	@echo "chain check failed on the spoiled design, as it must"
 
+# the reach of the spare cells on the routed block, and on two copies
+# spoiled on purpose, one without the spare gates of a region and one without
+# the spare flip-flops of another, on each of which the check must fail
+SPARE_CHECK_INPUTS = $(FLOW_DIR)/final.odb scripts/check_spares.tcl scripts/spare_procs.tcl flow/settings.tcl flow/lefs.tcl
+SPARE_FAULT_CASE := tests/cases/spare_faults.tcl
+
+$(FLOW_DIR)/reports/spares.rpt: $(SPARE_CHECK_INPUTS)
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) REPORT=$(abspath $@).new laypnr -exit scripts/check_spares.tcl,$(FLOW_DIR)/logs/spare_check.log)
+	@mv $@.new $@
+
+$(FLOW_DIR)/reports/spares_fault.rpt: $(SPARE_CHECK_INPUTS) $(SPARE_FAULT_CASE)
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/fault
+	@rm -f $@.new
+	@for fault in gates flops; do \
+	    env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) FAULT=$$fault FAULTY_DB=$(abspath $(FLOW_DIR))/fault/spares_$$fault.odb \
+	        laypnr -exit $(SPARE_FAULT_CASE) > $(FLOW_DIR)/logs/spare_fault_$${fault}_make.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/logs/spare_fault_$${fault}_make.log; exit 1; }; \
+	    if env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR))/fault/spares_$$fault.odb REPORT=$(abspath $@).$$fault \
+	        laypnr -exit scripts/check_spares.tcl > $(FLOW_DIR)/logs/spare_fault_$$fault.log 2>&1; then \
+	        echo "the spare check passed a copy without the spare $$fault of one region" >&2; exit 1; fi; \
+	    expected=$$(sed -n "s/^# expect $$fault: //p" $(SPARE_FAULT_CASE)); \
+	    test -n "$$expected" || { echo "$(SPARE_FAULT_CASE) expects nothing of the copy without $$fault" >&2; exit 1; }; \
+	    for item in $$expected; do \
+	        grep -q -- "^FAIL $$item " $@.$$fault || { echo "the spare check missed $$item without the spare $$fault" >&2; exit 1; }; done; \
+	    sed "s/^/$$fault: /" $@.$$fault >> $@.new; rm $@.$$fault; \
+	done
+	@mv $@.new $@
+	@grep FAIL $@
+	@echo "spare check failed on both spoiled copies, as it must"
+
 # the placed netlist against the RTL
 # eqcheck refuses inputs behind a symbolic link or in its working folder, so
 # it runs in the real build folder with its inputs one folder below
@@ -316,6 +346,7 @@ $(FLOW_DIR)/reports/eqcheck.rpt: $(FLOW_DIR)/eq.sha256
 .PHONY: synth floorplan floorplan-ir place placed-timing check-floorplan check-floorplan-fault equivalence flow-clean
 .PHONY: cts global-route detail-route eco fill extract gds views clock-report routed-clock-report routed-timing check-m7 check-vt cell-count
 .PHONY: check-m7-fault check-vt-fault loop-slack-fault clock-report-fault check-chains check-chains-fault
+.PHONY: check-spares check-spares-fault
 synth: $(SYNTH_DIR)/bromo_pec.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 floorplan-ir: $(FLOW_DIR)/reports/floorplan_ir.rpt
@@ -340,6 +371,8 @@ check-vt: $(FLOW_DIR)/reports/vt_share.rpt
 cell-count: $(FLOW_DIR)/reports/cell_count.rpt
 check-chains: $(FLOW_DIR)/reports/chains.rpt
 check-chains-fault: $(FLOW_DIR)/reports/chains_fault.rpt
+check-spares: $(FLOW_DIR)/reports/spares.rpt
+check-spares-fault: $(FLOW_DIR)/reports/spares_fault.rpt
 check-m7-fault: $(FLOW_DIR)/reports/m7_fault.rpt
 check-vt-fault: $(FLOW_DIR)/reports/vt_fault.rpt
 loop-slack-fault: $(FLOW_DIR)/reports/loop_fault.rpt
