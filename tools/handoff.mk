@@ -14,9 +14,17 @@ MODE_SDCS = $(foreach mode,$(MODES),$(VIEW_DIR)/bromo_pec_$(mode).sdc)
 # the chain order is written when the chains are ordered on the clock tree
 $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_cts.odb ;
 
+# the spare cells, for metal-only changes by the chip team
+$(VIEW_DIR)/bromo_pec_spares.csv: $(FLOW_DIR)/final.odb scripts/spare_inventory.tcl scripts/spare_procs.tcl flow/scan_procs.tcl flow/settings.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) INVENTORY=$(abspath $@).new \
+	    laypnr -exit scripts/spare_inventory.tcl,$(FLOW_DIR)/logs/spare_inventory.log)
+	@mv $@.new $@
+
 # the hand-off folder and its manifest, rewritten on every call so that the
 # manifest names the commit of the checkout that collected it
-HANDOFF_SOURCES = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(VIEWS) $(MODE_SDCS) $(FLOW_DIR)/scan_chains.txt
+HANDOFF_SOURCES = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(VIEWS) $(MODE_SDCS) $(FLOW_DIR)/scan_chains.txt \
+                  $(VIEW_DIR)/bromo_pec_spares.csv
 
 .PHONY: handoff
 handoff: $(HANDOFF_SOURCES)
@@ -24,7 +32,7 @@ handoff: $(HANDOFF_SOURCES)
 	@cp $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/bromo_pec.odb
 	@cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/bromo_pec.def
 	@cp $(VIEW_DIR)/bromo_pec.gds $(VIEW_DIR)/bromo_pec.lef $(VIEW_DIR)/bromo_pec_SS.lib $(VIEW_DIR)/bromo_pec_FF.lib \
-	    $(VIEW_DIR)/bromo_pec.v $(VIEW_DIR)/bromo_pec.spef $(MODE_SDCS) $(HANDOFF_DIR)/
+	    $(VIEW_DIR)/bromo_pec.v $(VIEW_DIR)/bromo_pec.spef $(MODE_SDCS) $(VIEW_DIR)/bromo_pec_spares.csv $(HANDOFF_DIR)/
 	@cp $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/bromo_pec_scan_chains.txt
 	@commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit (working tree differs from it)"; fi; \
@@ -41,6 +49,7 @@ handoff: $(HANDOFF_SOURCES)
 	  entry bromo_pec_func.sdc "func mode constraints written for the routed block" all; \
 	  entry bromo_pec_shift.sdc "shift mode constraints written for the routed block" all; \
 	  entry bromo_pec_scan_chains.txt "scan chain order: chain, clock, flip-flop from input to output" all; \
+	  entry bromo_pec_spares.csv "spare cells: name, cell, function, centre in um, region, clock of a flip-flop" all; \
 	} > $(HANDOFF_DIR)/manifest.tsv
 	@column -t -s '	' $(HANDOFF_DIR)/manifest.tsv | cut -c1-160
 
