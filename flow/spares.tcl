@@ -170,15 +170,49 @@ for {set row 0} {$row < $rows} {incr row} {
 
 # flip-flop groups
 # every second tile of every second row, shifted by one tile from one such
-# row to the next. where that tile has no gate group, the flip-flop group
-# joins the gate group of the next tile in the row.
+# row to the next. each joins the gate group of its tile, or of the next tile
+# in the row where its own has none, and stands beside the clock gate or
+# ungated register nearest the tile's centre, if one lies in the tile. a
+# spare flip-flop away from every such sink adds a leaf of its own to the
+# top of the tree, and a few of those deepened the tree by a level.
+set tree_sinks {}
+foreach iterm [$compute_clock getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend tree_sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sink_in_tile {column row} {
+    upvar #0 tree_sinks tree_sinks core core tile_width tile_width tile_height tile_height
+    set x [expr {[$core xMin] + ($column + 0.5) * $tile_width}]
+    set y [expr {[$core yMin] + ($row + 0.5) * $tile_height}]
+    set best ""
+    foreach sink $tree_sinks {
+        lassign $sink sink_x sink_y
+        if {abs($sink_x - $x) > $tile_width / 2 || abs($sink_y - $y) > $tile_height / 2} continue
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $sink
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 set flop_count 0
 for {set row 0} {$row < $rows} {incr row 2} {
     for {set column [expr {($row / 2) % 2}]} {$column < $columns} {incr column 2} {
         foreach neighbour [list $column [expr {$column + 1}] [expr {$column - 1}]] {
             if {![dict exists $groups "$neighbour $row"]} continue
             lassign [dict get $groups "$neighbour $row"] x y low top
-            flop_group [format f%02d $flop_count] $x [expr {$top + 1}] $low $compute_clock $spare_group_flops
+            set sink [sink_in_tile $column $row]
+            if {$sink ne ""} {
+                lassign $sink x y
+            } else {
+                set y [expr {$top + 1}]
+            }
+            flop_group [format f%02d $flop_count] $x $y $low $compute_clock $spare_group_flops
             incr flop_count
             break
         }
