@@ -847,7 +847,7 @@ Spare groups
      - Logic of a fix, a buffer that drives a long ECO wire, hold delay, a
        constant one, and the tie that holds the group's spare inputs low
    * - Flip-flop group
-     - Two ``SDFHx1`` on ``clk`` and two ``HB1xp67``, beside a gate group
+     - Two ``SDFHx1`` on ``clk`` and two ``HB1xp67``, tied by a gate group
      - A new register of the compute side, with hold delay for its paths
    * - Register block group
      - Four ``SDFHx1`` on ``hclk`` and a gate group, near the register
@@ -891,20 +891,29 @@ Count and spread
 
 Gate groups stand on a regular grid over the core, at every grid point
 whose tile holds rows of standard cells, moved to the nearest free place
-clear of the macros and their halos. Flip-flop groups stand at every
-second grid point in each direction. The requantizer's loop has a second
-set of gate groups offset by half a pitch in both directions, because a
-fix inside the one-cycle loop has little slack for wire. The register
-block has its own group on ``hclk``. The pitch and the regions are
-settings of the flow, and the regions follow where each unit's
-flip-flops lie.
+clear of the macros and their halos. The grid has 13 by 7 tiles of 16.5 by
+20.2 um, so a cell lies at most 18.3 um from the centre of its tile, and
+the few microns that are left absorb the groups moved off the gain banks.
+Flip-flop groups take every second tile of every second tile row, shifted
+by one tile from one such row to the next, which reaches about 28 um
+where a plain grid of every second point reaches 37 um. The odd counts of
+tiles put flip-flop groups in the outer tiles on every side. A flip-flop
+group stands beside the clock gate or ungated register nearest its tile's
+centre, where one lies in the tile, so that the tree builder can hang it on
+a leaf that it builds anyway, and is tied by the gate group of its tile.
+The requantizer's loop has a second set of gate groups at the tile
+corners, because a fix inside the one-cycle loop has little slack for
+wire. The register block has its own group on ``hclk``, at the median of
+the ``hclk`` flip-flops. The grid and the regions are settings of the flow,
+and the regions follow where each unit's flip-flops lie.
 
 The spread is judged by two figures on the routed block: the largest
 Manhattan distance from the centre of any standard cell to the centre of
 the nearest spare gate, and to the nearest spare flip-flop. The limits are
 20 um and 40 um (``make check-spares``, which names the region and cell of
-any miss). At about 1% of the placed cells, this is a grid of about 18 um
-for gates and 36 um for flip-flops.
+any miss). The grid gives 87 gate groups (one of them the register
+block's), 26 flip-flop groups and the four flip-flops on ``hclk``, 1,067
+cells (1.8% of the placed cells) of 114 um2.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
