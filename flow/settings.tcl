@@ -79,7 +79,7 @@ set slvt_share_ceiling 0.35
 
 # spares
 # a gate group holds one cell of each function, a hold buffer and both ties,
-# and a flip-flop group two scan flip-flops and two hold buffers beside a
+# and a flip-flop group two scan flip-flops and two hold buffers tied by a
 # gate group, whose low tie holds every spare input of both. the buffer is
 # the strong kind, so that it can drive a long wire of a fix.
 set spare_gates {
@@ -100,18 +100,18 @@ set spare_hold HB1xp67_ASAP7_75t_L
 set spare_group_flops 2
 set spare_fabric_flops 4
 # gate groups stand at the centres of 13 by 7 tiles (16.5 by 20.2 um), and
-# flip-flop groups at every second of them in x and y. odd counts put
-# flip-flop groups in the outer tiles on every side.
+# flip-flop groups in every second tile of every second tile row. odd counts
+# put flip-flop groups in the outer tiles on every side.
 set spare_tiles {13 7}
 set spare_gate_reach 20.0
 set spare_flop_reach 40.0
 # regions, the first that holds a point takes it. the requantizer's loop
-# region is the channel between the last gain bank and the edge-error memory
-# up to the 95th percentile of its flip-flops (68 um on release 1.1), and the
-# register region the box of the hclk flip-flops (x 86 to 98, y 104 to 141
-# um). the other cuts lie halfway between the median flip-flop positions of
-# the units on either side, and a region is named after the unit that has
-# most flip-flops in it.
+# region is the channel between the last gain bank and the edge-error
+# memory, up to a little above 95% of its flip-flops (68 um on release 1.1),
+# and the register region is the box of the hclk flip-flops (x 86 to 98, y
+# 104 to 141 um) widened by a few microns. the other cuts lie halfway
+# between the median flip-flop positions of the units on either side, and a
+# region is named after the unit that has most flip-flops in it.
 set spare_regions {
     requant_loop {175 0 206 72}
     stream_out   {206 0 214.272 72}
