@@ -149,32 +149,32 @@ block timed with its SPEF).
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 190.62
-     - 226.20
-     - 231.28
-     - 211.95
-     - 250.61
+     - 197.23
+     - 236.69
+     - 238.97
+     - 220.87
+     - 257.06
    * - ``clk``
      - FF
-     - 114.87
-     - 143.81
-     - 135.90
-     - 125.49
-     - 146.31
+     - 118.51
+     - 145.69
+     - 141.51
+     - 130.88
+     - 152.13
    * - ``hclk``
      - SS
-     - 53.47
-     - 58.07
-     - 68.88
-     - 63.03
-     - 74.73
+     - 55.36
+     - 59.73
+     - 69.20
+     - 63.46
+     - 74.91
    * - ``hclk``
      - FF
-     - 34.85
-     - 38.10
-     - 42.52
-     - 39.17
-     - 45.87
+     - 35.55
+     - 38.84
+     - 42.77
+     - 39.45
+     - 46.13
 
 To time the ports of a copy against the views with the specification's
 budgets, the chip must constrain them as follows:
