@@ -118,3 +118,14 @@ set chain_balance 0.05
 set scan_enable_fanout 64
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set chain_inverter INVx2_ASAP7_75t_L
+
+# metal-only changes
+# a fix is routed on M2 to M6 alone, so that V6 and everything above it,
+# the reserved M7 tracks among them, stay as the base layout has them
+set eco_layers M2-M6
+set eco_frozen_layers {V6 M7 V7 M8 V8 M9}
+set spare_pattern spare_*
+set spare_masters {
+    INV INVx2 BUF BUFx4f NAND2 NAND2x1 NOR2 NOR2x1 XOR2 XOR2x1 AO22 AO22x1 AOI21 AOI21x1 OAI21 OAI21x1
+    HB HB1xp67 TIEHI TIEHIx1 TIELO TIELOx1 DFF SDFHx1
+}
