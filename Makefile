@@ -4,6 +4,7 @@ include tools/analysis.mk
 -include tools/scan.mk
 -include tools/cdc.mk
 include tools/handoff.mk
+include tools/metal_eco.mk
 
 .DEFAULT_GOAL := flow
 

@@ -6,7 +6,9 @@
 # slow and the fast corner let the last checks time the first corner where
 # they name none (STA-1556). the router notes that no step meets the density
 # rules of M5 in the technology LEF (DRT-9890), because metal fill is left to
-# the chip.
+# the chip. the metal-only change stage times the start on its parasitics and
+# then moves pins onto nets (STA-3192), whose wires are extracted anew once
+# they are routed.
 proc stage_hook {stage} {
     set after_tree [list STA-9764 STA-1556]
     set routing [concat $after_tree DRT-9890]
@@ -19,6 +21,7 @@ proc stage_hook {stage} {
         global_route { check_run -allow $routing {clocked placement power_grid} }
         detail_route { check_run -allow $routing {clocked placement power_grid routed} }
         eco { check_run -allow $routing {clocked placement power_grid routed} }
+        metal_eco { check_run -allow [concat $routing STA-3192] {clocked placement power_grid routed} }
         fill { check_run -allow $routing {placement power_grid routed} }
         extract { check_run -allow $routing clocked }
         default { error "no hook for stage $stage" }
