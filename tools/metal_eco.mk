@@ -59,6 +59,13 @@ $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) ECO_CHANGES= \
 	    -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.v extract
 
+# the flow's own checks on the result, e.g. ECO_TARGETS='check-m7 check-chains'
+ECO_TARGETS ?= check-m7 check-chains cell-count routed-timing
+.PHONY: metal-eco-checks
+metal-eco-checks: $(ECO_DIR)/final.spef
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) ECO_CHANGES= -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def \
+	    -o $(ECO_DIR)/final.v $(ECO_TARGETS)
+
 .PHONY: metal-eco metal-eco-layout-fault
 metal-eco:
 	@start=$$(date +%s); \
@@ -69,8 +76,8 @@ metal-eco:
 	echo "metal-eco: $$(( $$(date +%s) - start )) s from the start database to the written outputs" | tee $(ECO_DIR)/reports/metal_eco_time.rpt
 metal-eco-layout-fault: $(ECO_DIR)/reports/metal_eco_layout_fault.rpt
 else
-.PHONY: metal-eco metal-eco-layout-fault
-metal-eco metal-eco-layout-fault:
+.PHONY: metal-eco metal-eco-layout-fault metal-eco-checks
+metal-eco metal-eco-layout-fault metal-eco-checks:
 	@echo "$@: give the change file as ECO_CHANGES=flow/changes/NAME.tcl, the start as ECO_START and the output as ECO_DIR" >&2
 	@exit 1
 endif
