@@ -567,57 +567,98 @@ step_done "connections"
 # routing
 # nets that lose a pin keep their wires less the branches to that pin.
 # nets that gain one keep theirs too and are routed on to the new pins,
-# with every other net held, on the layers of a metal-only change only.
+# with every other net held, on the layers of a metal-only change. the
+# router routes a net with wire above its top layer anew, so a net that
+# reaches the frozen layers is routed in a pass of its own with the block's
+# top layer, its new wiring kept below by the global route. every routed net
+# must keep its shapes on the frozen layers.
 set routed_all {}
 set length_before {}
-proc route_changes {round} {
-    global block gained lost eco_layers build_dir routed_all length_before
-    set pruned 0
-    foreach name [lsort -unique [concat [dict keys $lost] [dict keys $gained]]] {
+set frozen_before {}
+proc note_start {name} {
+    global block length_before frozen_before eco_frozen_layers
+    if {![dict exists $length_before $name]} {
         set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        if {![dict exists $length_before $name]} {
-            dict set length_before $name [wire_by_layer $net]
-        }
-        incr pruned [prune_wire $net [expr {[dict exists $lost $name] ? [dict get $lost $name] : {}}]]
+        dict set length_before $name [wire_by_layer $net]
+        dict set frozen_before $name [wire_atoms_on $net $eco_frozen_layers]
     }
-    set routing $gained
-    foreach name [dict keys $routing] {
-        dict set routed_all $name 1
-    }
-    lassign [split $eco_layers -] bottom top
+}
+
+# one detailed route of the given nets with every other net held. a pin
+# that the router cannot reach past a held neighbour stops the route, and
+# that neighbour is then routed too, its wire destroyed unless it reaches
+# the frozen layers.
+proc route_pass {names top round} {
+    global block eco_layers build_dir routed_all frozen_before
+    set bottom [lindex [split $eco_layers -] 0]
     for {set attempt 1} {1} {incr attempt} {
-        set held [hold_nets $block $routing]
+        set held [hold_nets $block $names]
         set_routing_layers -signal $eco_layers -clock $eco_layers
         global_route -congestion_report_file $build_dir/reports/metal_eco_congestion.rpt
         set failed [catch {detailed_route -output_drc $build_dir/reports/metal_eco_route_drc.rpt -verbose 1 \
                                -bottom_routing_layer $bottom -top_routing_layer $top} message]
         release_nets $held
-        if {!$failed} break
-        # a pin that the router cannot reach past a held neighbour stops the
-        # route. that neighbour's wire is routed again too, once.
+        if {!$failed} {
+            return $names
+        }
         set blocking {}
         foreach word [regexp -all -inline {\S+} $message] {
             set word [string trim $word {'",;:()}]
             set net [$block findNet $word]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routing $word]} {
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $names $word]} {
                 dict set blocking $word 1
             }
         }
         if {$attempt > 2 || [dict size $blocking] == 0} {
             error "metal-only route, round $round: $message"
         }
-        say "route round $round: the router stopped on [join [dict keys $blocking] {, }], whose wires are routed again too"
+        say "route round $round: the router stopped on [join [dict keys $blocking] {, }], which are routed again too"
         foreach name [dict keys $blocking] {
-            dict set routing $name 1
+            note_start $name
+            dict set names $name 1
             dict set routed_all $name 1
-            if {![dict exists $length_before $name]} {
-                dict set length_before $name [wire_by_layer [$block findNet $name]]
+            if {[llength [dict get $frozen_before $name]] == 0} {
+                odb::dbWire_destroy [[$block findNet $name] getWire]
             }
-            odb::dbWire_destroy [[$block findNet $name] getWire]
         }
     }
-    say [format "route round %d: %d shapes pruned, %d nets routed" $round $pruned [dict size $routing]]
+}
+
+# nets with wire on the frozen layers are routed on their own with the
+# block's top layer, so that the router keeps that wire
+proc route_changes {round} {
+    global block gained lost eco_layers eco_frozen_layers signal_layers routed_all frozen_before
+    set pruned 0
+    foreach name [lsort -unique [concat [dict keys $lost] [dict keys $gained]]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        note_start $name
+        incr pruned [prune_wire $net [expr {[dict exists $lost $name] ? [dict get $lost $name] : {}}]]
+    }
+    set low {}
+    set high {}
+    foreach name [dict keys $gained] {
+        dict set routed_all $name 1
+        if {[llength [dict get $frozen_before $name]]} {
+            dict set high $name 1
+        } else {
+            dict set low $name 1
+        }
+    }
+    set routed {}
+    if {[dict size $low]} {
+        set routed [dict merge $routed [route_pass $low [lindex [split $eco_layers -] 1] $round]]
+    }
+    if {[dict size $high]} {
+        set routed [dict merge $routed [route_pass $high [lindex [split $signal_layers -] 1] $round]]
+    }
+    foreach name [dict keys $routed] {
+        if {[wire_atoms_on [$block findNet $name] $eco_frozen_layers] ne [dict get $frozen_before $name]} {
+            error "metal-only route, round $round: net $name changed on [join $eco_frozen_layers {, }]"
+        }
+    }
+    say [format "route round %d: %d shapes pruned, %d nets routed, %d of them with wire on %s" $round $pruned \
+             [dict size $routed] [dict size $high] [join $eco_frozen_layers {, }]]
     set gained {}
     set lost {}
 }

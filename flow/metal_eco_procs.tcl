@@ -375,3 +375,29 @@ proc wire_by_layer {net} {
     }
     return $totals
 }
+
+# the shapes of a wire that lie on, or reach, one of the given layers
+proc wire_atoms_on {net layers} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set found {}
+    foreach atom [wire_atoms $wire] {
+        lassign $atom kind layer type rule x1 y1 ext1 x2 y2 ext2 via rect
+        if {$kind in {techvia via}} {
+            set names [lmap box [$via getBoxes] { [$box getTechLayer] getName }]
+            set shape [list $kind [$via getName] $x1 $y1]
+        } else {
+            set names [list [$layer getName]]
+            set shape [list $kind [$layer getName] $x1 $y1 $x2 $y2 $rect]
+        }
+        foreach name $names {
+            if {$name in $layers} {
+                lappend found $shape
+                break
+            }
+        }
+    }
+    lsort $found
+}
