@@ -1,6 +1,3 @@
-#!/usr/bin/env python3
-"""Compare a metal-only change's layout with its start, net by net and layer by layer."""
-
 import argparse
 import collections
 import re
@@ -29,8 +26,8 @@ def read_sections(path):
     return sections
 
 
+# each '- NAME ... ;' statement of a section, by name
 def statements(lines):
-    """Each '- NAME ... ;' statement of a section as (name, text)."""
     result = {}
     name = None
     parts = []
@@ -77,8 +74,9 @@ def cut_layer(names):
     return cuts[0] if cuts else names[0]
 
 
+# the shapes of a net's wiring (segments, vias and patches) and its wire
+# length on each layer
 def parse_wiring(text):
-    """Shapes of a net's wiring: segments, vias and patches, with the wire length per layer."""
     shapes = collections.Counter()
     length = collections.Counter()
     tokens = text.replace("(", " ( ").replace(")", " ) ").split()
