@@ -570,8 +570,9 @@ step_done "connections"
 # with every other net held, on the layers of a metal-only change. the
 # router routes a net with wire above its top layer anew, so a net that
 # reaches the frozen layers is routed in a pass of its own with the block's
-# top layer, its new wiring kept below by the global route. every routed net
-# must keep its shapes on the frozen layers.
+# top layer, its new wiring kept below by the global route. every net that
+# the change touched must keep its shapes on the frozen layers, so a pin
+# that a net reaches over M7 cannot leave it by a change below M7 alone.
 set routed_all {}
 set length_before {}
 set frozen_before {}
@@ -652,8 +653,8 @@ proc route_changes {round} {
     if {[dict size $high]} {
         set routed [dict merge $routed [route_pass $high [lindex [split $signal_layers -] 1] $round]]
     }
-    foreach name [dict keys $routed] {
-        if {[wire_atoms_on [$block findNet $name] $eco_frozen_layers] ne [dict get $frozen_before $name]} {
+    dict for {name shapes} $frozen_before {
+        if {[wire_atoms_on [$block findNet $name] $eco_frozen_layers] ne $shapes} {
             error "metal-only route, round $round: net $name changed on [join $eco_frozen_layers {, }]"
         }
     }
