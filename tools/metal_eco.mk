@@ -16,9 +16,11 @@ $(ECO_DIR)/metal_eco.sha256: FORCE
 	    flow/metal_eco.tcl flow/metal_eco_procs.tcl $(PLATFORM_DIR)/rcx_patterns.rules,laypnr --version)
 
 # the views are written again from every new database, since the flow's view
-# rules are run on it as files that are not remade
+# rules are run on it as files that are not remade. a metal-only change
+# keeps the scan chains, so their order is the start's.
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/metal_eco.sha256
-	@rm -rf $(ECO_DIR)/views $(ECO_DIR)/reports/metal_eco_*.rpt
+	@rm -rf $(ECO_DIR)/views $(ECO_DIR)/scan $(ECO_DIR)/reports/metal_eco_*.rpt
+	@cp $(ECO_START)/scan_chains.txt $(ECO_DIR)/scan_chains.txt
 	$(call run_logged,env $(ECO_ENV) $(LAYOUT_TOOL) -exit flow/metal_eco.tcl,$(ECO_LOG_DIR)/metal_eco.log)
 
 # wiring of every net and layer, and the cells, against the start
@@ -56,22 +58,21 @@ $(ECO_DIR)/reports/metal_eco_timing_%.rpt: $(ECO_DIR)/final.odb $(ECO_DIR)/final
 # extraction, GDS and views by the flow's own rules, with the stage's outputs
 # taken as they are
 $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) ECO_CHANGES= \
-	    -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def -o $(ECO_DIR)/final.v extract
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) ECO_CHANGES= $(ECO_KEPT) extract
 
-# the flow's own checks on the result, e.g. ECO_TARGETS='check-m7 check-chains'
-ECO_TARGETS ?= check-m7 check-chains cell-count routed-timing
+# the flow's own checks on the result, those that read the final database,
+# netlist and parasitics, e.g. ECO_TARGETS='check-m7 scan-shift'
+ECO_TARGETS ?= check-m7 check-chains cell-count routed-timing scan-shift
+ECO_KEPT = $(foreach file,final.odb final.def final.v scan_chains.txt,-o $(ECO_DIR)/$(file))
 .PHONY: metal-eco-checks
 metal-eco-checks: $(ECO_DIR)/final.spef
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) ECO_CHANGES= -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def \
-	    -o $(ECO_DIR)/final.v $(ECO_TARGETS)
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) SCAN_DIR=$(ECO_DIR)/scan ECO_CHANGES= $(ECO_KEPT) $(ECO_TARGETS)
 
 .PHONY: metal-eco metal-eco-layout-fault
 metal-eco:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory $(ECO_DIR)/final.odb $(ECO_DIR)/reports/metal_eco_layout.rpt $(ECO_DIR)/final.spef && \
-	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) ECO_CHANGES= -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.def \
-	    -o $(ECO_DIR)/final.v gds views && \
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) ECO_CHANGES= $(ECO_KEPT) gds views && \
 	$(MAKE) --no-print-directory $(ECO_DIR)/reports/metal_eco_timing_func.rpt $(ECO_DIR)/reports/metal_eco_timing_shift.rpt && \
 	echo "metal-eco: $$(( $$(date +%s) - start )) s from the start database to the written outputs" | tee $(ECO_DIR)/reports/metal_eco_time.rpt
 metal-eco-layout-fault: $(ECO_DIR)/reports/metal_eco_layout_fault.rpt
