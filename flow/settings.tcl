@@ -166,3 +166,15 @@ set chain_balance 0.05
 set scan_enable_fanout 64
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set chain_inverter INVx2_ASAP7_75t_L
+
+# metal-only changes
+# a fix is routed on M2 to M6 alone, so that V6 and everything above it,
+# the reserved M7 tracks among them, stay as the base layout has them
+set eco_layers M2-M6
+set eco_frozen_layers {V6 M7 V7 M8 V8 M9}
+set spare_pattern spare_*
+# the change file names each spare by its function
+set spare_masters [list DFF [regsub {_ASAP7_75t_L$} $spare_flop {}]]
+foreach {function master} $spare_gates {
+    dict set spare_masters [string map {HOLD HB} [string toupper $function]] [regsub {_ASAP7_75t_L$} $master {}]
+}
