@@ -4,16 +4,16 @@ bromo_pec,bench_band_cycles_frame_seam,1056
 bromo_pec,bench_band_cycles_in_frame,1040
 bromo_pec,bench_stream_end_ns,176075
 bromo_pec,bench_stream_start_ns,163986
-bromo_pec,cell_area_um2,9662.73
+bromo_pec,cell_area_um2,9746.98
 bromo_pec,core_area_um2,30315.2
 bromo_pec,die_area_um2,30430.9
-bromo_pec,excepted_endpoints,1120
+bromo_pec,excepted_endpoints,1128
 bromo_pec,exceptions,13
-bromo_pec,hold_slack_ns,0.007603
+bromo_pec,hold_slack_ns,0.009097
 bromo_pec,max_delays_ns,1
 bromo_pec,period_ns,1
-bromo_pec,power_mw,86.5971
-bromo_pec,setup_slack_ns,0.067615
+bromo_pec,power_mw,86.8215
+bromo_pec,setup_slack_ns,0.075636
 bromo_pec,synth_cells,54339
-bromo_pec,timed_endpoints,62854
-bromo_pec,wire_length_um,375777
+bromo_pec,timed_endpoints,63022
+bromo_pec,wire_length_um,377961
