@@ -146,3 +146,92 @@ doc/images/layout.png: $(FLOW_DIR)/final.def scripts/readme_picture.py flow/sett
 .PHONY: picture readme-picture
 picture: $(FLOW_DIR)/reports/layout.png
 readme-picture: doc/images/layout.png
+
+# the drill: a copy of the RTL with a seeded bug is built through the same
+# flow, the sign-off bench is seen to fail on it, and the routed block is
+# fixed in metal and signed off as the variant bromo_pec-drill. it is not
+# part of signoff or ci.
+DRILL_DIR := build/drill
+DRILL_PATCH := tests/cases/drill_bug.patch
+DRILL_CHANGES := flow/changes/drill.tcl
+DRILL_CONFIG := signoff/bromo_pec-drill.toml
+DRILL_CORES ?= 4
+DRILL_SIGNOFF_ARGS ?=
+DRILL_BUGGY := RTL_FILES=$(DRILL_DIR)/buggy/rtl/files.f SYNTH_DIR=$(DRILL_DIR)/buggy/synth FLOW_DIR=$(DRILL_DIR)/buggy/flow
+
+# what each failing run must print
+DRILL_BENCH_SAYS := after rst_n rises answered OKAY
+DRILL_GATESIM_FAILS := synth/test=resets final/test=resets
+
+.PHONY: drill drill-rtl drill-bench drill-buggy drill-released drill-gatesim drill-eco drill-signoff
+
+drill:
+	@mkdir -p $(DRILL_DIR)/reports
+	$(MAKE) --no-print-directory drill-rtl drill-bench drill-buggy drill-released drill-gatesim
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory drill-eco || exit 1; \
+	eco_end=$$(date +%s); \
+	$(MAKE) --no-print-directory drill-signoff || exit 1; \
+	end=$$(date +%s); \
+	{ echo "metal-only change: $$(( eco_end - start )) s"; echo "sign-off of the fix: $$(( end - eco_end )) s"; \
+	  echo "from the buggy block's routed database to a signed-off fix: $$(( end - start )) s"; } \
+	    | tee $(DRILL_DIR)/reports/turnaround.rpt
+
+# the patched copy is written only where its content changes, so that the
+# stages after it do not run again for nothing
+drill-rtl:
+	@rm -rf $(DRILL_DIR)/patched && mkdir -p $(DRILL_DIR)/patched $(DRILL_DIR)/buggy/rtl
+	@cp -r rtl $(DRILL_DIR)/patched/rtl
+	patch -s -d $(DRILL_DIR)/patched -p1 < $(DRILL_PATCH)
+	@sed 's@^rtl/@@' rtl/files.f > $(DRILL_DIR)/patched/rtl/files.f
+	@rsync -rc --delete $(DRILL_DIR)/patched/rtl/ $(DRILL_DIR)/buggy/rtl/
+	@rm -rf $(DRILL_DIR)/patched
+
+# the bench's resets run on the buggy RTL must fail, and say why
+drill-bench: drill-rtl
+	@mkdir -p $(DRILL_DIR)/logs
+	@if $(MAKE) --no-print-directory sim-one RUN=resets SIM_RTL_LIST=$(DRILL_DIR)/buggy/rtl/files.f \
+	    SIM_DIR=$(DRILL_DIR)/buggy/sim SIM_THREADS=$(DRILL_CORES) > $(DRILL_DIR)/logs/bench.log 2>&1; then \
+	    echo "drill-bench: the resets run passed the RTL with the seeded bug" >&2; exit 1; fi
+	@grep -q '^BENCH FAIL' $(DRILL_DIR)/buggy/sim/runs/resets.log || \
+	    { tail -20 $(DRILL_DIR)/logs/bench.log; echo "drill-bench: the resets run did not end with BENCH FAIL" >&2; exit 1; }
+	@grep -q -- '$(DRILL_BENCH_SAYS)' $(DRILL_DIR)/buggy/sim/runs/resets.log || \
+	    { echo "drill-bench: the resets run failed without '$(DRILL_BENCH_SAYS)'" >&2; exit 1; }
+	@echo "drill-bench: $$(grep -m1 -- '$(DRILL_BENCH_SAYS)' $(DRILL_DIR)/buggy/sim/runs/resets.log), as it must"
+
+drill-buggy: drill-rtl
+	$(MAKE) --no-print-directory $(DRILL_BUGGY) layout
+
+# the released RTL of this commit, which the fix is compared with
+drill-released:
+	$(MAKE) --no-print-directory SYNTH_DIR=$(DRILL_DIR)/released/synth synth
+
+# sign-off's gate-level runs on the buggy synthesis and layout must fail,
+# in the resets run of each
+drill-gatesim: drill-buggy
+	@mkdir -p $(DRILL_DIR)/logs
+	@if signoff run $(DRILL_CONFIG) --only gatesim -j $(DRILL_CORES) -D variant=drill_bug \
+	    -D synth=$(DRILL_DIR)/buggy/synth/bromo_pec.v -D layout=$(DRILL_DIR)/buggy/flow \
+	    --out $(DRILL_DIR)/signoff/bug > $(DRILL_DIR)/logs/gatesim_bug.log 2>&1; then \
+	    echo "drill-gatesim: sign-off's gate-level runs passed the netlists with the seeded bug" >&2; exit 1; fi
+	@grep -q '^FAIL  gatesim' $(DRILL_DIR)/logs/gatesim_bug.log || \
+	    { tail -20 $(DRILL_DIR)/logs/gatesim_bug.log; echo "drill-gatesim: the gatesim check did not fail" >&2; exit 1; }
+	@for run in $(DRILL_GATESIM_FAILS); do \
+	    grep -q -- "fail $$run:" $(DRILL_DIR)/logs/gatesim_bug.log || \
+	    { echo "drill-gatesim: gatesim did not fail in $$run" >&2; exit 1; }; done
+	@grep -E '^ +fail ' $(DRILL_DIR)/logs/gatesim_bug.log | cut -c1-160
+	@echo "drill-gatesim: the buggy netlists fail the bench, as they must"
+
+# the fix, from the buggy block's routed database
+drill-eco: drill-buggy
+	$(MAKE) --no-print-directory metal-eco ECO_START=$(DRILL_DIR)/buggy/flow ECO_CHANGES=$(DRILL_CHANGES) \
+	    ECO_DIR=$(DRILL_DIR)/fixed
+
+# the fix's sign-off must pass. DRILL_SIGNOFF_ARGS=--record renews its row
+# in runs/signoff.csv
+drill-signoff: drill-released
+	@mkdir -p $(DRILL_DIR)/logs
+	@status=0; \
+	signoff run $(DRILL_CONFIG) $(DRILL_SIGNOFF_ARGS) --out $(DRILL_DIR)/signoff/fixed > $(DRILL_DIR)/logs/signoff_fixed.log 2>&1 || status=1; \
+	tail -3 $(DRILL_DIR)/logs/signoff_fixed.log; \
+	test $$status -eq 0 && tail -1 $(DRILL_DIR)/logs/signoff_fixed.log | grep -q '^SIGNOFF PASS'
