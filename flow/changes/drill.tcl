@@ -30,10 +30,10 @@ reconnect {u_regs.compute_hold_count_q[2]$_DFFE_PP_} D drill_count_2_next
 reconnect {u_regs.compute_hold_q$_DFF_P_} D drill_hold_next
 
 # spares used, as written by the metal-only change stage
-used_spare count_3_logic spare_r00_oai21 OAI21x1_ASAP7_75t_L 10.29
-used_spare hold_logic spare_g72_nand2 NAND2x1_ASAP7_75t_L 5.47
-used_spare wrap_logic spare_r00_nor2 NOR2x1_ASAP7_75t_L 8.74
-used_spare count_3 spare_f22_flop1 SDFHx1_ASAP7_75t_L 6.34
+used_spare count_3_logic spare_r00_oai21 OAI21x1_ASAP7_75t_L 9.32
+used_spare hold_logic spare_r00_nand2 NAND2x1_ASAP7_75t_L 5.47
+used_spare wrap_logic spare_r00_nor2 NOR2x1_ASAP7_75t_L 7.38
+used_spare count_3 spare_f22_flop1 SDFHx1_ASAP7_75t_L 5.56
 used_spare count_0_logic.nor2 spare_g72_nor2 NOR2x1_ASAP7_75t_L 5.13
 used_spare count_1_logic.nor2 spare_g71_nor2 NOR2x1_ASAP7_75t_L 13.68
 used_spare count_2_logic.nor2 spare_g73_nor2 NOR2x1_ASAP7_75t_L 21.16
