@@ -164,7 +164,7 @@ DRILL_BUGGY := RTL_FILES=$(DRILL_DIR)/buggy/rtl/files.f SYNTH_DIR=$(DRILL_DIR)/b
 DRILL_BENCH_SAYS := after rst_n rises answered OKAY
 DRILL_GATESIM_FAILS := synth/test=resets final/test=resets
 
-.PHONY: drill drill-rtl drill-bench drill-buggy drill-released drill-gatesim drill-eco drill-signoff
+.PHONY: drill drill-rtl drill-bench drill-buggy drill-released drill-gatesim drill-eco drill-checks drill-signoff
 
 drill:
 	@mkdir -p $(DRILL_DIR)/reports
@@ -172,6 +172,7 @@ drill:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory drill-eco || exit 1; \
 	eco_end=$$(date +%s); \
+	$(MAKE) --no-print-directory drill-checks || exit 1; \
 	$(MAKE) --no-print-directory drill-signoff || exit 1; \
 	end=$$(date +%s); \
 	{ echo "metal-only change: $$(( eco_end - start )) s"; echo "sign-off of the fix: $$(( end - eco_end )) s"; \
@@ -227,6 +228,12 @@ drill-gatesim: drill-buggy
 drill-eco: drill-buggy
 	$(MAKE) --no-print-directory metal-eco ECO_START=$(DRILL_DIR)/buggy/flow ECO_CHANGES=$(DRILL_CHANGES) \
 	    ECO_DIR=$(DRILL_DIR)/fixed
+
+# the flow's own checks on the fixed block, and the layout comparison once
+# on a spoiled copy of it
+drill-checks:
+	$(MAKE) --no-print-directory metal-eco-checks metal-eco-layout-fault ECO_START=$(DRILL_DIR)/buggy/flow \
+	    ECO_CHANGES=$(DRILL_CHANGES) ECO_DIR=$(DRILL_DIR)/fixed
 
 # the fix's sign-off must pass. DRILL_SIGNOFF_ARGS=--record renews its row
 # in runs/signoff.csv
