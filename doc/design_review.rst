@@ -284,3 +284,54 @@ the same way (R25).
      - ``delayed_start``: a band ended at column 1, the output held from
        the moment the next band's first beat is taken, and a commit in
        the wait that this band must use
+   * - R26
+     - A review of the plan for spare cells and metal-only changes found
+       that the drill's frozen check kept the cells and the clock tree but
+       named no layer, so a fix that rerouted the supply mesh or a wire on
+       the reserved M7 tracks would have passed it.
+     - High
+     - The plan names the layers that a fix leaves as built (V6 to M9),
+       the stage refuses a fix that would change them, and the drill's
+       configuration holds them under ``[frozen]``.
+     - Run r21 (the drill's sign-off, frozen check), the stage's layer
+       comparison and ``make metal-eco-layout-fault``
+   * - R27
+     - Spare flip-flops added after the chains were stitched would stand
+       outside every chain, which the scan checks fail, and a used spare
+       would leave the block with an unscanned register.
+     - High
+     - Spare flip-flops are created after the first global placement and
+       before stitching, on the clock ports' nets, so the chains, their
+       order on the tree, the balance and the shift test include them.
+     - ``make check-chains``, ``make scan-shift`` (all nine chains) and
+       ``make check-floorplan`` on run r20's layout; ``make scan-shift`` on
+       the drill's fixed block
+   * - R28
+     - A fix that adds a register hop between flip-flops under different
+       clock gates has only the clock-to-output as data delay, about 8 ps
+       short of what the block's 6 ps of hold at FF needs.
+     - Medium
+     - The metal-only stage times every changed end at SS and FF on
+       extracted parasitics and pads an end under the 10 ps hold margin
+       with free spare hold buffers.
+     - Run r21 (the stage's changed-end timing and sign-off's hold at FF
+       in both modes)
+   * - R29
+     - A fault run that removes a single spare cell cannot fail the
+       distance check, because a neighbouring spare of the same kind
+       stands a few microns away.
+     - Medium
+     - The fault case removes every spare gate of one region, and in a
+       second copy every spare flip-flop of another, and the check must
+       name the region and a distance over its limit.
+     - ``make check-spares-fault``
+   * - R30
+     - With the buggy block's own synthesis as the reference netlist, the
+       equivalence check would compare the fix with the bug, and the bench
+       on the RTL would pass on both.
+     - High
+     - The drill's target synthesizes the released RTL of the same commit
+       as the fixed block's reference. The buggy synthesis serves only the
+       gate-level run that shows the bench failing.
+     - Run r21 (equiv and rtl against the released RTL; gatesim failing on
+       the buggy netlist)

@@ -48,6 +48,10 @@ each file's content, corner, the commit it was built from and its sha256.
      - Scan chain order
      - Written when the chains are stitched: chain, clock and flip-flop
        instance, from scan input to scan output
+   * - ``bromo_pec_spares.csv``
+     - Spare cell inventory
+     - Written from the routed database: each spare's instance, cell,
+       function, centre in um, region and, for a flip-flop, its clock
 
 Placement
 ---------
@@ -357,10 +361,10 @@ Nine chains run from ``scan_in[n]`` to ``scan_out[n]``. With ``scan_en`` =
      - Length (flip-flops)
    * - 0 to 7
      - ``clk``
-     - 1,514 or 1,515
+     - 1,521 or 1,522
    * - 8
      - ``hclk``
-     - 118
+     - 122
 
 Each chain stays on one clock, so it needs no lockup latch. The chains
 invert at every stage, and an inverter before each odd-length chain's
@@ -369,6 +373,60 @@ of the views gives each chain from input to output. The chains are
 stitched by location after placement and ordered again once the clock tree
 is built, so that neighbours in a chain share their clock gate and leaf
 clock buffer wherever they can. Their order changes with every layout.
+
+Metal-only fixes
+----------------
+
+The block carries 1,067 spare cells, so a fix found after the base layers
+are made can be made in metal alone. Gate groups of eleven cells
+(``INVx2``, ``BUFx4f``, ``NAND2x1``, ``NOR2x1``, ``XOR2x1``, ``AO22x1``,
+``AOI21x1``, ``OAI21x1``, a hold buffer and both ties) stand on a grid of
+about 18 um, flip-flop groups of two ``SDFHx1`` and two hold buffers on
+every other tile of every other row, and four ``SDFHx1`` on ``hclk`` at the
+register block. No standard cell is more than 18.3 um from a spare gate or
+33.9 um from a spare flip-flop (run r20). The spare flip-flops are sinks of
+the clock trees and stand in the scan chains, so a used one changes
+neither. The inventory in the views gives every spare with its place.
+
+A fix changes M1 to M6 and V1 to V5 at most, so the chip orders new masks
+for those layers alone. V6, M7, V7, M8, V8 and M9 stay as built: the
+reserved M7 tracks stay free, and the grid's vias and the M8 and M9 mesh
+keep the drop under Power. The drill of run r21 fixed a seeded bug in the
+reset hold counter with one spare flip-flop and nine spare gates, and took
+BTURN from the buggy block's routed database to a signed-off fix. The
+fixed block keeps the pins, the outline, the clock tree and the chain
+order, and comes with a new GDS, DEF, netlist, SPEF and Liberty views.
+Its LEF abstract is unchanged. One fixed block serves all 16 copies.
+
+To have a fix made, the chip team gives the failing behaviour and the
+corrected RTL. It receives the change file that lists each spare used,
+the views of the fixed block and its sign-off, in which the fix is
+compared with the corrected RTL and with the layout before it.
+
+These need base layers, and a metal-only fix cannot make them:
+
+- a new clock gate, a change to a clock tree, or a new crossing or
+  synchronizer, whose stages must be placed together
+- a change to a port, a pin, a macro or a memory's size
+- more logic in one place than the spares within reach hold, or a cell
+  stronger than the spares (``x1`` and ``x2`` gates and ``BUFx4f``)
+- a change inside the diffusion loop that costs more than the loop's
+  slack (93.6 ps at least, run r20)
+- a fix that would take a pin off a net that reaches it over M7
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 adds the spare cells and changes no port, pin, outline,
+budget or RTL. These change for the chip:
+
+- The views include the spare inventory, and the chains hold the spare
+  flip-flops (1,521 or 1,522 flip-flops on ``clk`` and 122 on ``hclk``).
+- The clock insertion and budget edges in the table under Clocks moved
+  with the tree, which has 640 buffers in place of 609.
+- The block has 58,879 placed cells, 1,067 of them spares, and its setup
+  slack at SS is +75.6 ps and hold at FF +9.1 ps (run r20). Power while
+  density streams is 86.8 mW, and the drop is unchanged.
 
 Changes since release 1.0
 -------------------------

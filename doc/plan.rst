@@ -124,6 +124,12 @@ its commit that gave the same 61,277 cells).
      - 53,777 synthesized cells after repair, 1,051 hold buffers (19 of
        them from the post-route repair), 2,124 setup, slew and port
        buffers, 609 clock tree buffers and 6 scan output inverters
+   * - Spare cells
+     - 58,879
+     - ddbb88d, r20
+     - 54,266 synthesized cells after repair, 1,067 spare cells, 1,070
+       hold buffers, 1,830 setup, slew and port buffers, 640 clock tree
+       buffers and 6 scan output inverters
 
 Units
 -----
@@ -913,7 +919,25 @@ the nearest spare gate, and to the nearest spare flip-flop. The limits are
 20 um and 40 um (``make check-spares``, which names the region and cell of
 any miss). The grid gives 87 gate groups (one of them the register
 block's), 26 flip-flop groups and the four flip-flops on ``hclk``, 1,067
-cells (1.8% of the placed cells) of 114 um2.
+cells (1.8% of the placed cells) of 114 um2. That is more than the 1% first
+thought of, because the 20 um reach over a core of this size needs about
+80 groups, and a group of fewer functions would send a fix further for
+the ones it lacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cost of the spares (run r20)
+     - Value
+   * - Cells
+     - 1,067 of 58,879 placed cells
+   * - Area
+     - 113.6 um2, 1.2% of the cell area
+   * - Leakage at TT
+     - 1.0 uW in the flow's power report of the spare cells
+   * - Clock power at TT
+     - 0.13 mW more than run r18 (56 spare flip-flops and 31 more clock
+       tree buffers)
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -941,8 +965,11 @@ a functional patch:
 3. Take each such register's fan-in cone in the new netlist back to
    registers and ports that exist in the layout, and write it in the
    spare functions, decomposing as above. A new register is named in the
-   change file by its RTL name, and the stage gives the spare that stands
-   for it.
+   change file by its RTL name. The spare that stands for it keeps its
+   own instance name, because a renamed instance would count as a cell
+   removed and another added, and the stage writes the pair to
+   ``registers.txt`` beside its outputs. The equivalence check matches
+   the register by its next state.
 4. The metal-only ECO stage maps each new gate and flip-flop onto the
    nearest free spare of its function, reconnects the pins, reroutes the
    changed nets alone, times the changed ends at SS and FF on extracted
@@ -953,6 +980,42 @@ a functional patch:
    run on the fixed netlist, the layout against the one before the fix
    with no cell added, moved or removed and the held layers unchanged,
    and timing in both modes at SS and FF.
+
+The other nets are held in the stage's own session: each is made a
+special net with its shapes as special wires for the router's passes,
+and gets its wiring back afterwards. A changed net that runs on M7 is
+routed in a pass of its own that keeps its M7 wire. The stage then
+compares every net, layer by layer, with the start, and fails if a cell
+was added, moved or changed its master, if any net changed on V6 to M9,
+or if a changed end has negative slack.
+
+The change file has one command a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Meaning
+   * - ``net NAME``
+     - A net that the fix creates. A name that already exists fails.
+   * - ``gate LABEL FUNCTION {PIN NET ...}``
+     - A gate on a spare: ``INV``, ``BUF``, ``NAND2``, ``NOR2``, ``XOR2``,
+       ``AO22``, ``AOI21``, ``OAI21``, or ``AND2``, ``OR2``, ``XNOR2``,
+       ``AO21``, ``OA21``, ``AOI22`` and ``MUX2``, which the stage builds
+       from two spares.
+   * - ``flop LABEL -register RTLNAME -clock CLOCK {D NET QN NET}``
+     - A register on a spare flip-flop of ``clk`` or ``hclk``. With ``Q``
+       in place of ``QN`` the stage adds an inverter.
+   * - ``reconnect INST PIN NET``
+     - A pin of an existing cell moved to another net.
+   * - ``disconnect INST PIN``
+     - An output of an existing cell taken off its net.
+   * - ``tie INST PIN 0|1``
+     - An input of an existing cell tied to a spare tie.
+   * - ``used_spare LABEL INSTANCE CELL DISTANCE``
+     - Written by the stage: the spare that it used for each part and the
+       distance in um from the pins that the part connects. The stage
+       fails if the committed lines differ from its own.
 
 A new register hop between flip-flops under different clock gates must
 keep the block's 6 ps of hold. By the parts of the hold table (see Timing
