@@ -195,6 +195,17 @@ involves a macro is an estimate.
      - 0
      - 58,879
      - 30,431 (die)
+   * - :doc:`r22_release`
+     - c89213a
+     - Release 1.2: release bars, clean rebuild, sign-off and hand-off,
+       SIGNOFF PASS
+     - +75.6
+     - 0
+     - +9.1 (FF)
+     - 1 track (global route)
+     - 0
+     - 58,879
+     - 30,431 (die)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,
