@@ -12,9 +12,13 @@ drill`` builds that copy through the same flow, with the same spare cells,
 shows the sign-off bench failing on it, fixes the routed block with the
 metal-only change stage and signs the fix off as ``bromo_pec-drill``.
 
-The figures below come from a trial of ``make drill``'s steps on a merge
-of commits 9aa8513 (the drill), 7d920df (the spare cells) and 1652869 (the
-metal-only change stage), before the three were joined on one branch.
+``make drill DRILL_CORES=4 DRILL_SIGNOFF_ARGS="--record -j 4"`` ran in a
+fresh clone of commit c89213a, the sources of release 1.2, at the flow's
+8 threads and beside the release run and the clean rebuild of run r22.
+The figures below are from that run unless a line names a trial. A trial
+of the same steps on a merge of commits 9aa8513 (the drill), 7d920df (the
+spare cells) and 1652869 (the metal-only change stage) gave a buggy and a
+fixed DEF equal byte for byte to this run's.
 
 The bug and the bench
 ---------------------
@@ -77,8 +81,8 @@ the stage ran.
 The metal-only change
 ---------------------
 
-The stage took 156 s from the buggy block's routed database to the fixed
-database, DEF, parasitics, GDS and views. It used ten spares, added and
+The stage took 173 s from the buggy block's routed database to the fixed
+database, DEF, parasitics, GDS and views (156 s in the trial). It used ten spares, added and
 moved no cell, needed no hold buffer and routed on M2 to M6 alone.
 
 .. list-table::
@@ -128,38 +132,34 @@ no shape changed on V6, M7, V7, M8, V8 or M9.
 Sign-off of the fix
 -------------------
 
-The checks below ran on ``signoff/bromo_pec-drill.toml`` with its
-defaults, each group at four cores. The fix is proved equal to the released
-synthesis register by register, with the spare flip-flop paired to
-``u_regs.compute_hold_count_q[3]``.
+``make drill`` ended with a whole ``signoff run`` of the variant with
+``--record`` at four cores (3,699 s, its own checks of the fixed block
+included). equiv proves the fix equal to the synthesis of the released RTL
+register by register, with the spare flip-flop paired to
+``u_regs.compute_hold_count_q[3]``, and frozen finds no change to the
+cells, pins, outline, clock tree or the layers V6 to M9.
 
 .. code-block:: text
 
-   signoff run signoff/bromo_pec-drill.toml --only equiv,rtl,frozen,structure,crossings -j 4 -v
-   PASS  structure    7 of 7 items passed, 61 s
-   PASS  crossings    6 of 6 items passed, 159 s
-   PASS  equiv        6 of 6 items passed, 190 s
+   signoff run signoff/bromo_pec-drill.toml --record -j 4      (commit c89213a)
+   PASS  equiv        6 of 6 items passed, 628 s
            pass registers: 12264 of 12264 registers' next states proved equal to the synthesised netlist
-   PASS  frozen       11 of 11 items passed, 214 s
-           pass base_layers: 0 changes
-           pass clock_tree: 0 changes
-           pass layer/M7: 0 changes
-   PASS  rtl          7 of 7 items passed, 844 s
-   figures: crossings=1375 cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=20
+   PASS  frozen       11 of 11 items passed, 282 s
+           base_layers, pins, pin_order, outline, clock_tree: 0 changes
+           layer/V6, M7, V7, M8, V8, M9: 0 changes
+   PASS  gatesim      22 of 22 items passed, 2806 s
+   figures: ... cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=20
+            ... wire_length_um=3.7342e+05 power_mw=86.543 setup_slack_ns=0.067067 hold_slack_ns=0.008282
+   SIGNOFF PASS bromo_pec-drill: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-   signoff run signoff/bromo_pec-drill.toml --only slack,clocks,electrical,parasitics,corners -j 4 -v
-   PASS  parasitics   3 of 3 items passed, 447 s
-   PASS  electrical   13 of 13 items passed, 447 s
-   PASS  slack        36 of 36 items passed, 449 s
-   PASS  corners      11 of 11 items passed, 449 s
-   PASS  clocks       16 of 16 items passed, 953 s
+The run wrote 18 figures under ``bromo_pec-drill`` in
+``runs/signoff.csv``. The fixed block's own checks (``make drill-checks``:
+M7 reservation, chains, cell count, loop slack and the scan shift through
+all nine chains with the used spare flip-flop) passed, and the layout
+comparison failed on its spoiled copy, as it must.
 
-   signoff run signoff/bromo_pec-drill.toml --only gatesim -j 4
-   PASS  gatesim      22 of 22 items passed, 1118 s
-
-``rtl`` rests on random runs for 2,074 of its 37,554 compare points, where
-release 1.1 left 2,078 of 37,526 to them (run r18). The fix moves no worst
-path, and the buggy block was timed the same way for the table.
+The buggy block was timed by ``signoff run --only slack`` in the trial,
+on a DEF equal to this run's buggy DEF. Release 1.2 is run r22.
 
 .. list-table::
    :header-rows: 1
@@ -167,34 +167,58 @@ path, and the buggy block was timed the same way for the table.
    * - Figure
      - Buggy block
      - Fixed block
+     - Release 1.2
    * - Setup at SS, func
      - +67.1 ps
      - +67.1 ps
+     - +75.6 ps
    * - Hold at SS, func and shift
      - +18.5 ps, +24.6 ps
      - +18.4 ps, +24.6 ps
+     - +19.2 ps, +19.2 ps
    * - Hold at FF, func and shift
      - +8.3 ps
      - +8.3 ps
+     - +9.1 ps
+   * - Worst loop slack, own script
+     - not measured
+     - 80.0 ps (lane 6)
+     - 93.6 ps (lane 1)
    * - Placed cells, of them spares
      - 59,205, 1,067
      - 59,205, 1,067 (10 in use)
+     - 58,879, 1,067
+   * - Wire length
+     - not measured (the fix added 195.8 um)
+     - 373,421 um
+     - 377,961 um
+   * - Power at TT, stream window
+     - not measured
+     - 86.5 mW
+     - 86.8 mW
+
+The buggy block is its own build of a different netlist, so it differs
+from release 1.2 by its placement and repair, not by the fix. The fix
+moved no worst path.
 
 Turnaround
 ----------
 
-From the buggy block's routed database the fixed layout, its parasitics,
-GDS and views were ready in 156 s. The checks above took 14 minutes for the
-logic group and 16 for timing, run side by side, and then 19 for the
-gate-level runs, all at four cores on a shared machine. The buggy block
-itself took 3.4 minutes to build. Deriving and checking the change list by
-hand is not counted.
+.. code-block:: text
+
+   metal-only change: 179 s
+   sign-off of the fix: 3699 s
+   from the buggy block's routed database to a signed-off fix: 3878 s
+
+That is 65 minutes, on a machine shared with the release run and a clean
+rebuild for most of it. The metal-only change itself took 3 minutes. The
+buggy block took about 4 minutes to build, and the whole ``make drill``
+110 minutes. Deriving the change list by hand is not counted.
 
 Not run
 -------
 
-A whole ``signoff run`` of the variant, and with it bench, coverage,
-mutants, size, placement, macros, grid, routing, antenna, power, drop, DRC,
-LVS, the SDC checks, goals and record, has not run, so the fix is not yet
-signed off and ``runs/signoff.csv`` has no rows for ``bromo_pec-drill``.
-The released block with spare cells was not timed beside it.
+The lock check of the variant lists its files and pending rows, and the
+locked limits are included by the variant's configuration. The buggy
+block's loop slack, wire length and power were not measured. Hold padding did not act,
+since no changed end came under the 10 ps margin.

@@ -195,6 +195,17 @@ involves a macro is an estimate.
      - 0
      - 58,879
      - 30,431 (die)
+   * - :doc:`r21_drill`
+     - c89213a
+     - The drill: a seeded bug fixed in metal, sign-off of the fix as
+       bromo_pec-drill, SIGNOFF PASS
+     - +67.1
+     - 0
+     - +8.3 (FF)
+     - not reported
+     - 0
+     - 59,205
+     - 30,431 (die)
    * - :doc:`r22_release`
      - c89213a
      - Release 1.2: release bars, clean rebuild, sign-off and hand-off,

@@ -17,3 +17,21 @@ bromo_pec,setup_slack_ns,0.075636
 bromo_pec,synth_cells,54339
 bromo_pec,timed_endpoints,63022
 bromo_pec,wire_length_um,377961
+bromo_pec-drill,bench_band_cycles,1056
+bromo_pec-drill,bench_band_cycles_frame_seam,1056
+bromo_pec-drill,bench_band_cycles_in_frame,1040
+bromo_pec-drill,bench_stream_end_ns,176075
+bromo_pec-drill,bench_stream_start_ns,163986
+bromo_pec-drill,cell_area_um2,9757.15
+bromo_pec-drill,core_area_um2,30315.2
+bromo_pec-drill,die_area_um2,30430.9
+bromo_pec-drill,excepted_endpoints,1128
+bromo_pec-drill,exceptions,13
+bromo_pec-drill,hold_slack_ns,0.008282
+bromo_pec-drill,max_delays_ns,1
+bromo_pec-drill,period_ns,1
+bromo_pec-drill,power_mw,86.543
+bromo_pec-drill,setup_slack_ns,0.067067
+bromo_pec-drill,synth_cells,54339
+bromo_pec-drill,timed_endpoints,63019
+bromo_pec-drill,wire_length_um,373421
