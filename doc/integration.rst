@@ -392,8 +392,10 @@ A fix changes M1 to M6 and V1 to V5 at most, so the chip orders new masks
 for those layers alone. V6, M7, V7, M8, V8 and M9 stay as built: the
 reserved M7 tracks stay free, and the grid's vias and the M8 and M9 mesh
 keep the drop under Power. The drill of run r21 fixed a seeded bug in the
-reset hold counter with one spare flip-flop and nine spare gates, and took
-BTURN from the buggy block's routed database to a signed-off fix. The
+reset hold counter with one spare flip-flop and nine spare gates. The
+metal-only change took 3 minutes and its whole sign-off 62 more, so a fix
+took 65 minutes from the buggy block's routed database to a signed-off
+fix, on a shared machine. Deriving the change list is not counted. The
 fixed block keeps the pins, the outline, the clock tree and the chain
 order, and comes with a new GDS, DEF, netlist, SPEF and Liberty views.
 Its LEF abstract is unchanged. One fixed block serves all 16 copies.
