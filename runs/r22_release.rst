@@ -24,6 +24,9 @@ spoiled input, the spare reach check among them. ``make handoff`` wrote
 every view, the chain order and the spare inventory (1,067 spares), each
 with commit c89213a in the manifest.
 
+``.ci/run`` in a fresh clone of c89213a with an empty home folder ended
+"13 passed, 0 failed" in 1,098 s, beside the drill's sign-off run.
+
 .. list-table::
    :header-rows: 1
 
