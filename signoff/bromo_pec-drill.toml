@@ -1,5 +1,6 @@
 include = ["signoff/bromo_pec.limits.toml", "signoff/bromo_pec_power.toml", "signoff/bromo_pec.common.toml"]
 name = "bromo_pec-$variant"
+design = "design.json"
 
 # the drill's block, fixed in metal from the routed layout of a build with a
 # seeded bug (make drill). equiv and rtl compare the fix with a synthesis of
@@ -22,3 +23,11 @@ gds = "$layout/final.gds"
 start = "$start"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bromo_pec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bromo_pec_shift.sdc"]

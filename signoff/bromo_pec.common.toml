@@ -1,13 +1,6 @@
-design = "design.json"
+# settings that every configuration of the block shares. each configuration
+# names its own design file and modes, since they follow its clock.
 patience = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bromo_pec_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bromo_pec_shift.sdc"]
 
 # ports that the locked entries leave out
 [[timing.port]]
