@@ -1,7 +1,12 @@
 set_units -time ps -capacitance fF
 
+# the compute clock's period and the bound on crossings and on rst_n, in ps.
+# a speed grade's constraints set them before reading this file.
+if {![info exists ::clk_period]} { set ::clk_period 1000 }
+if {![info exists ::crossing_bound]} { set ::crossing_bound 1000 }
+
 # compute clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $::clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -64,7 +69,7 @@ set_input_delay {*}$hclk_edge -min 0 [get_ports hresetn]
 # input delay so that the synchronizer is a timed endpoint, and the bound and
 # hold exception below in place of a budget.
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan
@@ -85,10 +90,10 @@ set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[8]}]
 # the register handshake, the interrupt causes and each side's copy of the
 # other's reset cross between clk and hclk through two-flop synchronizers,
 # with the request data held until it is acknowledged. every such path is
-# bounded to 1 ns without clock latency, which the reset holds in the
+# bounded to one compute period without clock latency, which the reset holds in the
 # register block rely on, and its hold check is removed because the two
 # clocks have no fixed phase.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

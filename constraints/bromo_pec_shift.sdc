@@ -1,5 +1,9 @@
 set_units -time ps -capacitance fF
 
+# the bound on crossings and on rst_n, one compute period, in ps. a speed
+# grade's constraints set it before reading this file.
+if {![info exists ::crossing_bound]} { set ::crossing_bound 1000 }
+
 # compute clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -81,13 +85,13 @@ set_input_delay {*}$hclk_edge -min 0 [get_ports hresetn]
 # input delay so that the synchronizer is a timed endpoint, and the bound and
 # hold exception below in place of a budget.
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and hclk crossings
 # the two clocks stay asynchronous while shifting. paths between them are
-# bounded to 1 ns without clock latency, and their hold checks are removed.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# bounded to one compute period without clock latency, and their hold checks are removed.
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
