@@ -1039,3 +1039,194 @@ twins), and 53.0% at 1.5 to 1 gives a die of 214.272 by 142.020 um, a width
 of 1,116 reserved-track periods and a height of 526 rows. The floorplan
 holds this outline. A later RTL change needs a reason from a report, a
 review finding or a failing test.
+
+The 1.1 GHz grade
+-----------------
+
+A faster data chip needs this block with the compute clock at 909 ps
+(1.1 GHz): the same function, outline, pins, power grid, M7 reservation,
+spares and chains, a drop-in for the same chip floorplan. The grade's
+limits are those of the 1.0 GHz block except the compute period, the bound
+on crossings and on ``rst_n`` (909 ps), and the SRAMs' power for the drop
+(5.5 and 8.8 mW, scaled with the clock). The targets are setup of at least
+45 ps at SS and at least 45 ps on every lane's loop, hold of at least 6 ps
+at SS and FF in both modes, at most 3,150 hold buffers and at most 35% SLVT.
+
+Baseline
+~~~~~~~~
+
+Release 1.2's routed layout was timed at 909 ps under the grade's limits
+(run r23): the sign-off command's timing group, and the project's loop
+and class scripts on the flow's own extraction at SS. Sign-off gave
+-15.4 ps of setup at SS, with 14 of 37,634 ends missing by 88 ps in all;
+hold is that of release 1.2 (+9.1 ps at FF). Every class below was sorted
+by its own ends, whether or not any of them fails.
+
+.. list-table:: Release 1.2 at 909 ps, setup at SS (run r23)
+   :header-rows: 1
+
+   * - Class
+     - Ends
+     - Under 45 ps
+     - Worst (ps)
+     - Cause read from the paths
+   * - Loop, lanes 0 to 7
+     - 93
+     - 56
+     - 29.5, 2.6, 8.4, 4.5, 6.9, 13.2, 13.2, 4.0
+     - the carried-error sum runs through 15 full-adder arcs in a row
+       (584 ps of lane 1's 763 ps of logic), nearly all LVT.
+       The neighbour path (lane ``r-1`` into lane ``r``) also pays
+       about 19 ps of clock OCV after the common-path credit, which
+       a lane's own loop does not; lanes 1, 3, 4 and 7 are bound by
+       their neighbour, lanes 2, 5 and 6 by their own loop, and lane 0
+       by the edge error read from the memory
+   * - Requantizer outside the loop
+     - 792
+     - 35
+     - 7.3
+     - the level registers take the same sum as the loop
+   * - Fine convolver, multiplies
+     - 928
+     - 79
+     - -13.9
+     - the tap registers of the register block through the set select
+       into the multipliers
+   * - Fine convolver, adder trees
+     - 352
+     - 38
+     - -19.3
+     - the products into the three-level sum
+   * - Fine convolver, other
+     - 2,312
+     - 0
+     - 74.9
+     - pre-add of the neighbours' density
+   * - Coarse convolver, column sums
+     - 368
+     - 49
+     - -19.4
+     - column registers into the 22-bit coarse sum
+   * - Coarse convolver, interpolation
+     - 818
+     - 34
+     - -5.6
+     - the pair registers of lane ``r-1`` into lane ``r``'s blend,
+       a wire between lane regions on top of the blend's multiply
+   * - Coarse convolver, row products and other
+     - 8,446
+     - 22
+     - 2.5
+     - the row set select into the row products
+   * - Dose scaler, multiplies
+     - 1,136
+     - 304
+     - -12.3
+     - the modulation coefficients of the register block into the
+       fine and coarse products, the widest multiplies of the block
+   * - Dose scaler, gain and dose
+     - 3,659
+     - 148
+     - 4.3
+     - the gain chain into the density gain, and the gain into the
+       dose
+   * - Map reads (SRAM outputs)
+     - 1,093
+     - 0
+     - 579.7
+     - the read registers take the SRAM outputs directly
+   * - Global stall
+     - 58
+     - 0
+     - 387.5
+     - the registered advance and its copies into the clock gates
+   * - Stream in and out, register block
+     - 4,654
+     - 0
+     - 93.0
+     -
+   * - Input and output ports
+     - 519
+     - 1
+     - 45.0
+     - ``s_axis_tuser`` into the ready register, at its 400 ps budget
+   * - Scan ports in func
+     - 12,422
+     - 2
+     - -9.2
+     - ``scan_en`` into two clock gates' test enables through its
+       buffer tree, at its 200 ps budget
+   * - Crossings (909 ps bound) and ``rst_n``
+     - 221
+     - 0
+     - 298.3
+     - bounded without clock latency, far inside the bound
+
+Every miss and near miss is a datapath that synthesis mapped for 1,000 ps:
+the adders of the loop, the sums and the multiplies met the slower clock
+with 76 to 136 ps to spare and lose 91 ps at 909 ps.
+No class fails by wire or placement alone; the two that involve wire (the
+tap and coefficient registers of the register block, and the pair registers
+of the neighbour lane) fail by less than their logic does.
+
+Fix at the cause
+~~~~~~~~~~~~~~~~
+
+- Synthesis at the grade's period. The grade has its own synthesis, read
+  from the grade's constraints (909 ps) at the higher effort, so that the
+  adders and multiplies are built for the shorter clock. This is the one
+  fix for the datapath classes. A trial of it through the unchanged flow
+  (run r24) took the worst loop path's logic from 763 ps (lane 1 in
+  release 1.2) to 654 ps (lane 6), with 10 full-adder arcs in a row
+  against 15, and gave 56,242 cells against 54,346.
+- SLVT. Repair after the clock tree takes SLVT by slack, as in the 1.0 GHz
+  block; no cell is forced to SLVT. The trial took 8.5% of placed cells to
+  SLVT, against 6.2% in release 1.2, so the grade is far under its cap
+  of 35% and the loop does not need every cell in SLVT.
+- Sizing and placement. Timing repair sizes as before. The loop cells stay
+  where the placer puts them, in the requantizer's channel between the
+  last gain bank and the edge-error memory.
+- Useful skew. The neighbour path of the loop is not a single-register
+  loop, so it could take skew, but a later clock on lane ``r`` shortens
+  lane ``r+1``'s path by the same amount, which makes the skew a chain over
+  eight lanes that ends in the edge-error memory's write. The tap and
+  coefficient registers of the register block could launch early, since
+  their inputs have over 280 ps to spare. Neither is planned while
+  synthesis at the grade's period meets the targets; they are the next
+  step for a class that still misses.
+- Utilization. The grade's netlist starts at 54.3% of the held outline,
+  so the grade plans 54% where the 1.0 GHz block plans 53%.
+- No RTL change is planned, since no class needs one.
+
+What the grade keeps and changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is built by the same make rules into its own build folder, from
+the same RTL and the same flow scripts. It keeps the floorplan, the outline,
+the SRAM places, the pins (read from a pin file that release 1.2's routed
+layout gave, so that neither grade's synthesis moves them), the power grid
+and its bumps, the M7 reservation, the spare groups and the chain plan. It
+changes the constraints' period and bound (a grade file that sets them and
+reads the shared body), its synthesis, its planned start utilization, and
+its own sign-off configuration and design file, whose clock gives the
+bench and the power window the grade's period. Sign-off of the grade also
+compares its ports, pins, pin order and outline with the 1.0 GHz block's
+routed layout of the same commit.
+
+Power, leakage and the drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 drew 86.8 mW on the stream window at TT, of which 5.34 mW is
+clock and 1.03 mW leakage, and dropped 1.88% on VDD and 1.07% on VSS. At
+1.1 GHz the switching power grows with the clock, so the grade should draw
+about 96 mW, a little more for its larger netlist, and about 1.3 mW of
+leakage with 8 to 10% of SLVT. The static drop grows with the current, to
+about 2.1% and 1.2%, which leaves the chip grid about 0.9% and 1.8% of the
+3% budget, against 1.12% and 1.93% for release 1.2.
+
+A strengthening of the grid below M8 was weighed. M5 and M6 carry straps
+between signal tracks that the router uses, and wider or denser straps
+there take routing; M7 is reserved for the chip apart from the stacks that
+join M6 to M8, and more stacks take reserved tracks; M1 and M2 rails follow
+the rows. None is cheap without giving up routing or the reservation, so
+the grade keeps the grid and the chip team gets the smaller share above.
