@@ -19,7 +19,7 @@ flow: place floorplan-ir placed-timing check-floorplan
 # stress test, the requantizer's unit test and the bench's bound checks, each
 # with its fault run. every step runs, and
 # the last line counts the steps that passed and failed.
-SIGNOFF_CONFIG ?= signoff/bromo_pec.toml
+SIGNOFF_CONFIG ?= signoff/bromo_pec$(if $(GRADE),-$(GRADE)).toml
 CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early \
             ci-cdc ci-cdc-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
 .PHONY: ci $(CI_STEPS)
@@ -57,9 +57,9 @@ ci-checks-fault:
 # must fail.
 .PHONY: layout routed-checks fault-checks signoff
 layout: gds views
-routed-checks: check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt check-boundary scan-shift \
+routed-checks: check-grade-design check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt check-boundary scan-shift \
                check-lef check-liberty cell-count check-chains check-spares
-fault-checks: check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault check-boundary-fault \
+fault-checks: check-grade-design-fault check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault check-boundary-fault \
               scan-shift-fault cdc-stress-fault check-lef-fault check-liberty-fault requant-test-fault bench-fault \
               bench-checks-fault check-chains-fault check-spares-fault
 
@@ -92,8 +92,14 @@ check-boundary-fault: $(FLOW_DIR)/reports/boundary_fault.rpt
 
 # the whole flow to GDS, every check of the sign-off command, then the
 # project's own checks, which run whatever the command found
-SIGNOFF_LOG := build/signoff/bromo_pec_run.log
+# a speed grade (make signoff GRADE=1100, or make signoff-1100) is compared
+# with the 1.0 GHz block's layout, which is built first; the simulation
+# checks of the RTL are the same for every grade and run with the 1.0 GHz
+# block's
+SIGNOFF_LOG := build/signoff/bromo_pec$(if $(GRADE),-$(GRADE))_run.log
+RTL_CHECKS := $(if $(GRADE),,sim-4state cdc-stress requant-test bench-checks)
 signoff:
+	$(if $(GRADE),$(MAKE) --no-print-directory GRADE= flow layout)
 	$(MAKE) --no-print-directory flow layout
 	@cmp -s $(FLOW_DIR)/power_sources.toml signoff/bromo_pec_power.toml || \
 	    { echo "signoff/bromo_pec_power.toml differs from the bump sources of this floorplan in $(FLOW_DIR)/power_sources.toml" >&2; exit 1; }
@@ -101,8 +107,31 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1 || status=1; \
 	tail -3 $(SIGNOFF_LOG); \
-	$(MAKE) --no-print-directory -k routed-checks fault-checks sim-4state cdc-stress requant-test bench-checks || status=1; \
+	$(MAKE) --no-print-directory -k routed-checks fault-checks $(RTL_CHECKS) || status=1; \
 	exit $$status
+
+# the 1.1 GHz grade: its build, and its sign-off with the project's checks
+.PHONY: grade signoff-1100
+grade:
+	$(MAKE) --no-print-directory GRADE=1100 flow layout
+signoff-1100:
+	$(MAKE) --no-print-directory GRADE=1100 signoff
+
+# the grade's design file is generated from the 1.0 GHz block's and
+# committed; the check writes it again and compares, and must fail on one
+# written for another period
+GRADE_DESIGN_ARGS := --period-ns 0.909 --sdc constraints/bromo_pec_1100_func.sdc
+.PHONY: check-grade-design check-grade-design-fault
+check-grade-design:
+	@mkdir -p build/1100
+	$(PYTHON_EXE) scripts/grade_design.py design.json build/1100/design.json $(GRADE_DESIGN_ARGS)
+	@cmp design-1100.json build/1100/design.json && echo "design-1100.json is the one its generator writes"
+check-grade-design-fault:
+	@mkdir -p build/1100/fault
+	$(PYTHON_EXE) scripts/grade_design.py design.json build/1100/fault/design.json $(subst 0.909,1.0,$(GRADE_DESIGN_ARGS))
+	@if cmp -s design-1100.json build/1100/fault/design.json; then \
+	    echo "check-grade-design: a design file for 1.0 ns compared equal" >&2; exit 1; fi
+	@echo "check-grade-design failed on a design file for another period, as it must"
 
 # simulation rules come from tools/sim.mk
 ifeq ($(wildcard tools/sim.mk),)

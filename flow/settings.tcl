@@ -178,3 +178,8 @@ set spare_masters [list DFF [regsub {_ASAP7_75t_L$} $spare_flop {}]]
 foreach {function master} $spare_gates {
     dict set spare_masters [string map {HOLD HB} [string toupper $function]] [regsub {_ASAP7_75t_L$} $master {}]
 }
+
+# a speed grade's figures, which override the ones above
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}

@@ -6,9 +6,8 @@ source $platform_dir/setRC.tcl
 # the view is written from the constraints less set_driving_cell, because the
 # model would otherwise count the slow driver of the clock port into every
 # arc, and the chip would read hold from the block as better than it is
-set handle [open $::env(SDC)]
-set constraints [read $handle]
-close $handle
+source [file join [file dirname [info script]] constraints_text.tcl]
+set constraints [constraints_text $::env(SDC)]
 set view_sdc [file rootname $::env(LIB)].sdc
 set handle [open $view_sdc w]
 foreach line [split $constraints "\n"] {

@@ -86,9 +86,8 @@ link_design ${design}_wrapper
 proc at_mean_arrival {clock} {
     list -clock ${clock}_ports
 }
-set handle [open $::env(MODE_SDC)]
-set lines [split [read $handle] "\n"]
-close $handle
+source [file join [file dirname [info script]] .. flow constraints_text.tcl]
+set lines [split [constraints_text $::env(MODE_SDC)] "\n"]
 set constraints {}
 foreach line $lines {
     if {[regexp {^\s*(source|set_timing_derate|set sram_cells)\s} $line]} continue
