@@ -2,18 +2,33 @@ SHELL := /bin/bash
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
 RTL_FILES ?= rtl/files.f
+
+# a speed grade (GRADE=1100) builds into its own folder from its own
+# constraints, and its settings file overrides the shared one's figures
+GRADE ?=
+ifneq ($(GRADE),)
+SYNTH_DIR ?= build/$(GRADE)/synth
+FLOW_DIR ?= build/$(GRADE)/flow
+CONSTRAINTS := constraints/bromo_pec_$(GRADE)
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+else
+CONSTRAINTS := constraints/bromo_pec
+GRADE_SETTINGS :=
+endif
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
-FUNC_SDC := constraints/bromo_pec_func.sdc
+FUNC_SDC := $(CONSTRAINTS)_func.sdc
+SDC_BODY := constraints/bromo_pec_func.sdc
+SYNTH_EFFORT ?= $(if $(GRADE),high,medium)
 comma := ,
 
 RTL_LISTED = $(shell sed -e 's@//.*@@' -e 's@#.*@@' -e '/^ *+/d' $(RTL_FILES) 2>/dev/null)
 RTL_SOURCES = $(foreach file,$(RTL_LISTED),$(if $(wildcard $(file)),$(file),$(dir $(RTL_FILES))$(file)))
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/lefs.tcl tools/layout_hooks.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl
+FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/lefs.tcl tools/layout_hooks.tcl $(sort $(FUNC_SDC) $(SDC_BODY)) /opt/signoff/sdc.tcl
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr --no-guess
 LAYOUT_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_HOOKS=$(abspath tools/layout_hooks.tcl) \
-             SDC=$(abspath $(FUNC_SDC)) THREADS=$(THREADS)
+             SDC=$(abspath $(FUNC_SDC)) THREADS=$(THREADS) GRADE=$(GRADE)
 
 # a stage runs again when the content of its inputs or the tool's version
 # changes, whatever the files' dates say. its stamp file holds their sha256
@@ -41,11 +56,11 @@ FORCE:
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(RTL_SOURCES) tools/synth.tcl $(FUNC_SDC) /opt/signoff/sdc.tcl,$(SYNTH_TOOL) --version)
+	$(call content_stamp,$(RTL_FILES) $(RTL_SOURCES) tools/synth.tcl $(sort $(FUNC_SDC) $(SDC_BODY)) /opt/signoff/sdc.tcl,$(SYNTH_TOOL) --version; echo effort $(SYNTH_EFFORT))
 
 $(SYNTH_DIR)/bromo_pec.v: $(SYNTH_DIR)/inputs.sha256
 	@test -f $(RTL_FILES) || { echo "no $(RTL_FILES)" >&2; exit 1; }
-	$(call run_logged,env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) RTL_FILES=$(RTL_FILES) SDC=$(FUNC_SDC) $(SYNTH_TOOL) tools/synth.tcl,$(SYNTH_DIR)/synth.log)
+	$(call run_logged,env PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) RTL_FILES=$(RTL_FILES) SDC=$(FUNC_SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_TOOL) tools/synth.tcl,$(SYNTH_DIR)/synth.log)
 
 # floorplan, power grid, pins and scan swap
 $(FLOW_DIR)/1_floorplan.sha256: FORCE $(SYNTH_DIR)/bromo_pec.v
@@ -183,6 +198,22 @@ $(FLOW_DIR)/reports/routed_timing.rpt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.s
 	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) SPEF=$(abspath $(FLOW_DIR)/final.spef) REPORT=$(abspath $@).new \
 	    laypnr -exit scripts/loop_slack.tcl,$(FLOW_DIR)/logs/routed_timing.log)
 	@mv $@.new $@
+
+# setup by class of path, and each lane's loop path with the fastest clock
+# at which every loop keeps its margin; LOOP_SPEF may name sign-off's
+# extraction in place of the flow's
+LOOP_SPEF ?= $(FLOW_DIR)/final.spef
+$(FLOW_DIR)/reports/timing_classes.rpt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/timing_classes.tcl $(FLOW_COMMON)
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) SPEF=$(abspath $(FLOW_DIR)/final.spef) REPORT=$(abspath $@).new \
+	    laypnr -exit scripts/timing_classes.tcl,$(FLOW_DIR)/logs/timing_classes.log)
+	@mv $@.new $@
+	@cat $@
+
+$(FLOW_DIR)/reports/loop_paths.rpt: $(FLOW_DIR)/final.odb $(LOOP_SPEF) scripts/loop_paths.tcl $(FLOW_COMMON)
+	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) SPEF=$(abspath $(LOOP_SPEF)) REPORT=$(abspath $@).new \
+	    laypnr -exit scripts/loop_paths.tcl,$(FLOW_DIR)/logs/loop_paths.log)
+	@mv $@.new $@
+	@cat $@
 
 $(FLOW_DIR)/reports/m7_reservation.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/bromo_pec.lef scripts/check_m7_reservation.tcl flow/settings.tcl
 	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) REPORT=$(abspath $@).new \
@@ -346,7 +377,7 @@ $(FLOW_DIR)/reports/eqcheck.rpt: $(FLOW_DIR)/eq.sha256
 .PHONY: synth floorplan floorplan-ir place placed-timing check-floorplan check-floorplan-fault equivalence flow-clean
 .PHONY: cts global-route detail-route eco fill extract gds views clock-report routed-clock-report routed-timing check-m7 check-vt cell-count
 .PHONY: check-m7-fault check-vt-fault loop-slack-fault clock-report-fault check-chains check-chains-fault
-.PHONY: check-spares check-spares-fault
+.PHONY: check-spares check-spares-fault timing-classes loop-paths
 synth: $(SYNTH_DIR)/bromo_pec.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 floorplan-ir: $(FLOW_DIR)/reports/floorplan_ir.rpt
@@ -377,5 +408,7 @@ check-m7-fault: $(FLOW_DIR)/reports/m7_fault.rpt
 check-vt-fault: $(FLOW_DIR)/reports/vt_fault.rpt
 loop-slack-fault: $(FLOW_DIR)/reports/loop_fault.rpt
 clock-report-fault: $(FLOW_DIR)/reports/clock_fault.rpt
+timing-classes: $(FLOW_DIR)/reports/timing_classes.rpt
+loop-paths: $(FLOW_DIR)/reports/loop_paths.rpt
 flow-clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

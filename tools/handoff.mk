@@ -4,9 +4,9 @@ MODES := func shift
 # the constraints of each mode, written for the routed block in a session of
 # its own. both corners are loaded, so that the register named for each port
 # delay lies near the mean arrival at either.
-$(VIEW_DIR)/bromo_pec_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef constraints/bromo_pec_%.sdc flow/mode_constraints.tcl $(FLOW_COMMON)
+$(VIEW_DIR)/bromo_pec_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(sort $(CONSTRAINTS)_%.sdc constraints/bromo_pec_%.sdc) flow/mode_constraints.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEW_DIR)
-	$(call run_logged,env $(LAYOUT_ENV) CORNERS='SS FF' MODE_SDC=$(abspath constraints/bromo_pec_$*.sdc) OUT=$(abspath $@) \
+	$(call run_logged,env $(LAYOUT_ENV) CORNERS='SS FF' MODE_SDC=$(abspath $(CONSTRAINTS)_$*.sdc) OUT=$(abspath $@) \
 	    laypnr -exit flow/mode_constraints.tcl,$(FLOW_DIR)/logs/view_sdc_$*.log)
 
 MODE_SDCS = $(foreach mode,$(MODES),$(VIEW_DIR)/bromo_pec_$(mode).sdc)
@@ -60,15 +60,15 @@ VIEW_CHECK_DIR = $(FLOW_DIR)/reports/view
 BLOCK_SLACKS = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(MODES),$(VIEW_CHECK_DIR)/block_$(corner)_$(mode).tsv))
 
 $(VIEW_CHECK_DIR)/block_%.tsv: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scripts/port_slack.tcl scripts/port_groups.tcl \
-                               $(foreach mode,$(MODES),constraints/bromo_pec_$(mode).sdc) $(FLOW_COMMON)
+                               $(sort $(foreach mode,$(MODES),$(CONSTRAINTS)_$(mode).sdc constraints/bromo_pec_$(mode).sdc)) $(FLOW_COMMON)
 	@mkdir -p $(VIEW_CHECK_DIR)
 	$(call run_logged,env $(LAYOUT_ENV) CORNER=$(word 1,$(subst _, ,$*)) DB=$(abspath $(FLOW_DIR)/final.odb) \
-	    SPEF=$(abspath $(FLOW_DIR)/final.spef) MODE_SDC=$(abspath constraints/bromo_pec_$(word 2,$(subst _, ,$*)).sdc) \
+	    SPEF=$(abspath $(FLOW_DIR)/final.spef) MODE_SDC=$(abspath $(CONSTRAINTS)_$(word 2,$(subst _, ,$*)).sdc) \
 	    OUT=$(abspath $@) laypnr -exit scripts/port_slack.tcl,$(FLOW_DIR)/logs/block_slack_$*.log)
 
 # the Liberty views against the block, at each corner and in each mode
 LIBERTY_CHECK = scripts/check_liberty.tcl scripts/port_groups.tcl scripts/doc_tables.tcl doc/integration.rst flow/settings.tcl
-liberty_env = CORNER=$(1) MODE_SDC=$(abspath constraints/bromo_pec_$(2).sdc) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) \
+liberty_env = CORNER=$(1) MODE_SDC=$(abspath $(CONSTRAINTS)_$(2).sdc) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) \
               BLOCK_SLACK=$(abspath $(VIEW_CHECK_DIR)/block_$(1)_$(2).tsv) INTEGRATION=$(abspath doc/integration.rst)
 
 $(FLOW_DIR)/reports/liberty_check.rpt: $(BLOCK_SLACKS) $(VIEW_DIR)/bromo_pec_SS.lib $(VIEW_DIR)/bromo_pec_FF.lib \

@@ -47,10 +47,10 @@ $(ECO_DIR)/reports/metal_eco_layout_fault.rpt: $(ECO_DIR)/final.def $(ECO_START)
 	@echo "layout_compare_faults: the comparison failed on the spoiled layout, as it must"
 
 # the changed ends in each mode on the flow's extraction of the result
-$(ECO_DIR)/reports/metal_eco_timing_%.rpt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef constraints/bromo_pec_%.sdc \
+$(ECO_DIR)/reports/metal_eco_timing_%.rpt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef $(sort $(CONSTRAINTS)_%.sdc constraints/bromo_pec_%.sdc) \
                                            scripts/changed_ends_timing.tcl $(FLOW_COMMON)
 	$(call run_logged,env $(ECO_ENV) DB=$(abspath $(ECO_DIR)/final.odb) SPEF=$(abspath $(ECO_DIR)/final.spef) \
-	    MODE_SDC=$(abspath constraints/bromo_pec_$*.sdc) NETS=$(abspath $(ECO_DIR)/metal_eco_nets.txt) \
+	    MODE_SDC=$(abspath $(CONSTRAINTS)_$*.sdc) NETS=$(abspath $(ECO_DIR)/metal_eco_nets.txt) \
 	    ENDS=$(abspath $(ECO_DIR)/metal_eco_ends.txt) REPORT=$(abspath $@).new \
 	    laypnr -exit scripts/changed_ends_timing.tcl,$(ECO_LOG_DIR)/metal_eco_timing_$*.log)
 	@mv $@.new $@

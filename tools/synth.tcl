@@ -58,7 +58,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # would otherwise be removed
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 write_netlist $out_dir/bromo_pec.v
 report_results > $out_dir/reports/results.rpt
