@@ -14,7 +14,9 @@ proc verdict {item ok detail} {
 
 # clock insertion in the integration notes
 set insertion {}
-foreach row [doc_table $::env(INTEGRATION) Clock] {
+# a speed grade's clock table has a heading of its own
+set clock_table [expr {[info exists ::env(CLOCK_TABLE)] && $::env(CLOCK_TABLE) ne "" ? $::env(CLOCK_TABLE) : "Clock"}]
+foreach row [doc_table $::env(INTEGRATION) $clock_table] {
     lassign $row clock row_corner earliest latest mean early late
     dict set insertion $clock $row_corner [list $earliest $latest $mean $early $late]
 }
