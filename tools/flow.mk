@@ -6,12 +6,20 @@ RTL_FILES ?= rtl/files.f
 # a speed grade (GRADE=1100) builds into its own folder from its own
 # constraints, and its settings file overrides the shared one's figures
 GRADE ?=
+GRADES := 1100
+GRADE_LABEL_1100 := 1.1 GHz, clk 909 ps
 ifneq ($(GRADE),)
+GRADE_NAME := $(GRADE)
+GRADE_LABEL := $(GRADE_LABEL_$(GRADE))
+CLOCK_TABLE := Clock, $(GRADE_LABEL_$(GRADE))
 SYNTH_DIR ?= build/$(GRADE)/synth
 FLOW_DIR ?= build/$(GRADE)/flow
 CONSTRAINTS := constraints/bromo_pec_$(GRADE)
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 else
+GRADE_NAME := 1000
+GRADE_LABEL := 1.0 GHz, clk 1000 ps
+CLOCK_TABLE := Clock
 CONSTRAINTS := constraints/bromo_pec
 GRADE_SETTINGS :=
 endif

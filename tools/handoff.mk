@@ -1,4 +1,4 @@
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff/$(GRADE_NAME)
 MODES := func shift
 
 # the constraints of each mode, written for the routed block in a session of
@@ -26,8 +26,13 @@ $(VIEW_DIR)/bromo_pec_spares.csv: $(FLOW_DIR)/final.odb scripts/spare_inventory.
 HANDOFF_SOURCES = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(VIEWS) $(MODE_SDCS) $(FLOW_DIR)/scan_chains.txt \
                   $(VIEW_DIR)/bromo_pec_spares.csv
 
-.PHONY: handoff
-handoff: $(HANDOFF_SOURCES)
+# make handoff collects the views of every grade, each in a folder of its own
+.PHONY: handoff handoff-grade
+handoff:
+	$(MAKE) --no-print-directory GRADE= handoff-grade
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-grade &&) true
+
+handoff-grade: $(HANDOFF_SOURCES)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@cp $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/bromo_pec.odb
 	@cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/bromo_pec.def
@@ -36,8 +41,8 @@ handoff: $(HANDOFF_SOURCES)
 	@cp $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/bromo_pec_scan_chains.txt
 	@commit=$$(git rev-parse HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit (working tree differs from it)"; fi; \
-	entry() { printf '%s\t%s\t%s\t%s\t%s\n' "$$1" "$$2" "$$3" "$$commit" "$$(sha256sum $(HANDOFF_DIR)/$$1 | cut -d' ' -f1)"; }; \
-	{ printf 'file\tcontent\tcorner\tcommit\tsha256\n'; \
+	entry() { printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$$1" "$(GRADE_LABEL)" "$$2" "$$3" "$$commit" "$$(sha256sum $(HANDOFF_DIR)/$$1 | cut -d' ' -f1)"; }; \
+	{ printf 'file\tgrade\tcontent\tcorner\tcommit\tsha256\n'; \
 	  entry bromo_pec.odb "routed database after fill, in laypnr's format" all; \
 	  entry bromo_pec.def "routed design after fill, DEF" all; \
 	  entry bromo_pec.gds "layout merged with the kit's cells, fakeram cells empty" all; \
@@ -68,7 +73,7 @@ $(VIEW_CHECK_DIR)/block_%.tsv: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef scri
 
 # the Liberty views against the block, at each corner and in each mode
 LIBERTY_CHECK = scripts/check_liberty.tcl scripts/port_groups.tcl scripts/doc_tables.tcl doc/integration.rst flow/settings.tcl
-liberty_env = CORNER=$(1) MODE_SDC=$(abspath $(CONSTRAINTS)_$(2).sdc) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) \
+liberty_env = CLOCK_TABLE='$(CLOCK_TABLE)' CORNER=$(1) MODE_SDC=$(abspath $(CONSTRAINTS)_$(2).sdc) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) \
               BLOCK_SLACK=$(abspath $(VIEW_CHECK_DIR)/block_$(1)_$(2).tsv) INTEGRATION=$(abspath doc/integration.rst)
 
 $(FLOW_DIR)/reports/liberty_check.rpt: $(BLOCK_SLACKS) $(VIEW_DIR)/bromo_pec_SS.lib $(VIEW_DIR)/bromo_pec_FF.lib \
