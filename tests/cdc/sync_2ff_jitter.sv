@@ -14,6 +14,9 @@ module sync_2ff #(
   logic       d_late;
   int unsigned random_state;
   int unsigned path_ps;
+  // 0 resolves a change late at random, 1 always one edge late, 2 never late. the reset window test sets
+  // this and path_ps for each episode
+  int late_mode = 0;
 
   // seed from the run's seed and this instance's path, so that every instance settles on its own
   initial begin
@@ -37,6 +40,12 @@ module sync_2ff #(
     return random_state[16];
   endfunction
 
+  function automatic bit resolves_late();
+    if (late_mode == 1) return 1'b1;
+    if (late_mode == 2) return 1'b0;
+    return coin();
+  endfunction
+
   // every crossing path has its own fixed delay of up to 1 ns, as the crossing constraints allow
   always @(d) begin
     d_late <= #(real'(path_ps) / 1000.0) d;
@@ -47,7 +56,7 @@ module sync_2ff #(
   always @(posedge clk) begin
     if (reset) begin
       stage_q <= {2{RESET_VALUE}};
-    end else if (d_late != previous_d && coin()) begin
+    end else if (d_late != previous_d && resolves_late()) begin
       stage_q <= {stage_q[0], previous_d};
     end else begin
       stage_q <= {stage_q[0], d_late};
