@@ -612,9 +612,11 @@ Events that occur before ``hresetn`` rises are not recorded in
 Either reset is passed to the other side, which holds its end of the
 register handshake idle until every request and acknowledge from before
 the reset has drained. The outcome of a compute-side access is then as
-follows. An access starts with its address phase. Times after ``rst_n``
-count from the pin, and times after ``hresetn`` from the ``hclk`` edge that
-releases it. Fabric-side registers are not affected by ``rst_n``.
+follows. An access starts at the ``hclk`` edge that ends its address
+phase. Times after ``rst_n`` count from the pin, and times after
+``hresetn`` from the ``hclk`` edge that releases it. Fabric-side registers
+are not affected by ``rst_n``. The bounds R and P depend on the grade and
+are given below.
 
 .. list-table::
    :header-rows: 1
@@ -625,11 +627,11 @@ releases it. Fabric-side registers are not affected by ``rst_n``.
      - OKAY if the compute side performed it before the reset acted, with
        the data read then. Otherwise ERROR. An access that ends with ERROR
        has no effect, except that a gain write may have been written.
-   * - Starts after ``rst_n`` falls and less than 14 ns after it rises
+   * - Starts after ``rst_n`` falls and less than R after it rises
      - ERROR, no effect
-   * - Starts 14 ns to 22 ns after ``rst_n`` rises
+   * - Starts R to P after ``rst_n`` rises
      - ERROR with no effect, or performed and OKAY
-   * - Starts 22 ns or more after ``rst_n`` rises
+   * - Starts P or more after ``rst_n`` rises
      - Performed and OKAY
    * - In progress when ``hresetn`` falls
      - No response. The access is performed once or not at all, and a gain
@@ -641,6 +643,34 @@ releases it. Fabric-side registers are not affected by ``rst_n``.
        cycles after ``hresetn`` rises, or with at most 10 wait states if
        that is later, unless it waits for the bank behind a gain access
        that ``hresetn`` cut.
+
+R and P follow from cycles of both clocks. The compute side ends the hold
+that refuses register accesses 13 to 15 ``clk`` periods after the rise of
+``rst_n`` reaches its synchronizer, and the fabric side sees the end of the
+hold on the second or third ``hclk`` edge after it arrives there. Each of
+these two crossings takes up to the crossing bound, which is one ``clk``
+period in each grade. An access is refused if its address phase ends on or
+before that ``hclk`` edge, and performed if it ends later. With T the
+``clk`` period and H the ``hclk`` period, the edge comes between 13 T + H
+and 17 T + 3 H after ``rst_n`` rises, and the next edge one H later, so
+R = 13 T + 2 H and P = 17 T + 3 H. With ``hclk`` at 2.0 ns, and R rounded
+down and P rounded up to 0.1 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - R
+     - P
+   * - 1.0 GHz block
+     - 1.0 ns
+     - 17.0 ns
+     - 23.0 ns
+   * - 1.1 GHz grade
+     - 0.909 ns
+     - 15.8 ns
+     - 21.5 ns
 
 Scan
 ----

@@ -405,8 +405,8 @@ takes from the other side's own stretched reset register:
      - Stretched register
      - Effect on the other end
    * - ``rst_n``
-     - ``compute_hold_q``, high during ``rst_sync`` and 10 ``clk`` cycles
-       after it
+     - ``compute_hold_q``, high from a cycle after ``rst_sync`` rises
+       until 11 ``clk`` cycles after it falls
      - The fabric end refuses compute-side accesses with ERROR and drops a
        waiting request
    * - ``hresetn``
@@ -442,20 +442,38 @@ first ``rst_sync`` cycle, C. The fabric sees one of them by C + 7 ns. It may
 raise a request at that edge on the old acknowledge and drops it at the
 next, by C + 9 ns, and the drop reaches the request synchronizer by
 C + 10 ns. That synchronizer is held through ``rst_sync`` (two cycles at
-least) and the 10 cycles after it, and first samples at C + 12 ns or later.
-After the reset it therefore sees no request from before it, not even a
-rising one whose capture could resolve late into a 0 and then a 1.
+least) and the 11 cycles after it, and first samples at C + 13 ns or later.
+In the 1.1 GHz grade the drop arrives by C + 9.8 ns and the synchronizer
+first samples at C + 11.8 ns or later. After the reset it therefore sees
+no request from before it, not even a rising one whose capture could
+resolve late into a 0 and then a 1.
 
-The windows stated in the specification follow the same way. ``rst_sync``
-falls 2 to 5 ns after ``rst_n`` rises (1 ns of path, two or three
-synchronizer cycles and the stretch), ``compute_hold_q`` 10 ns later, and
-the fabric's copy 2 to 7 ns after that, so compute-side accesses are
-refused until 14 to 22 ns after ``rst_n`` rises. An access that starts after
-``rst_n`` falls raises its request no earlier than 4 ns after it, which is
-seen in ``clk`` no earlier than 5 ns after it, while ``rst_sync`` holds the
-clk end from 4 ns on, so such an access is never performed. A pulse that
-the path shortens by up to 1 ns still spans a whole ``clk`` period with
-setup and hold when it lasts three periods, so it always acts.
+The windows stated in the specification follow the same way, with T the
+``clk`` period, H the ``hclk`` period and B the crossing bound, which is one
+``clk`` period in each grade. The rise of ``rst_n`` reaches its
+synchronizer up to B after the pin. ``rst_sync`` falls on the third or
+fourth ``clk`` edge after that (two or three synchronizer cycles and the
+stretch), and ``compute_hold_q`` 11 cycles later, one for its register and
+ten for the hold count, so 13 T to B + 15 T after the rise. The fabric's
+copy falls on the second or third ``hclk`` edge after that fall arrives, H
+to B + 3 H later. The fabric end samples the copy's old value on the edge
+on which it falls, so it refuses an access whose address phase ends on that
+edge and performs one that ends on the next. The copy thus falls between
+13 T + H and 2 B + 15 T + 3 H after ``rst_n`` rises. Every access that
+starts under 13 T + 2 H is refused and every access that starts from
+2 B + 15 T + 3 H is performed, which is 17.0 and 23.0 ns in the 1.0 GHz
+block and 15.82 and 21.45 ns in the 1.1 GHz grade.
+
+An access that starts after ``rst_n`` falls raises its request on the next
+``hclk`` edge, more than H after the fall, and the clk end could act on it
+on the third ``clk`` edge after it arrives at the earliest, more than
+H + 2 T after the fall. ``rst_sync`` holds the clk end from the third
+``clk`` edge after the fall reaches it at the latest, by B + 3 T. B + T is
+2.0 ns in the 1.0 GHz block and 1.82 ns in the 1.1 GHz grade, against an H
+of 2.0 ns, so the reset comes at an earlier edge and such an access is
+never performed. A pulse that the path shortens by up to B still spans a
+whole ``clk`` period with setup and hold when it lasts three periods, so it
+always acts.
 
 After ``hresetn``, ``fabric_hold_q`` falls 6 ns after the releasing edge
 and the clk end's copy by 10 ns. The request synchronizer shows the idle
@@ -1211,7 +1229,9 @@ reads the shared body), its synthesis, its planned start utilization, and
 its own sign-off configuration and design file, whose clock gives the
 bench and the power window the grade's period. Sign-off of the grade also
 compares its ports, pins, pin order and outline with the 1.0 GHz block's
-routed layout of the same commit.
+routed layout of the same commit. The windows in which a register access
+after ``rst_n`` is refused follow the compute period, so the grade has its
+own (see Register handshake).
 
 Power, leakage and the drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
