@@ -80,3 +80,91 @@ cdc-stress-fault: $(CDC_DIR)/fault/cdc_stress_tb
 	@if grep -q 'cdc: [0-9]* passed, 0 failed' $(CDC_DIR)/fault/summary.txt; then \
 	  echo "cdc stress test passed the register block of $(CDC_FAULT_REV), which it must fail" >&2; exit 1; \
 	else echo "cdc stress test failed on the register block of $(CDC_FAULT_REV), as it must"; fi
+
+# reset windows of both grades. each grade's clk period and its bounds R and P are read from its row of
+# the window table in the interface document, so that the statement and the test cannot drift apart
+RESET_WINDOW_DIR := $(CDC_DIR)/reset_window
+RESET_WINDOW_BIN := $(RESET_WINDOW_DIR)/work/reset_window_tb
+RESET_WINDOW_SOURCES = tests/cdc/sync_2ff_jitter.sv tests/cdc/reset_window_tb.sv $(wildcard tb/macros/*.sv) $(CDC_CELLS)
+RESET_WINDOW_GRADES := 1000 1100
+RESET_WINDOW_TITLE_1000 := 1.0 GHz block
+RESET_WINDOW_TITLE_1100 := 1.1 GHz grade
+RESET_WINDOW_SHARDS := 8
+RESET_WINDOW_RANDOM ?= 2000
+
+.PHONY: reset-window reset-window-fault
+
+$(RESET_WINDOW_BIN): $(RESET_WINDOW_SOURCES) $(CDC_RTL) rtl/files.f tools/cdc.mk
+	@mkdir -p $(dir $@)
+	verilator $(CDC_VERILATOR_FLAGS) --top-module reset_window_tb -Mdir $(dir $@) -o $(notdir $@) \
+	  $(RESET_WINDOW_SOURCES) $(CDC_RTL) > $(dir $@)build.log 2>&1 || { tail -30 $(dir $@)build.log; exit 1; }
+
+# $(1) is the grade; prints its clk period, R and P in ns
+reset_window_row = awk -v grade='$(RESET_WINDOW_TITLE_$(1))' \
+  '$$0 == "   * - " grade { row = 1; next } \
+   row && sub(/^     - /, "") { sub(/ ns$$/, ""); printf "%s ", $$0; if (++count == 3) exit; next } \
+   row { exit }' doc/interface.rst
+
+# $(1) is the folder, $(2) the grade, $(3) the bench's extra arguments; one line a shard
+define reset_window_jobs
+	set -- $$($(call reset_window_row,$(2))); \
+	if [ $$# -ne 3 ]; then echo "the interface document has no window row for the $(RESET_WINDOW_TITLE_$(2))" >&2; exit 1; fi; \
+	for shard in $$(seq 0 $$(($(RESET_WINDOW_SHARDS) - 1))); do \
+	  echo "$(2) $$shard $(3) +period_ns=$$1 +refused_under_ns=$$2 +performed_from_ns=$$3 +shards=$(RESET_WINDOW_SHARDS) +shard=$$shard +random=$(RESET_WINDOW_RANDOM)"; \
+	done;
+endef
+
+# every shard of both grades runs on its own, CDC_THREADS at a time
+define reset_window_run
+	rm -rf $(1); mkdir -p $(1); \
+	{ $(foreach grade,$(RESET_WINDOW_GRADES),$(call reset_window_jobs,$(1),$(grade),$(2))) } > $(1)/jobs.txt || exit 1; \
+	xargs -P $(CDC_THREADS) -L 1 sh -c 'grade=$$0; shard=$$1; shift; \
+	  timeout 300 $(RESET_WINDOW_BIN) "$$@" +starts=$(1)/$${grade}_$${shard}.starts > $(1)/$${grade}_$${shard}.log 2>&1; \
+	  true' < $(1)/jobs.txt
+endef
+
+# $(1) is the folder, $(2) the grade; one line, ending in PASS only when every shard passed. the largest
+# gap between the starts of all shards, from the rise to 2 ns past P, shows the sweep's resolution
+define reset_window_summary
+	sort -un $(1)/$(2)_*.starts > $(1)/$(2).starts; \
+	awk -v title='$(RESET_WINDOW_TITLE_$(2))' -v shards=$(RESET_WINDOW_SHARDS) -v starts=$(1)/$(2).starts ' \
+	  FILENAME == starts { if ($$1 >= 0 && $$1 <= performed + 2 && previous != "" && $$1 - previous > gap) gap = $$1 - previous; \
+	                       previous = $$1; next } \
+	  /^clk .* episodes,/ { period = $$2; for (i = 1; i < NF; i++) if ($$(i + 1) == "episodes,") episodes += $$i } \
+	  /^last ERROR start/ { if (last == "" || $$4 + 0 > last + 0) last = $$4; if (first == "" || $$9 + 0 < first + 0) first = $$9 } \
+	  /^refused under/ { refused = $$3; refused_misses += $$5 } \
+	  /^performed from/ { performed = $$3; performed_misses += $$5 } \
+	  /^refused while rst_n is low/ { low_misses += $$6 } \
+	  /^RESET WINDOW PASS$$/ { passed++ } \
+	  END { printf "%s, clk %s ns, %d episodes, starts at most %.3f ns apart: last ERROR start %s ns, first OKAY start %s ns; refused under %s ns: %d misses; performed from %s ns: %d misses; refused while rst_n is low: %d misses; %s\n", \
+	        title, period, episodes, gap, last, first, refused, refused_misses, performed, performed_misses, low_misses, \
+	        passed == shards ? "PASS" : "FAIL" }' $(1)/$(2)_*.log $(1)/$(2).starts || echo "$(RESET_WINDOW_TITLE_$(2)): no results; FAIL";
+endef
+
+reset-window: $(RESET_WINDOW_BIN)
+	@start=$$(date +%s); \
+	$(call reset_window_run,$(RESET_WINDOW_DIR)/window,); \
+	{ $(foreach grade,$(RESET_WINDOW_GRADES),$(call reset_window_summary,$(RESET_WINDOW_DIR)/window,$(grade))) } \
+	  > $(RESET_WINDOW_DIR)/window/summary.txt; \
+	cat $(RESET_WINDOW_DIR)/window/summary.txt; \
+	echo "reset windows: $$(( $$(date +%s) - start )) s"; \
+	test $$(grep -c '; PASS$$' $(RESET_WINDOW_DIR)/window/summary.txt) -eq $(words $(RESET_WINDOW_GRADES))
+
+# $(1) is the folder, $(2) the bench's argument that moves a bound, $(3) the start of the moved bound's
+# line, $(4) the move in words. every grade must fail, and on a start of that bound's kind
+define reset_window_fault_run
+	$(call reset_window_run,$(1),$(2)); \
+	{ $(foreach grade,$(RESET_WINDOW_GRADES),$(call reset_window_summary,$(1),$(grade))) } > $(1)/summary.txt; \
+	cat $(1)/summary.txt; \
+	$(foreach grade,$(RESET_WINDOW_GRADES),\
+	  if grep '^$(RESET_WINDOW_TITLE_$(grade)),' $(1)/summary.txt | grep '; FAIL$$' | grep -q '$(3) [0-9.]* ns: [1-9][0-9]* misses'; then \
+	    echo "$(RESET_WINDOW_TITLE_$(grade)) with $(4): failed, as it must"; \
+	  else echo "$(RESET_WINDOW_TITLE_$(grade)) with $(4): did not fail on it" >&2; status=1; fi;)
+endef
+
+reset-window-fault: $(RESET_WINDOW_BIN)
+	@start=$$(date +%s); status=0; \
+	$(call reset_window_fault_run,$(RESET_WINDOW_DIR)/fault_refused,+move_refused_cycles=1,refused under,R one clk cycle later) \
+	$(call reset_window_fault_run,$(RESET_WINDOW_DIR)/fault_performed,+move_performed_cycles=-1,performed from,P one clk cycle earlier) \
+	echo "reset window fault runs: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
