@@ -550,8 +550,11 @@ module cdc_stress_tb;
     int          access;
   } candidate_t;
 
-  localparam real ERROR_UNTIL_NS = 14.0;
-  localparam real OKAY_FROM_NS = 22.0;
+  // the window bounds R and P of the interface document (+refused_under_ns,
+  // +performed_from_ns), stated for hclk at 2.0 ns. R counts two hclk periods
+  // and P three, so both move with this run's hclk, which is within 1% of it
+  real ERROR_UNTIL_NS;
+  real OKAY_FROM_NS;
 
   candidate_t allowed[int][$];
   candidate_t before_pulse[int][$];
@@ -690,7 +693,7 @@ module cdc_stress_tb;
         count({choose(reset_short, "started after a pulse below 3 clk fell: ", "started in the ERROR window: "), choose(entry.outcome == OKAY, "OKAY", "ERROR")});
       end
       default: begin
-        count(choose(entry.outcome == OKAY, "started 14 to 22 ns after rst_n rose: OKAY", "started 14 to 22 ns after rst_n rose: ERROR"));
+        count({$sformatf("started %.2f to %.2f ns after rst_n rose: ", ERROR_UNTIL_NS, OKAY_FROM_NS), choose(entry.outcome == OKAY, "OKAY", "ERROR")});
       end
     endcase
     if (entry.after == AFTER_RST_N) count(choose(entry.outcome == OKAY, "first cycle after rst_n: OKAY", "first cycle after rst_n: ERROR"));
@@ -1036,6 +1039,10 @@ module cdc_stress_tb;
     half_ps = 990 + below(21);
     hclk_ns = 2.0 * real'(half_ps) / 1000.0;
     hclk_phase_ns = real'(below(2000)) / 1000.0;
+    if (!$value$plusargs("refused_under_ns=%f", ERROR_UNTIL_NS) || !$value$plusargs("performed_from_ns=%f", OKAY_FROM_NS))
+      $fatal(1, "give the window bounds as +refused_under_ns and +performed_from_ns");
+    ERROR_UNTIL_NS = ERROR_UNTIL_NS - 2.0 * ((hclk_ns < 2.0) ? 2.0 - hclk_ns : 0.0);
+    OKAY_FROM_NS = OKAY_FROM_NS + 3.0 * ((hclk_ns > 2.0) ? hclk_ns - 2.0 : 0.0);
     build_register_map();
     foreach (registers[index]) begin
       allowed[index] = '{};
