@@ -51,9 +51,12 @@ $(CDC_DIR)/fault/cdc_stress_tb: $(CDC_SOURCES) $(CDC_FAULT_COPIES) $(CDC_RTL) rt
 # and lines starting "- " are the simulator's
 define cdc_run
 	rm -f $(1)/runs/*.result; mkdir -p $(1)/runs; \
+	set -- $$($(call reset_window_row,1000)); \
+	if [ $$# -ne 3 ]; then echo "the interface document has no window row for the $(RESET_WINDOW_TITLE_1000)" >&2; exit 1; fi; \
+	window="+refused_under_ns=$$2 +performed_from_ns=$$3"; \
 	printf '%s\n' $(CDC_SEEDS) | xargs -P $(CDC_THREADS) -I @ sh -c '\
 	  log=$(1)/runs/seed_@.log; start=$$(date +%s%N); \
-	  $(1)/cdc_stress_tb +seed=@ +episodes=$(CDC_EPISODES) > $$log 2>&1; status=$$?; \
+	  $(1)/cdc_stress_tb +seed=@ +episodes=$(CDC_EPISODES) '"$$window"' > $$log 2>&1; status=$$?; \
 	  elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  counts=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$log | tail -1); \
 	  last=$$(grep -v "^- " $$log | tail -1); \
