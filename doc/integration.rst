@@ -123,7 +123,9 @@ straps.
      - north
      - M5
 
-The pin placer puts each west or east pin on whichever of M4 and M6 has a
+Every build keeps the pins of release 1.2, which the floorplan reads from
+the flow's pin file, so every speed grade has the same pins. The pin placer
+of that release put each west or east pin on whichever of M4 and M6 had a
 free track at its position, so both layers occur on those edges.
 
 Clocks

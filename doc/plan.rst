@@ -641,6 +641,18 @@ Density pins are on the west edge and dose pins on the east edge, on M4 and
 M6. AHB, interrupt, clocks, resets and scan pins are on the north edge on
 M5. No pin is on M7.
 
+The pins stand where release 1.2 placed them. The pin placer followed the
+netlist, so a change of the RTL or a speed grade's own synthesis would have
+moved them off the chip floorplan. The floorplan therefore reads every
+signal pin's layer and rectangle from a pin file (``flow/bromo_pec.pins``),
+generated once from release 1.2's routed DEF by ``scripts/pin_file.py``,
+and stops when the file and the netlist do not name the same ports. The
+LEF check compares each pin of the abstract with the file. In release 1.2
+the placer had put the west and east pins above the SRAMs on their edge,
+at least 2 um clear of them, with the data bits of each stream in order,
+and each pin on whichever of M4 and M6 had a free track. The supply pins
+are the M9 straps of the power grid.
+
 Signals route on M2 to M7. Every third M7 track, counted from the first
 track at the die's west edge, is reserved for the chip's band-data bus and
 carries a routing obstruction over the whole height, so one third of M7 is

@@ -1,37 +1,58 @@
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
-}
+# the pins stand where release 1.2 placed them, for every netlist and speed
+# grade, so that each build fits the same chip floorplan. the supply pins come
+# from the power grid.
+set pin_file [file join [file dirname [info script]] bromo_pec.pins]
 
-# the west and east pins start above the SRAMs that stand on those edges
-proc edge_floor {side} {
-    global pin_macro_clearance
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set floor 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {($side eq "left" && [$box xMin] == [$die xMin]) || ($side eq "right" && [$box xMax] == [$die xMax])} {
-            set floor [expr {max($floor, [$box yMax])}]
-        }
+# PIN_FILE names another file for the fault run
+if {[info exists ::env(PIN_FILE)]} {
+    set pin_file $::env(PIN_FILE)
+}
+set handle [open $pin_file]
+set planned {}
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 8} {
+        close $handle
+        error "$pin_file: cannot read the line '$line'"
     }
-    expr {$floor / double([$block getDbUnitsPerMicron]) + $pin_macro_clearance}
+    dict lappend planned [lindex $fields 0] [lrange $fields 1 end]
+}
+close $handle
+
+# the file and the netlist must name the same ports
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
+    }
+}
+set unplanned [lmap port $ports { expr {[dict exists $planned $port] ? [continue] : $port} }]
+set absent [lmap name [dict keys $planned] { expr {$name in $ports ? [continue] : $name} }]
+if {[llength $unplanned] || [llength $absent]} {
+    set unplanned [expr {[llength $unplanned] ? [join $unplanned {, }] : "none"}]
+    set absent [expr {[llength $absent] ? [join $absent {, }] : "none"}]
+    error "the netlist and $pin_file disagree, ports without a pin: $unplanned, pins without a port: $absent"
 }
 
-set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
-
-# density in, west
-set_io_pin_constraint -region left:[format %.3f [edge_floor left]]-[format %.3f $die_top] \
-    -pin_names [port_names {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid s_axis_tready}]
-set_io_pin_constraint -group -order -pin_names [port_names {s_axis_tdata[*]}]
-
-# doses out, east
-set_io_pin_constraint -region right:[format %.3f [edge_floor right]]-[format %.3f $die_top] \
-    -pin_names [port_names {m_axis_tdata[*] m_axis_tlast m_axis_tvalid m_axis_tready}]
-set_io_pin_constraint -group -order -pin_names [port_names {m_axis_tdata[*]}]
-
-# AHB, interrupt, clocks, resets and scan, north
-set_io_pin_constraint -region top:* \
-    -pin_names [port_names {ahb_* irq clk hclk rst_n hresetn scan_en scan_in[*] scan_out[*]}]
-
-place_pins -hor_layers $side_pin_layers -ver_layers $north_pin_layers
+# the status stays PLACED, as the pin placer left it in release 1.2, so that
+# the written DEF is unchanged
+set tech [$block getTech]
+foreach port $ports {
+    set bterm [$block findBTerm $port]
+    foreach shape [dict get $planned $port] {
+        lassign $shape direction use layer_name left bottom right top
+        if {$direction ne [$bterm getIoType] || $use ne [$bterm getSigType]} {
+            error "$port is [$bterm getIoType] [$bterm getSigType] in the netlist and $direction $use in $pin_file"
+        }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "$port is on $layer_name in $pin_file, which the technology lacks"
+        }
+        set box [lmap value [list $left $bottom $right $top] { expr {round($value * $dbu)} }]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$box
+        $bpin setPlacementStatus PLACED
+    }
+}
+puts "pins: [llength $ports] ports placed from [file tail $pin_file]"
