@@ -94,22 +94,73 @@ $(FLOW_DIR)/reports/liberty_fault.rpt: $(BLOCK_SLACKS) $(VIEW_DIR)/bromo_pec_SS.
 	    LIB=$(abspath $(VIEW_DIR)/bromo_pec_SS.lib) FAULTY_LIB=$(abspath $(FLOW_DIR)/fault/bromo_pec_SS.lib),\
 	    scripts/check_liberty.tcl,$(call liberty_env,SS,func) LIB=$(abspath $(FLOW_DIR)/fault/bromo_pec_SS.lib),$@)
 
-# the LEF abstract against the layout and the integration notes
-LEF_CHECK = scripts/check_lef.tcl scripts/doc_tables.tcl doc/integration.rst flow/settings.tcl
+# the LEF abstract against the layout, the integration notes and the pin file
+PIN_FILE := flow/bromo_pec.pins
+LEF_CHECK = scripts/check_lef.tcl scripts/doc_tables.tcl doc/integration.rst flow/settings.tcl $(PIN_FILE)
 
 $(FLOW_DIR)/reports/lef_check.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/bromo_pec.lef $(LEF_CHECK)
 	$(call run_logged,env $(LAYOUT_ENV) DB=$(abspath $(FLOW_DIR)/final.odb) LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) \
-	    INTEGRATION=$(abspath doc/integration.rst) REPORT=$(abspath $@).new laypnr -exit scripts/check_lef.tcl,$(FLOW_DIR)/logs/lef_check.log)
+	    INTEGRATION=$(abspath doc/integration.rst) PIN_FILE=$(abspath $(PIN_FILE)) REPORT=$(abspath $@).new \
+	    laypnr -exit scripts/check_lef.tcl,$(FLOW_DIR)/logs/lef_check.log)
 	@mv $@.new $@
 
 $(FLOW_DIR)/reports/lef_fault.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/bromo_pec.lef $(LEF_CHECK) tests/cases/lef_faults.tcl
 	$(call spoiled_check,tests/cases/lef_faults.tcl,\
 	    LEF=$(abspath $(VIEW_DIR)/bromo_pec.lef) FAULTY_LEF=$(abspath $(FLOW_DIR)/fault/bromo_pec.lef),\
 	    scripts/check_lef.tcl,DB=$(abspath $(FLOW_DIR)/final.odb) LEF=$(abspath $(FLOW_DIR)/fault/bromo_pec.lef) \
-	    INTEGRATION=$(abspath doc/integration.rst),$@)
+	    INTEGRATION=$(abspath doc/integration.rst) PIN_FILE=$(abspath $(PIN_FILE)),$@)
 
-.PHONY: check-liberty check-liberty-fault check-lef check-lef-fault
+# the floorplan must stop on a pin file that lacks a port of the netlist or
+# has a pin that the netlist lacks, and name both
+PIN_FAULT_CASE := tests/cases/pin_file_faults.tcl
+PIN_FAULT_DIR = $(FLOW_DIR)/fault/pin_file
+
+$(FLOW_DIR)/reports/pin_file_fault.rpt: $(SYNTH_DIR)/bromo_pec.v $(PIN_FILE) $(PIN_FAULT_CASE) flow/pins.tcl flow/floorplan.tcl \
+                                        flow/power_grid.tcl $(FLOW_COMMON)
+	@mkdir -p $(PIN_FAULT_DIR) $(FLOW_DIR)/logs $(dir $@)
+	tclsh $(PIN_FAULT_CASE) $(PIN_FILE) $(PIN_FAULT_DIR)/bromo_pec.pins
+	@if env $(LAYOUT_ENV) FLOW_BUILD=$(abspath $(PIN_FAULT_DIR)) PIN_FILE=$(abspath $(PIN_FAULT_DIR)/bromo_pec.pins) \
+	    NETLIST=$(abspath $(SYNTH_DIR)/bromo_pec.v) $(LAYOUT_TOOL) -exit flow/floorplan.tcl > $(FLOW_DIR)/logs/pin_file_fault.log 2>&1; then \
+	    echo "$(notdir $@): the floorplan took a pin file that does not match the netlist" >&2; exit 1; fi
+	@grep -m1 'disagree' $(FLOW_DIR)/logs/pin_file_fault.log > $@.new || \
+	    { tail -20 $(FLOW_DIR)/logs/pin_file_fault.log; echo "$(notdir $@): the floorplan stopped for another reason" >&2; exit 1; }
+	@for name in $$(sed -n 's/^# expect: //p' $(PIN_FAULT_CASE)); do \
+	    grep -qF -- "$$name" $@.new || { echo "$(notdir $@): the floorplan did not name $$name" >&2; exit 1; }; done
+	@mv $@.new $@
+	@cat $@
+	@echo "pin_file_faults: the floorplan refused the spoiled pin file, as it must"
+
+# the speed grade's abstract against the 1.0 GHz block's, so that either
+# grade drops into the same chip floorplan. with GRADE set, VIEW_DIR is the
+# grade's own folder, so the base then comes from the 1.0 GHz block's
+GRADE_FLOW_DIR ?= build/1100/flow
+GRADE_LEF ?= $(GRADE_FLOW_DIR)/views/bromo_pec.lef
+BASE_LEF ?= $(if $(GRADE),build/flow/views,$(VIEW_DIR))/bromo_pec.lef
+GRADE_LEF_CASE := tests/cases/grade_lef_faults.tcl
+
+$(GRADE_FLOW_DIR)/reports/grade_lef.rpt: $(GRADE_LEF) $(BASE_LEF) scripts/check_grade_lef.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/check_grade_lef.tcl $(BASE_LEF) $(GRADE_LEF) $@.new > /dev/null || { grep FAIL $@.new; exit 1; }
+	@mv $@.new $@
+	@echo "grade abstract: $$(grep -c '^pass' $@) pass, equal to $(BASE_LEF)"
+
+$(GRADE_FLOW_DIR)/reports/grade_lef_fault.rpt: $(GRADE_LEF) $(BASE_LEF) scripts/check_grade_lef.tcl $(GRADE_LEF_CASE)
+	@mkdir -p $(dir $@) $(GRADE_FLOW_DIR)/fault $(GRADE_FLOW_DIR)/logs
+	tclsh $(GRADE_LEF_CASE) $(GRADE_LEF) $(GRADE_FLOW_DIR)/fault/bromo_pec.lef
+	@if tclsh scripts/check_grade_lef.tcl $(BASE_LEF) $(GRADE_FLOW_DIR)/fault/bromo_pec.lef $@.new \
+	    > $(GRADE_FLOW_DIR)/logs/grade_lef_fault.log 2>&1; then \
+	    echo "$(notdir $@): the check passed a spoiled input" >&2; exit 1; fi
+	@for fault in $$(sed -n 's/^# expect: //p' $(GRADE_LEF_CASE)); do \
+	    grep -q -- "^FAIL $$fault " $@.new || { echo "$(notdir $@): the check missed $$fault" >&2; exit 1; }; done
+	@mv $@.new $@
+	@grep FAIL $@
+	@echo "grade_lef_faults: the check failed on the spoiled input, as it must"
+
+.PHONY: check-liberty check-liberty-fault check-lef check-lef-fault check-grade-lef check-grade-lef-fault pin-file-fault
 check-liberty: $(FLOW_DIR)/reports/liberty_check.rpt
 check-liberty-fault: $(FLOW_DIR)/reports/liberty_fault.rpt
 check-lef: $(FLOW_DIR)/reports/lef_check.rpt
 check-lef-fault: $(FLOW_DIR)/reports/lef_fault.rpt
+check-grade-lef: $(GRADE_FLOW_DIR)/reports/grade_lef.rpt
+check-grade-lef-fault: $(GRADE_FLOW_DIR)/reports/grade_lef_fault.rpt
+pin-file-fault: $(FLOW_DIR)/reports/pin_file_fault.rpt
