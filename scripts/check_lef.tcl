@@ -38,9 +38,11 @@ foreach line [split [read $handle] "\n"] {
             set section pin
             set pin [lindex $words 1]
             dict set pins $pin use SIGNAL
+            dict set pins $pin direction ""
             dict set pins $pin shapes {}
         }
         USE { if {$section eq "pin"} { dict set pins $pin use [string trimright [lindex $words 1] ";"] } }
+        DIRECTION { if {$section eq "pin"} { dict set pins $pin direction [string trimright [lindex $words 1] ";"] } }
         OBS { set section obs }
         LAYER { set layer [lindex $words 1] }
         RECT {
@@ -121,6 +123,54 @@ verdict pin_side [expr {![llength $misplaced]}] \
     "[llength $misplaced] pin shapes off their side[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}]"
 verdict pin_layer [expr {![llength $wrong_layer]}] \
     "[llength $wrong_layer] pin shapes off their layers[expr {[llength $wrong_layer] ? ", such as [lindex $wrong_layer 0]" : ""}]"
+
+# signal pins against the pin file
+# every signal pin must have the direction, use, layers and rectangles that the
+# floorplan's pin file gives its port, and no more
+set planned {}
+set handle [open $::env(PIN_FILE)]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 8} {
+        error "$::env(PIN_FILE): cannot read the line '$line'"
+    }
+    lassign $fields name direction use layer
+    dict lappend planned $name [list $direction $use $layer {*}[lmap value [lrange $fields 4 7] { expr {round($value * $dbu)} }]]
+}
+close $handle
+
+proc shape_text {shape} {
+    lassign $shape direction use layer left bottom right top
+    format "%s %s %s (%s %s %s %s)" $direction $use $layer [microns $left] [microns $bottom] [microns $right] [microns $top]
+}
+
+set off_plan 0
+set compared 0
+foreach name [lsort -unique [concat [dict keys $pins] [dict keys $planned]]] {
+    if {[dict exists $pins $name] && [dict get $pins $name use] in {POWER GROUND}} continue
+    incr compared
+    if {![dict exists $pins $name]} {
+        verdict pin/$name 0 "in the pin file, missing from the abstract"
+        incr off_plan
+        continue
+    }
+    if {![dict exists $planned $name]} {
+        verdict pin/$name 0 "in the abstract, missing from the pin file"
+        incr off_plan
+        continue
+    }
+    set kind [list [dict get $pins $name direction] [dict get $pins $name use]]
+    set actual [lsort [lmap shape [dict get $pins $name shapes] { list {*}$kind {*}$shape }]]
+    set wanted [lsort [dict get $planned $name]]
+    if {$actual ne $wanted} {
+        verdict pin/$name 0 "[join [lmap shape $actual { shape_text $shape }] {, }] in the abstract,\
+            [join [lmap shape $wanted { shape_text $shape }] {, }] in the pin file"
+        incr off_plan
+    }
+}
+verdict pin_file [expr {$compared > 0 && $off_plan == 0}] \
+    "$off_plan of $compared signal pins differ from [file tail $::env(PIN_FILE)]"
 
 # supply pins
 # the top supply layer is the highest layer that the routed block's supply

@@ -2,6 +2,8 @@
 # expect: pin_table
 # expect: pin_side
 # expect: pin_layer
+# expect: pin_file
+# expect: pin/s_axis_tlast
 # expect: supply/VSS
 # expect: obstruction
 
@@ -31,6 +33,13 @@ foreach line $lines {
     }
     if {$pin eq "hclk" && [lindex $words 0] eq "RECT"} {
         set line "        RECT  [lindex $words 1] 0 [lindex $words 3] 0.084 ;"
+    }
+
+    # s_axis_tlast moved 0.96 um north along the west edge, on its side and
+    # layer, where only the pin file tells
+    if {$pin eq "s_axis_tlast" && [lindex $words 0] eq "RECT"} {
+        lassign [lrange $words 1 4] left bottom right top
+        set line "        RECT  $left [format %.3f [expr {$bottom + 0.96}]] $right [format %.3f [expr {$top + 0.96}]] ;"
     }
 
     # VSS also on M8
