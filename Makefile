@@ -61,7 +61,7 @@ routed-checks: check-grade-design check-floorplan clock-report routed-clock-repo
                check-lef check-liberty cell-count check-chains check-spares
 fault-checks: check-grade-design-fault check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault check-boundary-fault \
               scan-shift-fault cdc-stress-fault check-lef-fault check-liberty-fault requant-test-fault bench-fault \
-              bench-checks-fault check-chains-fault check-spares-fault
+              bench-checks-fault check-chains-fault check-spares-fault pin-file-fault
 
 # the GDS and the abstract end exactly at the die, since the chip abuts the
 # block on every side
