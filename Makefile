@@ -16,12 +16,13 @@ flow: place floorplan-ir placed-timing check-floorplan
 # sign-off, the model's self-test, the flow through placement with its
 # floorplan check and that check's fault run, the placed netlist against the
 # RTL, the early sign-off run on the placed design, the register crossing's
-# stress test, the requantizer's unit test and the bench's bound checks, each
+# stress test and the reset windows of both grades, the requantizer's unit
+# test and the bench's bound checks, each
 # with its fault run. every step runs, and
 # the last line counts the steps that passed and failed.
 SIGNOFF_CONFIG ?= signoff/bromo_pec$(if $(GRADE),-$(GRADE)).toml
 CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early \
-            ci-cdc ci-cdc-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
+            ci-cdc ci-cdc-fault ci-reset-window ci-reset-window-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; \
@@ -43,6 +44,8 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_detail_place.def --out build/signoff/ci-early
 ci-cdc: cdc-stress
 ci-cdc-fault: cdc-stress-fault
+ci-reset-window: reset-window
+ci-reset-window-fault: reset-window-fault
 ci-requant: requant-test
 ci-requant-fault: requant-test-fault
 ci-checks: bench-checks
@@ -58,10 +61,10 @@ ci-checks-fault:
 .PHONY: layout routed-checks fault-checks signoff
 layout: gds views
 routed-checks: check-grade-design check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt check-boundary scan-shift \
-               check-lef check-liberty cell-count check-chains check-spares
+               check-lef check-liberty cell-count check-chains check-spares $(if $(GRADE),check-grade-lef)
 fault-checks: check-grade-design-fault check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault check-boundary-fault \
               scan-shift-fault cdc-stress-fault check-lef-fault check-liberty-fault requant-test-fault bench-fault \
-              bench-checks-fault check-chains-fault check-spares-fault pin-file-fault
+              bench-checks-fault check-chains-fault check-spares-fault pin-file-fault $(if $(GRADE),check-grade-lef-fault)
 
 # the GDS and the abstract end exactly at the die, since the chip abuts the
 # block on every side
@@ -97,7 +100,7 @@ check-boundary-fault: $(FLOW_DIR)/reports/boundary_fault.rpt
 # checks of the RTL are the same for every grade and run with the 1.0 GHz
 # block's
 SIGNOFF_LOG := build/signoff/bromo_pec$(if $(GRADE),-$(GRADE))_run.log
-RTL_CHECKS := $(if $(GRADE),,sim-4state cdc-stress requant-test bench-checks)
+RTL_CHECKS := $(if $(GRADE),,sim-4state cdc-stress requant-test bench-checks reset-window reset-window-fault)
 signoff:
 	$(if $(GRADE),$(MAKE) --no-print-directory GRADE= flow layout)
 	$(MAKE) --no-print-directory flow layout
@@ -143,8 +146,8 @@ endif
 
 # the register crossing's stress test comes from tools/cdc.mk
 ifeq ($(wildcard tools/cdc.mk),)
-.PHONY: cdc-stress cdc-stress-fault
-cdc-stress cdc-stress-fault:
+.PHONY: cdc-stress cdc-stress-fault reset-window reset-window-fault
+cdc-stress cdc-stress-fault reset-window reset-window-fault:
 	@echo "$@: tools/cdc.mk is missing, so the crossing cannot be stressed" >&2
 	@exit 1
 endif
