@@ -72,7 +72,7 @@ $(SYNTH_DIR)/bromo_pec.v: $(SYNTH_DIR)/inputs.sha256
 
 # floorplan, power grid, pins and scan swap
 $(FLOW_DIR)/1_floorplan.sha256: FORCE $(SYNTH_DIR)/bromo_pec.v
-	$(call content_stamp,$(SYNTH_DIR)/bromo_pec.v $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/pins.tcl flow/scan_swap.tcl,laypnr --version)
+	$(call content_stamp,$(SYNTH_DIR)/bromo_pec.v $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/pins.tcl flow/bromo_pec.pins flow/scan_swap.tcl,laypnr --version)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha256
 	$(call run_logged,env $(LAYOUT_ENV) NETLIST=$(abspath $(SYNTH_DIR)/bromo_pec.v) $(LAYOUT_TOOL) -exit flow/floorplan.tcl,$(FLOW_DIR)/logs/1_floorplan.log)
