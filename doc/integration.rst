@@ -10,8 +10,11 @@ Views
 -----
 
 ``make handoff`` builds the block from a clean checkout and collects the
-views into ``build/handoff``, with a manifest (``manifest.tsv``) that gives
-each file's content, corner, the commit it was built from and its sha256.
+views of each speed grade into a folder of its own, ``build/handoff/1000``
+for the 1.0 GHz block and ``build/handoff/1100`` for the 1.1 GHz grade
+(see Speed grades), each with a manifest (``manifest.tsv``) that gives each
+file's grade, content, corner, the commit it was built from and its
+sha256.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +144,8 @@ clock pin of the register nearest the mean, whose early and late arrival
 carry the 5% derate, and the budget edges below are those two arrivals.
 The mean and the budget edges are given for a clock pin driven by
 BUFx4_ASAP7_75t_L, the driver that the block's constraints assume (routed
-block timed with its SPEF).
+block timed with its SPEF). The table below is the 1.0 GHz block's; the 1.1 GHz
+grade's is under Speed grades.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +199,8 @@ budgets, the chip must constrain them as follows:
   clock-to-output arc (for example, a derate of 1.0, early and late, on
   each copy's instance).
 * ``rst_n`` keeps the block's bound in the chip's own constraints
-  (``set_max_delay 1000 -ignore_clock_latency`` from the pin, with
-  ``set_false_path -hold``). The views can't carry a bound without clock
+  (``set_max_delay 1000 -ignore_clock_latency`` from the pin, 909 in the
+  1.1 GHz grade, with ``set_false_path -hold``). The views can't carry a bound without clock
   latency, so they don't check it.
 
 Timed this way, the views give the slack of the routed block within 4 ps
@@ -288,7 +292,8 @@ either may be applied alone.
      - Minimum pulse
    * - ``rst_n``
      - Asynchronous at the pin, may fall and rise at any time. The chip
-       keeps the 1.0 ns bound above in its own constraints.
+       keeps the bound above in its own constraints (1.0 ns, or 0.909 ns
+       in the 1.1 GHz grade).
      - 3 ``clk`` periods always act. A shorter pulse acts in full or not
        at all
    * - ``hresetn``
@@ -417,6 +422,74 @@ These need base layers, and a metal-only fix cannot make them:
 - a change inside the diffusion loop that costs more than the loop's
   slack (93.6 ps at least, run r20)
 - a fix that would take a pin off a net that reaches it over M7
+
+Speed grades
+------------
+
+The block comes in two speed grades with the same function, ports, pins,
+outline, power grid, M7 reservation, spare groups and scan chains: the
+1.0 GHz block, with ``clk`` at 1,000 ps, and the 1.1 GHz grade, with
+``clk`` at 909 ps. ``hclk`` is 2.0 ns in both. Each grade is synthesized at
+its own period and has its own netlist, layout and views, built from the
+same RTL. The chip picks one grade for all 16 copies and takes that grade's
+netlist and views alone, from ``build/handoff/1000`` or
+``build/handoff/1100``; each manifest names its grade and commit.
+
+The grade's abstract equals the 1.0 GHz block's in size, pins and
+obstructions (``make check-grade-lef GRADE=1100``), and the grade's
+sign-off compares its ports, pin shapes, pin order and outline with the
+1.0 GHz block's routed layout of the same commit, so the grade drops into
+the same chip floorplan. What differs for the chip:
+
+- the ``clk`` period, and the bound on ``rst_n`` and on the crossings,
+  909 ps in place of 1,000 ps, which the chip keeps in its own
+  constraints as under Clocks;
+- the clock insertion and budget edges in the table below;
+- the windows in which a register access after ``rst_n`` is refused
+  (*Bromo-PEC interface*, section Resets);
+- power, leakage and the static drop, and so the chip grid's share of the
+  drop (below);
+- the cells of the netlist, so the spare inventory and a metal-only change
+  file belong to one grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, 1.1 GHz, clk 909 ps
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Budget edge, early (ps)
+     - Budget edge, late (ps)
+   * - ``clk``
+     - SS
+     - 189.98
+     - 225.69
+     - 229.05
+     - 209.29
+     - 248.82
+   * - ``clk``
+     - FF
+     - 115.24
+     - 142.15
+     - 136.47
+     - 125.61
+     - 147.33
+   * - ``hclk``
+     - SS
+     - 51.6
+     - 55.87
+     - 66.7
+     - 61.05
+     - 72.34
+   * - ``hclk``
+     - FF
+     - 33.38
+     - 36.48
+     - 40.96
+     - 37.69
+     - 44.24
 
 Changes since release 1.1
 -------------------------
