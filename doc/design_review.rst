@@ -335,3 +335,56 @@ the same way (R25).
        gate-level run that shows the bench failing.
      - Run r21 (equiv and rtl against the released RTL; gatesim failing on
        the buggy netlist)
+   * - R31
+     - The plan for the 1.1 GHz grade took the chip grid's share of the
+       drop from release 1.2, but the grade draws more current, so the
+       block's own drop grows and the share left to the chip grid shrinks.
+     - Medium
+     - The plan estimates the grade's drop and the share that remains,
+       weighs a strengthening of the grid below M8, and the integration
+       notes give each grade's drop and share from its sign-off run.
+     - The grade's sign-off (ir) and the Power and Speed grades sections
+       of the integration notes
+   * - R32
+     - The pin placer follows the netlist, so the grade's own synthesis, or
+       any RTL change, would move pins, and the grade would no longer drop
+       into the chip floorplan.
+     - High
+     - A pin file generated once from release 1.2's routed DEF is read by
+       both grades' floorplans in place of the placer; the LEF check
+       compares each block's pins with it, a second check compares the
+       grade's abstract with the 1.0 GHz block's, and the grade's sign-off
+       freezes ports, pins, pin order and outline against the 1.0 GHz
+       layout.
+     - ``make check-lef`` and ``check-lef-fault`` (a pin moved),
+       ``make check-grade-lef`` and ``check-grade-lef-fault``, ``make
+       pin-file-fault``, and the grade's sign-off (frozen)
+   * - R33
+     - A baseline that reads only failing ends at 909 ps misses the loops:
+       release 1.2's loops keep 2.6 to 29.5 ps there, so none fails and
+       every lane misses the 45 ps target.
+     - Medium
+     - The baseline sorts every end by class against the grade's targets
+       and takes each lane's loop from the project's loop script.
+     - Run r23 (``scripts/timing_classes.tcl`` and the loop script on
+       release 1.2 at 909 ps)
+   * - R34
+     - The bench's register reads after ``rst_n`` are about 8 ns apart, so
+       it cannot tell whether a window bound is off by one ``clk`` cycle.
+     - Medium
+     - An own test sweeps the rise of ``rst_n`` against both clocks in
+       steps under 0.1 ns on the stress test's model of path delay and
+       late resolution, for each grade, against the bounds read from the
+       interface document, and must fail with either bound moved one
+       ``clk`` cycle inward.
+     - ``make reset-window`` and ``reset-window-fault``
+   * - R35
+     - The design file and the modes sat in the shared sign-off settings,
+       which a grade's configuration can neither leave out nor override, so
+       the grade could not give the bench, the power window and the
+       timing its own period.
+     - High
+     - Each configuration names its own design file and modes; the rest
+       stays shared.
+     - The 1.0 GHz block's sign-off with its verdict and record unchanged,
+       and the grade's sign-off with its own period
