@@ -62,9 +62,11 @@ ci-checks-fault:
 layout: gds views
 routed-checks: check-grade-design check-floorplan clock-report routed-clock-report routed-timing check-m7 check-vt check-boundary scan-shift \
                check-lef check-liberty cell-count check-chains check-spares $(if $(GRADE),check-grade-lef)
+# the fault runs of the RTL's own tests are the same for every grade and
+# run with the 1.0 GHz block's
 fault-checks: check-grade-design-fault check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault check-boundary-fault \
-              scan-shift-fault cdc-stress-fault check-lef-fault check-liberty-fault requant-test-fault bench-fault \
-              bench-checks-fault check-chains-fault check-spares-fault pin-file-fault $(if $(GRADE),check-grade-lef-fault)
+              scan-shift-fault check-lef-fault check-liberty-fault check-chains-fault check-spares-fault pin-file-fault \
+              $(if $(GRADE),check-grade-lef-fault,cdc-stress-fault requant-test-fault bench-fault bench-checks-fault)
 
 # the GDS and the abstract end exactly at the die, since the chip abuts the
 # block on every side
