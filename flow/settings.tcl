@@ -124,6 +124,12 @@ set spare_regions {
 }
 set spare_loop_region requant_loop
 set spare_fabric_region registers
+# a flip-flop group whose clock sink still stands over an SRAM's keep-out
+# after global placement is placed in the nearest row that holds it, which
+# can lie beyond the SRAM. the 1.0 GHz block keeps the layout of release
+# 1.2, where no group went far, and a speed grade takes the nearest point
+# outside the keep-out instead
+set spare_sink_outside_keep_outs 0
 
 # clock tree
 # wires are estimated on M5 and M6, where the tree is routed. the slew aim at

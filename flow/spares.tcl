@@ -173,6 +173,9 @@ for {set row 0} {$row < $rows} {incr row} {
 # row to the next. each joins the gate group of its tile, or of the next tile
 # in the row where its own has none, and stands beside the clock gate or
 # ungated register nearest the tile's centre, if one lies in the tile. a
+# sink may still stand over an SRAM's keep-out after global placement,
+# before it is legalized; where the settings say so, the group then takes
+# the nearest point outside the keep-out. a
 # spare flip-flop away from every such sink adds a leaf of its own to the
 # top of the tree, and a few of those deepened the tree by a level.
 set tree_sinks {}
@@ -207,7 +210,9 @@ for {set row 0} {$row < $rows} {incr row 2} {
             if {![dict exists $groups "$neighbour $row"]} continue
             lassign [dict get $groups "$neighbour $row"] x y low top
             set sink [sink_in_tile $column $row]
-            if {$sink ne ""} {
+            if {$sink ne "" && $spare_sink_outside_keep_outs} {
+                lassign [free_spot {*}$sink] x y
+            } elseif {$sink ne ""} {
                 lassign $sink x y
             } else {
                 set y [expr {$top + 1}]
