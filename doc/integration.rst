@@ -464,32 +464,32 @@ the same chip floorplan. What differs for the chip:
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 189.98
-     - 225.69
-     - 229.05
-     - 209.29
-     - 248.82
+     - 181.99
+     - 223.17
+     - 224.35
+     - 203.91
+     - 244.79
    * - ``clk``
      - FF
-     - 115.24
-     - 142.15
-     - 136.47
-     - 125.61
-     - 147.33
+     - 112.95
+     - 141.4
+     - 135.02
+     - 123.81
+     - 146.23
    * - ``hclk``
      - SS
      - 51.6
-     - 55.87
-     - 66.7
-     - 61.05
-     - 72.34
+     - 55.93
+     - 66.82
+     - 61.15
+     - 72.5
    * - ``hclk``
      - FF
-     - 33.38
-     - 36.48
-     - 40.96
-     - 37.69
-     - 44.24
+     - 33.39
+     - 36.54
+     - 41.02
+     - 37.73
+     - 44.31
 
 Changes since release 1.1
 -------------------------
