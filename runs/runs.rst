@@ -217,6 +217,61 @@ involves a macro is an estimate.
      - 0
      - 58,879
      - 30,431 (die)
+   * - :doc:`r23_grade_baseline`
+     - 2b969fc
+     - Release 1.2 timed at 909 ps under the 1.1 GHz grade's limits,
+       sorted by class; sign-off's timing group, SIGNOFF FAIL (slack)
+     - -15.4
+     - -88.4
+     - +9.1 (FF)
+     - 1 track (global route)
+     - 0
+     - 58,879
+     - 30,431 (die)
+   * - :doc:`r24_grade_trial`
+     - f7eb95f
+     - First build of the 1.1 GHz grade, pins still placed; sign-off
+       SIGNOFF FAIL (frozen pins, record)
+     - +60.7
+     - 0
+     - +7.4 (FF)
+     - not reported
+     - 0
+     - 60,913
+     - 30,431 (die)
+   * - :doc:`r25_grade_pins`
+     - 03fe276
+     - The grade with the pin file; sign-off SIGNOFF FAIL (record only);
+       spare flip-flop reach missed
+     - +76.8
+     - 0
+     - +8.2 (FF)
+     - not reported
+     - 0
+     - 60,744
+     - 30,431 (die)
+   * - :doc:`r26_base_unchanged`
+     - 03fe276
+     - The 1.0 GHz block after the grade's changes; SIGNOFF PASS, record
+       20 of 20
+     - +75.6
+     - 0
+     - +9.1 (FF)
+     - 1 track (global route)
+     - 0
+     - 58,879
+     - 30,431 (die)
+   * - :doc:`r27_grade_record`
+     - b4c6f88
+     - The 1.1 GHz grade recorded, SIGNOFF PASS; the toy metal-only change
+       on it
+     - +68.8
+     - 0
+     - +8.1 (FF)
+     - 2 tracks (global route)
+     - 0
+     - 60,585
+     - 30,431 (die)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,

@@ -17,6 +17,24 @@ bromo_pec,setup_slack_ns,0.075636
 bromo_pec,synth_cells,54339
 bromo_pec,timed_endpoints,63022
 bromo_pec,wire_length_um,377961
+bromo_pec-1100,bench_band_cycles,1056
+bromo_pec-1100,bench_band_cycles_frame_seam,1056
+bromo_pec-1100,bench_band_cycles_in_frame,1040
+bromo_pec-1100,bench_stream_end_ns,174075
+bromo_pec-1100,bench_stream_start_ns,163074
+bromo_pec-1100,cell_area_um2,9903.29
+bromo_pec-1100,core_area_um2,30315.2
+bromo_pec-1100,die_area_um2,30430.9
+bromo_pec-1100,excepted_endpoints,1128
+bromo_pec-1100,exceptions,13
+bromo_pec-1100,hold_slack_ns,0.008051
+bromo_pec-1100,max_delays_ns,0.909
+bromo_pec-1100,period_ns,0.909
+bromo_pec-1100,power_mw,95.4006
+bromo_pec-1100,setup_slack_ns,0.068849
+bromo_pec-1100,synth_cells,56235
+bromo_pec-1100,timed_endpoints,63022
+bromo_pec-1100,wire_length_um,390015
 bromo_pec-drill,bench_band_cycles,1056
 bromo_pec-drill,bench_band_cycles_frame_seam,1056
 bromo_pec-drill,bench_band_cycles_in_frame,1040
