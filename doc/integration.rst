@@ -491,6 +491,69 @@ the same chip floorplan. What differs for the chip:
      - 37.73
      - 44.31
 
+Power and the drop of each grade, on the stream window at TT, from the
+sign-off runs of release 1.3 (r26 for the 1.0 GHz block, whose figures are
+those of release 1.2, and r27 for the grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz block
+     - 1.1 GHz grade
+   * - Power
+     - 86.8 mW
+     - 95.4 mW
+   * - of which SRAMs (fixed figures)
+     - 66.8 mW
+     - 73.4 mW
+   * - Clock and leakage
+     - 5.34 and 1.03 mW
+     - 5.66 and 1.05 mW
+   * - Block's static drop, VDD and VSS
+     - 1.88% and 1.07%
+     - 2.07% and 1.18%
+   * - Chip grid's share, VDD and VSS
+     - 1.12% (7.9 mV) and 1.93% (13.5 mV)
+     - 0.93% (6.5 mV) and 1.82% (12.7 mV)
+
+The grade's chip grid must therefore hold its own drop to 0.93% on VDD.
+No strengthening of the block's grid below M8 was taken: denser or wider
+M5 and M6 straps take signal tracks, more M6 to M8 stacks take reserved
+M7 tracks, and the M1 and M2 rails follow the rows (*Bromo-PEC
+implementation plan*, section The 1.1 GHz grade).
+
+The diffusion loop sets how far the compute clock can go. In the grade's
+layout every lane's worst loop path at SS holds 16 to 22 cells, of which 2
+to 11 are SLVT, with 600 to 653 ps in cells, under 5 ps in wires and 91
+to 106 ps of clock-to-output. The worst, lane 5 at 76.1 ps of slack, keeps
+the 45 ps margin down to a period of 877.9 ps, about 1.14 GHz, if the
+clock tree and the uncertainty stay as they are; the rest of the block
+keeps 68.8 ps at 909 ps, so it would reach about 885 ps with the same
+margin. The next steps for the loop would be SLVT on its remaining LVT
+full adders, a faster adder for the carried-error sum, and a shared clock
+leaf for each lane's loop registers and its neighbour's, which would win
+back the clock OCV that the neighbour path pays (19 ps in release 1.2's
+lane 1 at 909 ps).
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 adds the 1.1 GHz grade (see Speed grades). For a chip that
+keeps the 1.0 GHz block, nothing in its layout, views or figures changes:
+its routed DEF, GDS and views are byte for byte release 1.2's. These
+change:
+
+- The hand-off folder is ``build/handoff/1000`` (``build/handoff/1100``
+  for the grade), and each manifest has a grade column.
+- The floorplan reads the pins from a pin file made from release 1.2's
+  routed DEF, so the routed database no longer holds the pin placer's
+  constraints; ``bromo_pec.odb`` differs from release 1.2's by those
+  alone.
+- The interface states the register windows after ``rst_n`` for each
+  grade and counts an access from the ``hclk`` edge that ends its address
+  phase (*Bromo-PEC interface*, section Resets).
+
 Changes since release 1.1
 -------------------------
 

@@ -1262,3 +1262,67 @@ there take routing; M7 is reserved for the chip apart from the stacks that
 join M6 to M8, and more stacks take reserved tracks; M1 and M2 rails follow
 the rows. None is cheap without giving up routing or the reservation, so
 the grade keeps the grid and the chip team gets the smaller share above.
+
+Closure
+~~~~~~~
+
+The fix above closed every class in one step (runs r24 to r27); no class
+needed the SLVT, skew or RTL steps held in reserve, and no setting was
+swept. Two misses came from the grade's layout rather than its timing:
+the pins moved with the grade's netlist until the floorplan read the pin
+file (run r24, sign-off's frozen check), and a spare flip-flop group went
+44 um beyond the first gain bank because its clock sink still stood over
+the bank after global placement (run r25); a grade now places such a
+group at the nearest point outside the SRAM's keep-out.
+
+.. list-table:: The grade against its targets (sign-off, run r27)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Planned
+     - Measured
+   * - Setup at SS
+     - +45 ps
+     - above 45 ps
+     - +68.8 ps
+   * - Worst loop at SS (own script on sign-off's extraction)
+     - +45 ps
+     - above 45 ps
+     - +76.1 ps (lane 5)
+   * - Hold at SS and FF, func and shift
+     - +6 ps
+     - as the 1.0 GHz block
+     - +18.6 ps at SS, +8.1 ps at FF
+   * - Hold buffers
+     - at most 3,150
+     - as the 1.0 GHz block (1,070)
+     - 920
+   * - SLVT share
+     - at most 35%
+     - 8 to 10%
+     - 10.6%
+   * - Power, stream window, TT
+     - none
+     - about 96 mW
+     - 95.4 mW
+   * - Leakage at TT
+     - none
+     - about 1.3 mW
+     - 1.05 mW
+   * - Static drop, VDD and VSS
+     - at most 3%
+     - about 2.1% and 1.2%
+     - 2.07% and 1.18%
+
+Leakage came out 0.02 mW above the 1.0 GHz block's (1.03 mW), well under
+the plan's estimate of 1.3 mW.
+
+The loop's headroom, from the grade's layout on sign-off's extraction:
+each lane's worst loop path holds 16 to 22 cells, 2 to 11 of them SLVT,
+with 600 to 653 ps in cells and under 5 ps in wires. Since a loop path's
+delay does not depend on the period, the worst lane's 76.1 ps keeps the
+45 ps margin down to a period of 877.9 ps (about 1.14 GHz), with the
+clock tree and uncertainty as they are. The next steps would be SLVT on
+the loop's remaining LVT full adders, a faster adder for the carried-error
+sum, and a shared clock leaf for neighbouring lanes' loop registers.
