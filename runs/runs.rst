@@ -273,6 +273,18 @@ involves a macro is an estimate.
      - 60,585
      - 30,431 (die)
 
+   * - :doc:`r28_release`
+     - e52eed5
+     - Release 1.3: release bars on both grades, clean rebuild, sign-off
+       and hand-off of both, SIGNOFF PASS
+     - +68.8 (grade), +75.6
+     - 0
+     - +8.1 (FF, grade), +9.1
+     - 2 tracks, 1 track (global route)
+     - 0
+     - 60,585 (grade), 58,879
+     - 30,431 (die)
+
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,
 :doc:`r17_hold_cause`.
