@@ -178,9 +178,15 @@ doc/images/layout.png: $(FLOW_DIR)/final.def scripts/readme_picture.py flow/sett
 	$(PYTHON_EXE) scripts/readme_picture.py $(FLOW_DIR)/final.def $@ \
 	    $$(sed -n 's/^set reserved_track_step //p' flow/settings.tcl) $(PICTURE_LEFS)
 
+# the 1.1 GHz grade's layout, drawn the same way
+doc/images/layout_1100.png: build/1100/flow/final.def scripts/readme_picture.py flow/settings.tcl
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/readme_picture.py build/1100/flow/final.def $@ \
+	    $$(sed -n 's/^set reserved_track_step //p' flow/settings.tcl) $(PICTURE_LEFS)
+
 .PHONY: picture readme-picture
 picture: $(FLOW_DIR)/reports/layout.png
-readme-picture: doc/images/layout.png
+readme-picture: doc/images/layout.png doc/images/layout_1100.png
 
 # the drill: a copy of the RTL with a seeded bug is built through the same
 # flow, the sign-off bench is seen to fail on it, and the routed block is
