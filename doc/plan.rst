@@ -1326,3 +1326,235 @@ delay does not depend on the period, the worst lane's 76.1 ps keeps the
 clock tree and uncertainty as they are. The next steps would be SLVT on
 the loop's remaining LVT full adders, a faster adder for the carried-error
 sum, and a shared clock leaf for neighbouring lanes' loop registers.
+
+The compact derivative
+----------------------
+
+A denser data chip places its 16 copies of the block closer together and
+needs the 1.0 GHz block in a smaller outline. The derivative is the same
+netlist, with the same clocks, port budgets, modes, layers, M7
+reservation, power grid pitches, bump model, SRAMs and SRAM power, and the
+same pin edges and pin order along each edge. Its limits are those of the
+1.0 GHz block except the die goal of at most 25,200 um2 (against
+30,431 um2). The goal is a ceiling. The derivative is closed in layout
+alone, so the RTL, the synthesized netlist and both released levels stay
+as they are. A miss that only an RTL change could fix is listed for a
+later job that releases every level again.
+
+Area budget
+~~~~~~~~~~~
+
+The area of release 1.3's 1.0 GHz layout (run r20's layout, rebuilt
+unchanged in run r28) by the step that placed it, from ``make
+cell-count``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Area (um2)
+   * - Synthesized cells after repair, flip-flops as scan twins
+     - 54,266
+     - 9,308.3
+   * - Hold buffers
+     - 1,070
+     - 73.9
+   * - Setup, slew and port buffers
+     - 1,830
+     - 152.6
+   * - Clock tree buffers
+     - 640
+     - 98.2
+   * - Spare cells
+     - 1,067
+     - 113.6
+   * - Scan output inverters
+     - 6
+     - 0.3
+   * - Tap and end cells
+     - 4,724
+     - 137.8
+   * - Tie cells, among the synthesized cells
+     - 151
+     - 6.6
+   * - SRAMs
+     - 7
+     - 7,032.4
+   * - Row halos and the soft keep-outs on the SRAMs' pin sides
+     -
+     - 2,290.1
+
+At the floorplan the netlist holds 9,252.5 um2 of cells at their scan twins.
+Placement adds about 5% to it (439 um2 in the 1.0 GHz block). The SRAMs,
+their halos and keep-outs take 9,322 um2 of the core in either outline,
+because they do not shrink with it.
+
+The outline is 193.536 by 129.870 um (25,134.5 um2, 17.4% smaller). The
+width is 112 steps of 1.728 um, the smallest step that holds both whole
+reserved-track periods (0.192 um) and whole sites (0.054 um), and the
+height is 481 rows. It is the largest outline at 1.5 to 1 under the
+ceiling, and the released netlist starts at 65.1% of its core. The next
+step down (191.808 by 128.520 um) would start at 66.4% with no gain that
+the chip asked for, so the derivative takes the first and gives up any
+smaller outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz block
+     - Derivative
+   * - Die
+     - 214.272 x 142.020 um, 30,430.9 um2
+     - 193.536 x 129.870 um, 25,134.5 um2
+   * - Core (one row inside the die at south and north)
+     - 30,315.2 um2
+     - 25,030.0 um2
+   * - Free core for standard cells (less SRAMs, halos and keep-outs)
+     - 20,992.7 um2
+     - 15,723.7 um2
+   * - Start utilization
+     - 53.7%
+     - 65.1%
+   * - Placed utilization, with taps (expected for the derivative)
+     - 55.8%
+     - about 67.5%
+   * - Standard cells over the free core, after routing
+     - 47.1%
+     - about 62.5%
+
+Global placement works against a target density. With the padding of one
+site on each side of a cell, the netlist alone needs 68.9% of the free core
+(51.6% in the 1.0 GHz block, at a target of 65%), so the derivative aims at
+78%, which leaves room for the cells that repair and the clock tree add.
+The ceiling on placed utilization in the floorplan check rises from 62% to
+70% for the same reason.
+
+SRAMs and units
+~~~~~~~~~~~~~~~
+
+The SRAMs keep the 1.0 GHz block's arrangement along the south edge: the
+line buffer with the coarse row store above it in the south-west corner,
+the four gain banks standing singly 20 um apart, and the edge-error memory
+in the south-east corner, each unrotated or mirrored as before. The banks
+are centred between the two corner columns, so the west channel (between
+the coarse row store's column and the first bank) and the loop channel
+(between the last bank and the edge-error memory) shrink from 31.2 um to
+20.8 um, and the strip above the 84 um banks from 57.5 um to 45.6 um.
+
+Turning the SRAMs is not open, because their pins lie on M4 along one long
+side and the floorplan keeps them unrotated or mirrored. Pairing the gain
+banks would free one channel, but review finding R9 showed that abutted
+pairs reach 3.3% of drop, and two banks would face their 96-bit read data
+into one channel or away from the logic. Narrower gaps between the banks
+would widen the loop channel at the cost of the channels where each lane's
+dose scaler meets the map reads, which already hold the tightest spot of
+the 1.0 GHz block's global route. The requantizer's loop kept 93.6 ps in
+release 1.3, and its cells are local to each lane, so the narrower loop
+channel is kept.
+
+The units follow the data flow from west to east as before. The unpacker
+and the fine convolver stand in the west channel and the one between the
+first two banks, the coarse convolver (the largest unit) in the strip above
+the SRAMs and above the coarse row store, the dose scaler in the channels
+of the last three banks, the requantizer in the loop channel, the output
+buffer over the edge-error memory, and the register block in the strip
+under the AHB pins. The regions are not fenced, and placement follows the
+nets.
+
+Routing
+~~~~~~~
+
+The 1.0 GHz block routed 377,961 um of wire (run r20). Wire length scales
+about with the outline's side, so the derivative should need about
+343,500 um. Global routing's supply on M2 to M7, less the straps, the SRAMs'
+obstructions, the reserved M7 tracks and the layers' adjustment, was
+3,267,202 track units in the 1.0 GHz block, and scales with the core to
+about 2,572,000, so the overall usage rises from 20.5% to about 23.6%.
+Release 1.3's global route overflowed on 2,294 gcell edges in its first
+pass and ended with one track over, and its tightest spot lay on the pin
+side of the second gain bank, where the map reads leave on M4. The
+derivative keeps that pin side and its 4 um keep-out, so the same spot
+is expected to stay the tightest one.
+
+Power grid and bump feed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its pitches, offsets and stacks. The bump feed model
+centres its pads on the die, so the pads are not scaled but placed anew:
+on the derivative's die each rail keeps 12 pads and 288 source points on
+the M9 straps (324 and 351 in the 1.0 GHz block), the lowest row of VDD
+pads overhangs the south edge and the highest row of VSS pads the north
+edge, and the pads move about 6 um south relative to the SRAMs. The derivative therefore has its own sources file,
+generated by the flow's bump feed model from its floorplan, which its
+sign-off configuration reads.
+
+The floorplan's drop check, with the planned SRAM power and the logic at
+an input activity of 0.1, gives 1.53% on VDD and 1.87% on VSS at the
+derivative's outline, against 1.34% and 1.54% at the 1.0 GHz block's. The
+release's sign-off figures on the stream window (1.88% and 1.07%) scaled by
+these ratios give about 2.15% and 1.30%, which leaves the chip grid about
+0.85% on VDD and 1.70% on VSS of the 3% budget, against 1.12% and 1.93%.
+The integration notes give the share from the derivative's sign-off
+figure.
+
+Spares
+~~~~~~
+
+The 1.0 GHz block's tiles of 16.5 by 20.2 um would give 84 gate groups and
+26 flip-flop groups on the smaller core, 1.76% of the placed cells. The
+derivative places its groups along the structure of its core instead. Gate
+groups stand in a column down the middle of each of the five SRAM channels,
+at 9, 26, 43, 60 and 77 um, so that a cell at a channel's wall lies at most
+about 18 um from one. Three staggered rows cross the strip above the SRAMs,
+at 91, 109 and 127 um, with a group every 28 um in a row and each row
+offset by half that from the one below. Three more groups cover the
+corners that neither reaches, above the coarse row store and twice above
+the edge-error memory. That gives 51 groups, within 19 um of every
+standard cell on a map of the free core.
+
+Flip-flop groups join the gate groups at 9, 43 and 77 um in every channel,
+every second group of the top and bottom strip rows (offset by one from
+each other) and the group above the coarse row store, 24 in all, within
+35 um of every cell. A flip-flop group stands beside the clock gate or
+ungated register nearest its gate group, within 5 um, so that the tree
+builder hangs it on a leaf that it builds anyway. Where that sink still
+stands over an SRAM's keep-out after global placement, the group takes the
+nearest point outside it (the 1.1 GHz grade's rule). The loop channel has
+four more gate groups, between the column's points and above the
+edge-error memory, and the register block keeps its group on ``hclk`` at
+the median of the ``hclk`` flip-flops. The regions are cut as the 1.0 GHz
+block's, in the derivative's coordinates: the loop region is the whole
+loop channel up to a little above 95% of the requantizer's flip-flops, and
+the output buffer's region lies over the edge-error memory.
+
+The derivative thus has 56 gate groups, 24 flip-flop groups and the four
+``hclk`` flip-flops, 718 cells or about 1.2% of the placed cells. A grid
+reaching 20 um needs about one group per 800 um2 of free core in the
+ideal case, and the channels, which are narrower than the reach, need
+groups at a shorter pitch than the open strip, so the count cannot come
+down to 1% without giving up the reach.
+
+Pins
+~~~~
+
+The pins keep their edges and their order along each edge. The west pins
+(density, on M4 and M6) keep their heights, because the coarse row store
+under them stands as high as before, and the east pins (doses) keep
+theirs above the edge-error memory. The north pins (AHB, interrupt,
+clocks, resets and scan) move to the derivative's width: each takes the
+first M5 slot (0.096 um apart, as the pin placer used them) at or after
+its place scaled by 193.536/214.272 and after the pin before it, clear of
+the M5 straps by at least 0.072 um, the least that the pin placer left in
+release 1.2. The pins are generated once into a pin file of the
+derivative's own, which its floorplan reads and its LEF check compares
+with.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the same rules. The farthest sinks lie about 10%
+closer to the tree's root than in the 1.0 GHz block, whose latest arrival
+after the tree stage was 295.8 ps against the 300 ps target, so the
+derivative's should come out near 270 ps.
