@@ -20,7 +20,7 @@ flow: place floorplan-ir placed-timing check-floorplan
 # test and the bench's bound checks, each
 # with its fault run. every step runs, and
 # the last line counts the steps that passed and failed.
-SIGNOFF_CONFIG ?= signoff/bromo_pec$(if $(GRADE),-$(GRADE)).toml
+SIGNOFF_CONFIG ?= signoff/bromo_pec$(if $(GRADE),-$(GRADE))$(if $(DERIVATIVE),-$(DERIVATIVE)).toml
 CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early \
             ci-cdc ci-cdc-fault ci-reset-window ci-reset-window-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
 .PHONY: ci $(CI_STEPS)
@@ -66,7 +66,8 @@ routed-checks: check-grade-design check-floorplan clock-report routed-clock-repo
 # run with the 1.0 GHz block's
 fault-checks: check-grade-design-fault check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault check-boundary-fault \
               scan-shift-fault check-lef-fault check-liberty-fault check-chains-fault check-spares-fault pin-file-fault \
-              $(if $(GRADE),check-grade-lef-fault,cdc-stress-fault requant-test-fault bench-fault bench-checks-fault)
+              $(if $(GRADE),check-grade-lef-fault) \
+              $(if $(GRADE)$(DERIVATIVE),,cdc-stress-fault requant-test-fault bench-fault bench-checks-fault)
 
 # the GDS and the abstract end exactly at the die, since the chip abuts the
 # block on every side
@@ -97,17 +98,19 @@ check-boundary-fault: $(FLOW_DIR)/reports/boundary_fault.rpt
 
 # the whole flow to GDS, every check of the sign-off command, then the
 # project's own checks, which run whatever the command found
-# a speed grade (make signoff GRADE=1100, or make signoff-1100) is compared
-# with the 1.0 GHz block's layout, which is built first; the simulation
-# checks of the RTL are the same for every grade and run with the 1.0 GHz
-# block's
-SIGNOFF_LOG := build/signoff/bromo_pec$(if $(GRADE),-$(GRADE))_run.log
-RTL_CHECKS := $(if $(GRADE),,sim-4state cdc-stress requant-test bench-checks reset-window reset-window-fault)
+# a speed grade (make signoff GRADE=1100, or make signoff-1100) and a
+# derivative (make signoff DERIVATIVE=compact, or make signoff-compact) are
+# compared with the 1.0 GHz block's layout, which is built first; the
+# simulation checks of the RTL are the same for every build and run with the
+# 1.0 GHz block's
+SIGNOFF_LOG := build/signoff/bromo_pec$(if $(GRADE),-$(GRADE))$(if $(DERIVATIVE),-$(DERIVATIVE))_run.log
+POWER_SOURCES := signoff/bromo_pec$(if $(DERIVATIVE),-$(DERIVATIVE))_power.toml
+RTL_CHECKS := $(if $(GRADE)$(DERIVATIVE),,sim-4state cdc-stress requant-test bench-checks reset-window reset-window-fault)
 signoff:
-	$(if $(GRADE),$(MAKE) --no-print-directory GRADE= flow layout)
+	$(if $(GRADE)$(DERIVATIVE),$(MAKE) --no-print-directory GRADE= DERIVATIVE= flow layout)
 	$(MAKE) --no-print-directory flow layout
-	@cmp -s $(FLOW_DIR)/power_sources.toml signoff/bromo_pec_power.toml || \
-	    { echo "signoff/bromo_pec_power.toml differs from the bump sources of this floorplan in $(FLOW_DIR)/power_sources.toml" >&2; exit 1; }
+	@cmp -s $(FLOW_DIR)/power_sources.toml $(POWER_SOURCES) || \
+	    { echo "$(POWER_SOURCES) differs from the bump sources of this floorplan in $(FLOW_DIR)/power_sources.toml" >&2; exit 1; }
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1 || status=1; \
@@ -121,6 +124,25 @@ grade:
 	$(MAKE) --no-print-directory GRADE=1100 flow layout
 signoff-1100:
 	$(MAKE) --no-print-directory GRADE=1100 signoff
+
+# the compact derivative: its build, and its sign-off with the project's
+# checks
+.PHONY: compact signoff-compact derivative-pins
+compact:
+	$(MAKE) --no-print-directory DERIVATIVE=compact flow layout
+signoff-compact:
+	$(MAKE) --no-print-directory DERIVATIVE=compact signoff
+
+# a derivative's pin file is generated once from the 1.0 GHz block's and
+# committed, and its floorplan reads it from then on
+settings_value = $(shell sed -n 's/^set $(2) {*\([^}]*\)}*$$/\1/p' $(1))
+derivative-pins:
+	@test -n "$(DERIVATIVE)" || { echo "derivative-pins: name the derivative with DERIVATIVE=" >&2; exit 1; }
+	$(PYTHON_EXE) scripts/derivative_pins.py flow/bromo_pec.pins flow/bromo_pec-$(DERIVATIVE).pins \
+	    --base-die $(call settings_value,flow/settings.tcl,frozen_outline) \
+	    --die $(call settings_value,flow/$(DERIVATIVE).tcl,frozen_outline) \
+	    --m5-strap $(subst width,,$(subst pitch,,$(subst offset,,$(call settings_value,flow/settings.tcl,m5_strap)))) \
+	    --slot 0.096 --strap-clearance 0.072 --base-sha256 $$(sha256sum flow/bromo_pec.pins | cut -d' ' -f1)
 
 # the grade's design file is generated from the 1.0 GHz block's and
 # committed; the check writes it again and compares, and must fail on one
@@ -178,15 +200,15 @@ doc/images/layout.png: $(FLOW_DIR)/final.def scripts/readme_picture.py flow/sett
 	$(PYTHON_EXE) scripts/readme_picture.py $(FLOW_DIR)/final.def $@ \
 	    $$(sed -n 's/^set reserved_track_step //p' flow/settings.tcl) $(PICTURE_LEFS)
 
-# the 1.1 GHz grade's layout, drawn the same way
-doc/images/layout_1100.png: build/1100/flow/final.def scripts/readme_picture.py flow/settings.tcl
+# the 1.1 GHz grade's layout and the compact derivative's, drawn the same way
+doc/images/layout_%.png: build/%/flow/final.def scripts/readme_picture.py flow/settings.tcl
 	@mkdir -p $(dir $@)
-	$(PYTHON_EXE) scripts/readme_picture.py build/1100/flow/final.def $@ \
+	$(PYTHON_EXE) scripts/readme_picture.py build/$*/flow/final.def $@ \
 	    $$(sed -n 's/^set reserved_track_step //p' flow/settings.tcl) $(PICTURE_LEFS)
 
 .PHONY: picture readme-picture
 picture: $(FLOW_DIR)/reports/layout.png
-readme-picture: doc/images/layout.png doc/images/layout_1100.png
+readme-picture: doc/images/layout.png doc/images/layout_1100.png doc/images/layout_compact.png
 
 # the drill: a copy of the RTL with a seeded bug is built through the same
 # flow, the sign-off bench is seen to fail on it, and the routed block is

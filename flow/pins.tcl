@@ -1,7 +1,8 @@
 # the pins stand where release 1.2 placed them, for every netlist and speed
-# grade, so that each build fits the same chip floorplan. the supply pins come
+# grade, so that each build fits the same chip floorplan. a derivative with
+# an outline of its own reads a pin file of its own. the supply pins come
 # from the power grid.
-set pin_file [file join [file dirname [info script]] bromo_pec.pins]
+set pin_file [file join [file dirname [info script]] $pin_file_name]
 
 # PIN_FILE names another file for the fault run
 if {[info exists ::env(PIN_FILE)]} {

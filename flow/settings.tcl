@@ -36,6 +36,7 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # pins
+set pin_file_name bromo_pec.pins
 set side_pin_layers {M4 M6}
 set north_pin_layers {M5}
 set pin_macro_clearance 2.0
@@ -99,6 +100,7 @@ set spare_flop SDFHx1_ASAP7_75t_L
 set spare_hold HB1xp67_ASAP7_75t_L
 set spare_group_flops 2
 set spare_fabric_flops 4
+set spare_layout tiles
 # gate groups stand at the centres of 13 by 7 tiles (16.5 by 20.2 um), and
 # flip-flop groups in every second tile of every second tile row. odd counts
 # put flip-flop groups in the outer tiles on every side.
@@ -185,7 +187,10 @@ foreach {function master} $spare_gates {
     dict set spare_masters [string map {HOLD HB} [string toupper $function]] [regsub {_ASAP7_75t_L$} $master {}]
 }
 
-# a speed grade's figures, which override the ones above
+# a speed grade's or a derivative's figures, which override the ones above
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
     source [file join [file dirname [info script]] grade_$::env(GRADE).tcl]
+}
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+    source [file join [file dirname [info script]] $::env(DERIVATIVE).tcl]
 }

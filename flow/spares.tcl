@@ -135,108 +135,115 @@ proc region_box {name} {
     lmap value [dict get $spare_regions $name] { expr {round($value * $dbu)} }
 }
 
-# gate groups at the tile centres
-lassign $spare_tiles columns rows
-set tile_width [expr {double([$core dx]) / $columns}]
-set tile_height [expr {double([$core dy]) / $rows}]
-set row_boxes [lmap row [$block getRows] { $row getBBox }]
-proc row_share {x0 y0 x1 y1} {
-    upvar #0 row_boxes row_boxes
-    set area 0.0
-    foreach box $row_boxes {
-        set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
-        set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
-        if {$dx > 0 && $dy > 0} {
-            set area [expr {$area + double($dx) * $dy}]
-        }
-    }
-    expr {$area / ((double($x1) - $x0) * ($y1 - $y0))}
-}
-
-# a tile that only grazes the rows beside an SRAM gets no group, since the
-# groups of its neighbours reach that strip
-set groups {}
-set gate_count 0
-for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-        set x0 [expr {[$core xMin] + $column * $tile_width}]
-        set y0 [expr {[$core yMin] + $row * $tile_height}]
-        if {[row_share $x0 $y0 [expr {$x0 + $tile_width}] [expr {$y0 + $tile_height}]] < 0.1} continue
-        lassign [free_spot [expr {round($x0 + $tile_width / 2)}] [expr {round($y0 + $tile_height / 2)}]] x y
-        dict set groups "$column $row" [list $x $y {*}[gate_group [format g%02d $gate_count] $x $y]]
-        incr gate_count
-    }
-}
-
-# flip-flop groups
-# every second tile of every second row, shifted by one tile from one such
-# row to the next. each joins the gate group of its tile, or of the next tile
-# in the row where its own has none, and stands beside the clock gate or
-# ungated register nearest the tile's centre, if one lies in the tile. a
-# sink may still stand over an SRAM's keep-out after global placement,
-# before it is legalized; where the settings say so, the group then takes
-# the nearest point outside the keep-out. a
-# spare flip-flop away from every such sink adds a leaf of its own to the
-# top of the tree, and a few of those deepened the tree by a level.
-set tree_sinks {}
-foreach iterm [$compute_clock getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend tree_sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc sink_in_tile {column row} {
-    upvar #0 tree_sinks tree_sinks core core tile_width tile_width tile_height tile_height
-    set x [expr {[$core xMin] + ($column + 0.5) * $tile_width}]
-    set y [expr {[$core yMin] + ($row + 0.5) * $tile_height}]
-    set best ""
-    foreach sink $tree_sinks {
-        lassign $sink sink_x sink_y
-        if {abs($sink_x - $x) > $tile_width / 2 || abs($sink_y - $y) > $tile_height / 2} continue
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $sink
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
-set flop_count 0
-for {set row 0} {$row < $rows} {incr row 2} {
-    for {set column [expr {($row / 2) % 2}]} {$column < $columns} {incr column 2} {
-        foreach neighbour [list $column [expr {$column + 1}] [expr {$column - 1}]] {
-            if {![dict exists $groups "$neighbour $row"]} continue
-            lassign [dict get $groups "$neighbour $row"] x y low top
-            set sink [sink_in_tile $column $row]
-            if {$sink ne "" && $spare_sink_outside_keep_outs} {
-                lassign [free_spot {*}$sink] x y
-            } elseif {$sink ne ""} {
-                lassign $sink x y
-            } else {
-                set y [expr {$top + 1}]
+# a derivative may stand its groups in columns down the SRAM channels and in
+# staggered rows across the open strip, in place of tiles
+if {$spare_layout eq "channels"} {
+    source [file join [file dirname [info script]] spare_channels.tcl]
+} else {
+    # gate groups at the tile centres
+    lassign $spare_tiles columns rows
+    set tile_width [expr {double([$core dx]) / $columns}]
+    set tile_height [expr {double([$core dy]) / $rows}]
+    set row_boxes [lmap row [$block getRows] { $row getBBox }]
+    proc row_share {x0 y0 x1 y1} {
+        upvar #0 row_boxes row_boxes
+        set area 0.0
+        foreach box $row_boxes {
+            set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+            set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+            if {$dx > 0 && $dy > 0} {
+                set area [expr {$area + double($dx) * $dy}]
             }
-            flop_group [format f%02d $flop_count] $x $y $low $compute_clock $spare_group_flops
-            incr flop_count
-            break
+        }
+        expr {$area / ((double($x1) - $x0) * ($y1 - $y0))}
+    }
+
+    # a tile that only grazes the rows beside an SRAM gets no group, since the
+    # groups of its neighbours reach that strip
+    set groups {}
+    set gate_count 0
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x0 [expr {[$core xMin] + $column * $tile_width}]
+            set y0 [expr {[$core yMin] + $row * $tile_height}]
+            if {[row_share $x0 $y0 [expr {$x0 + $tile_width}] [expr {$y0 + $tile_height}]] < 0.1} continue
+            lassign [free_spot [expr {round($x0 + $tile_width / 2)}] [expr {round($y0 + $tile_height / 2)}]] x y
+            dict set groups "$column $row" [list $x $y {*}[gate_group [format g%02d $gate_count] $x $y]]
+            incr gate_count
         }
     }
-}
 
-# second set at the tile corners in the loop region
-# a fix in the loop has little slack to spend on wire
-lassign [region_box $spare_loop_region] x0 y0 x1 y1
-set loop_count 0
-for {set row 1} {$row < $rows} {incr row} {
-    for {set column 1} {$column < $columns} {incr column} {
-        set x [expr {round([$core xMin] + $column * $tile_width)}]
-        set y [expr {round([$core yMin] + $row * $tile_height)}]
-        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-        lassign [free_spot $x $y] x y
-        gate_group [format l%02d $loop_count] $x $y
-        incr loop_count
+    # flip-flop groups
+    # every second tile of every second row, shifted by one tile from one such
+    # row to the next. each joins the gate group of its tile, or of the next tile
+    # in the row where its own has none, and stands beside the clock gate or
+    # ungated register nearest the tile's centre, if one lies in the tile. a
+    # sink may still stand over an SRAM's keep-out after global placement,
+    # before it is legalized; where the settings say so, the group then takes
+    # the nearest point outside the keep-out. a
+    # spare flip-flop away from every such sink adds a leaf of its own to the
+    # top of the tree, and a few of those deepened the tree by a level.
+    set tree_sinks {}
+    foreach iterm [$compute_clock getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend tree_sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+
+    proc sink_in_tile {column row} {
+        upvar #0 tree_sinks tree_sinks core core tile_width tile_width tile_height tile_height
+        set x [expr {[$core xMin] + ($column + 0.5) * $tile_width}]
+        set y [expr {[$core yMin] + ($row + 0.5) * $tile_height}]
+        set best ""
+        foreach sink $tree_sinks {
+            lassign $sink sink_x sink_y
+            if {abs($sink_x - $x) > $tile_width / 2 || abs($sink_y - $y) > $tile_height / 2} continue
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $sink
+                set best_distance $distance
+            }
+        }
+        return $best
+    }
+
+    set flop_count 0
+    for {set row 0} {$row < $rows} {incr row 2} {
+        for {set column [expr {($row / 2) % 2}]} {$column < $columns} {incr column 2} {
+            foreach neighbour [list $column [expr {$column + 1}] [expr {$column - 1}]] {
+                if {![dict exists $groups "$neighbour $row"]} continue
+                lassign [dict get $groups "$neighbour $row"] x y low top
+                set sink [sink_in_tile $column $row]
+                if {$sink ne "" && $spare_sink_outside_keep_outs} {
+                    lassign [free_spot {*}$sink] x y
+                } elseif {$sink ne ""} {
+                    lassign $sink x y
+                } else {
+                    set y [expr {$top + 1}]
+                }
+                flop_group [format f%02d $flop_count] $x $y $low $compute_clock $spare_group_flops
+                incr flop_count
+                break
+            }
+        }
+    }
+
+    # second set at the tile corners in the loop region
+    # a fix in the loop has little slack to spend on wire
+    lassign [region_box $spare_loop_region] x0 y0 x1 y1
+    set loop_count 0
+    for {set row 1} {$row < $rows} {incr row} {
+        for {set column 1} {$column < $columns} {incr column} {
+            set x [expr {round([$core xMin] + $column * $tile_width)}]
+            set y [expr {round([$core yMin] + $row * $tile_height)}]
+            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+            lassign [free_spot $x $y] x y
+            gate_group [format l%02d $loop_count] $x $y
+            incr loop_count
+        }
+    }
+
 }
 
 # fabric clock flip-flops at the median of the hclk flip-flops
