@@ -8,7 +8,22 @@ RTL_FILES ?= rtl/files.f
 GRADE ?=
 GRADES := 1100
 GRADE_LABEL_1100 := 1.1 GHz, clk 909 ps
-ifneq ($(GRADE),)
+
+# a derivative (DERIVATIVE=compact) is the 1.0 GHz block's netlist and
+# constraints in a layout of its own, with its own build folder, settings
+# file and pin file
+DERIVATIVE ?=
+DERIVATIVES := compact
+DERIVATIVE_LABEL_compact := 1.0 GHz, compact derivative
+PIN_FILE := flow/bromo_pec$(if $(DERIVATIVE),-$(DERIVATIVE)).pins
+ifneq ($(DERIVATIVE),)
+GRADE_NAME := $(DERIVATIVE)
+GRADE_LABEL := $(DERIVATIVE_LABEL_$(DERIVATIVE))
+CLOCK_TABLE := Clock, $(DERIVATIVE) derivative
+FLOW_DIR ?= build/$(DERIVATIVE)/flow
+CONSTRAINTS := constraints/bromo_pec
+GRADE_SETTINGS := flow/$(DERIVATIVE).tcl
+else ifneq ($(GRADE),)
 GRADE_NAME := $(GRADE)
 GRADE_LABEL := $(GRADE_LABEL_$(GRADE))
 CLOCK_TABLE := Clock, $(GRADE_LABEL_$(GRADE))
@@ -36,7 +51,7 @@ FLOW_COMMON := flow/settings.tcl $(GRADE_SETTINGS) flow/setup.tcl flow/lefs.tcl 
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr --no-guess
 LAYOUT_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_HOOKS=$(abspath tools/layout_hooks.tcl) \
-             SDC=$(abspath $(FUNC_SDC)) THREADS=$(THREADS) GRADE=$(GRADE)
+             SDC=$(abspath $(FUNC_SDC)) THREADS=$(THREADS) GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE)
 
 # a stage runs again when the content of its inputs or the tool's version
 # changes, whatever the files' dates say. its stamp file holds their sha256
@@ -72,7 +87,7 @@ $(SYNTH_DIR)/bromo_pec.v: $(SYNTH_DIR)/inputs.sha256
 
 # floorplan, power grid, pins and scan swap
 $(FLOW_DIR)/1_floorplan.sha256: FORCE $(SYNTH_DIR)/bromo_pec.v
-	$(call content_stamp,$(SYNTH_DIR)/bromo_pec.v $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/pins.tcl flow/bromo_pec.pins flow/scan_swap.tcl,laypnr --version)
+	$(call content_stamp,$(SYNTH_DIR)/bromo_pec.v $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl flow/pins.tcl $(PIN_FILE) flow/scan_swap.tcl,laypnr --version)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha256
 	$(call run_logged,env $(LAYOUT_ENV) NETLIST=$(abspath $(SYNTH_DIR)/bromo_pec.v) $(LAYOUT_TOOL) -exit flow/floorplan.tcl,$(FLOW_DIR)/logs/1_floorplan.log)
@@ -87,7 +102,7 @@ $(FLOW_DIR)/reports/floorplan_ir.rpt: $(FLOW_DIR)/reports/floorplan_ir.sha256
 
 # global placement and scan stitching
 $(FLOW_DIR)/3_scan_stitch.sha256: FORCE $(FLOW_DIR)/1_floorplan.odb
-	$(call content_stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_procs.tcl,laypnr --version)
+	$(call content_stamp,$(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/spare_channels.tcl flow/scan_stitch.tcl flow/scan_procs.tcl,laypnr --version)
 
 $(FLOW_DIR)/3_scan_stitch.odb: $(FLOW_DIR)/3_scan_stitch.sha256
 	$(call run_logged,env $(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/global_place.tcl,$(FLOW_DIR)/logs/2_global_place.log)

@@ -26,11 +26,13 @@ $(VIEW_DIR)/bromo_pec_spares.csv: $(FLOW_DIR)/final.odb scripts/spare_inventory.
 HANDOFF_SOURCES = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(VIEWS) $(MODE_SDCS) $(FLOW_DIR)/scan_chains.txt \
                   $(VIEW_DIR)/bromo_pec_spares.csv
 
-# make handoff collects the views of every grade, each in a folder of its own
+# make handoff collects the views of every grade and derivative, each in a
+# folder of its own
 .PHONY: handoff handoff-grade
 handoff:
-	$(MAKE) --no-print-directory GRADE= handoff-grade
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-grade &&) true
+	$(MAKE) --no-print-directory GRADE= DERIVATIVE= handoff-grade
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) DERIVATIVE= handoff-grade &&) true
+	$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory GRADE= DERIVATIVE=$(derivative) handoff-grade &&) true
 
 handoff-grade: $(HANDOFF_SOURCES)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
@@ -95,7 +97,6 @@ $(FLOW_DIR)/reports/liberty_fault.rpt: $(BLOCK_SLACKS) $(VIEW_DIR)/bromo_pec_SS.
 	    scripts/check_liberty.tcl,$(call liberty_env,SS,func) LIB=$(abspath $(FLOW_DIR)/fault/bromo_pec_SS.lib),$@)
 
 # the LEF abstract against the layout, the integration notes and the pin file
-PIN_FILE := flow/bromo_pec.pins
 LEF_CHECK = scripts/check_lef.tcl scripts/doc_tables.tcl doc/integration.rst flow/settings.tcl $(PIN_FILE)
 
 $(FLOW_DIR)/reports/lef_check.rpt: $(FLOW_DIR)/final.odb $(VIEW_DIR)/bromo_pec.lef $(LEF_CHECK)

@@ -1,4 +1,4 @@
-SCAN_DIR ?= build/$(if $(GRADE),$(GRADE)/)scan
+SCAN_DIR ?= build/$(if $(GRADE)$(DERIVATIVE),$(GRADE)$(DERIVATIVE)/)scan
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SCAN_THREADS ?= 4
