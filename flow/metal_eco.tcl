@@ -806,8 +806,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # design rules of the router's checker over the whole block, which the
 # base layout meets with no marker
 drt::check_drc -output_file $build_dir/reports/metal_eco_drc.rpt
+# global routing keeps its congestion markers in the database under a
+# category of its own, and those are no design rule markers
 set markers 0
 foreach category [$block getMarkerCategories] {
+    if {[$category getName] eq "Global route"} continue
     incr markers [$category getMarkerCount]
 }
 step_done "design rules"
