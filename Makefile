@@ -15,13 +15,15 @@ flow: place floorplan-ir placed-timing check-floorplan
 # continuous integration: the RTL, bench, coverage and mutant checks of
 # sign-off, the model's self-test, the flow through placement with its
 # floorplan check and that check's fault run, the placed netlist against the
-# RTL, the early sign-off run on the placed design, the register crossing's
-# stress test and the reset windows of both grades, the requantizer's unit
-# test and the bench's bound checks, each
-# with its fault run. every step runs, and
-# the last line counts the steps that passed and failed.
+# RTL, the early sign-off run on the placed design, the compact derivative's
+# placement with its floorplan check and early sign-off run, the register
+# crossing's stress test and the reset windows of both grades, the
+# requantizer's unit test and the bench's bound checks, each with its fault
+# run. every step runs, and the last line counts the steps that passed and
+# failed.
 SIGNOFF_CONFIG ?= signoff/bromo_pec$(if $(GRADE),-$(GRADE))$(if $(DERIVATIVE),-$(DERIVATIVE)).toml
 CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early \
+            ci-compact-floorplan ci-compact-early \
             ci-cdc ci-cdc-fault ci-reset-window ci-reset-window-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -42,6 +44,11 @@ ci-floorplan-fault: check-floorplan-fault
 ci-equivalence: equivalence
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_detail_place.def --out build/signoff/ci-early
+ci-compact-floorplan:
+	$(MAKE) --no-print-directory DERIVATIVE=compact check-floorplan
+ci-compact-early:
+	$(MAKE) --no-print-directory DERIVATIVE=compact place
+	signoff run signoff/bromo_pec-compact.toml --early build/compact/flow/4_detail_place.def --out build/signoff/ci-compact-early
 ci-cdc: cdc-stress
 ci-cdc-fault: cdc-stress-fault
 ci-reset-window: reset-window
