@@ -536,6 +536,331 @@ leaf for each lane's loop registers and its neighbour's, which would win
 back the clock OCV that the neighbour path pays (19 ps in release 1.2's
 lane 1 at 909 ps).
 
+The compact derivative
+----------------------
+
+The compact derivative is the 1.0 GHz block in a smaller outline, for a
+chip that places its 16 copies in a denser array. It has the same
+synthesized netlist, constraints, function, clocks, port budgets, modes,
+layers, M7 reservation, power grid pitches and SRAMs, and the same ports
+on the same edges in the same order along each edge. It is not a drop-in
+for the 1.0 GHz block's chip floorplan: its outline and pin positions are
+its own. Its views are in ``build/handoff/compact``, and the manifest names
+the derivative and the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz block
+     - Compact derivative
+   * - Die
+     - 214.272 x 142.020 um
+     - 193.536 x 129.870 um
+   * - Area
+     - 30,430.9 um2
+     - 25,134.5 um2
+   * - 16 copies
+     - 0.487 mm2
+     - 0.402 mm2 (84,742 um2 less)
+   * - Reserved M7 tracks
+     - 1,116 of 3,348
+     - 1,008 of 3,024
+
+The width is 1,008 periods of 0.192 um, so the reserved M7 tracks keep
+their phase from the die's west edge, and abutted copies placed on a
+0.192 um grid in x line them up as the 1.0 GHz block's do.
+
+The west pins keep the 1.0 GHz block's heights, since the SRAM column
+below them is as tall as before, and the east pins keep theirs above the
+edge-error memory. The north pins keep their order on the narrower edge.
+The floorplan reads every pin from the derivative's own pin file
+(``flow/bromo_pec-compact.pins``), and sign-off compares the ports and
+their order along each edge with the 1.0 GHz block's routed layout of the
+same commit. Each bus below spans the centres of its pins along the edge,
+from the south or west end (table generated from the pin file by
+``scripts/pin_table.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, compact derivative
+     - Bits
+     - Edge
+     - Layers
+     - From (um)
+     - To (um)
+   * - ``s_axis_tlast``
+     - 1
+     - west
+     - M4
+     - 66.156
+     - 66.156
+   * - ``s_axis_tready``
+     - 1
+     - west
+     - M4
+     - 66.252
+     - 66.252
+   * - ``s_axis_tuser``
+     - 3
+     - west
+     - M4, M6
+     - 66.320
+     - 66.444
+   * - ``s_axis_tvalid``
+     - 1
+     - west
+     - M6
+     - 66.448
+     - 66.448
+   * - ``s_axis_tdata``
+     - 64
+     - west
+     - M4
+     - 66.540
+     - 72.588
+   * - ``scan_in``
+     - 9
+     - north
+     - M5
+     - 0.684
+     - 1.836
+   * - ``ahb_hwdata``
+     - 32
+     - north
+     - M5
+     - 1.932
+     - 192.396
+   * - ``clk``
+     - 1
+     - north
+     - M5
+     - 68.364
+     - 68.364
+   * - ``ahb_hrdata``
+     - 32
+     - north
+     - M5
+     - 80.460
+     - 87.852
+   * - ``scan_en``
+     - 1
+     - north
+     - M5
+     - 81.516
+     - 81.516
+   * - ``ahb_hsize``
+     - 3
+     - north
+     - M5
+     - 82.284
+     - 84.588
+   * - ``hresetn``
+     - 1
+     - north
+     - M5
+     - 82.860
+     - 82.860
+   * - ``ahb_haddr``
+     - 16
+     - north
+     - M5
+     - 82.956
+     - 88.524
+   * - ``ahb_hreadyout``
+     - 1
+     - north
+     - M5
+     - 83.148
+     - 83.148
+   * - ``ahb_hresp``
+     - 1
+     - north
+     - M5
+     - 83.628
+     - 83.628
+   * - ``ahb_htrans``
+     - 2
+     - north
+     - M5
+     - 84.876
+     - 192.492
+   * - ``ahb_hsel``
+     - 1
+     - north
+     - M5
+     - 84.972
+     - 84.972
+   * - ``ahb_hready``
+     - 1
+     - north
+     - M5
+     - 85.068
+     - 85.068
+   * - ``ahb_hwrite``
+     - 1
+     - north
+     - M5
+     - 85.740
+     - 85.740
+   * - ``irq``
+     - 1
+     - north
+     - M5
+     - 88.812
+     - 88.812
+   * - ``hclk``
+     - 1
+     - north
+     - M5
+     - 88.908
+     - 88.908
+   * - ``scan_out``
+     - 9
+     - north
+     - M5
+     - 115.980
+     - 126.444
+   * - ``rst_n``
+     - 1
+     - north
+     - M5
+     - 167.532
+     - 167.532
+   * - ``ahb_hprot``
+     - 4
+     - north
+     - M5
+     - 192.588
+     - 192.876
+   * - ``ahb_hburst``
+     - 3
+     - north
+     - M5
+     - 192.972
+     - 193.164
+   * - ``m_axis_tdata``
+     - 32
+     - east
+     - M4
+     - 52.044
+     - 55.020
+   * - ``m_axis_tlast``
+     - 1
+     - east
+     - M4
+     - 60.204
+     - 60.204
+   * - ``m_axis_tready``
+     - 1
+     - east
+     - M4
+     - 60.780
+     - 60.780
+   * - ``m_axis_tvalid``
+     - 1
+     - east
+     - M4
+     - 60.972
+     - 60.972
+
+The derivative's clock insertion and budget edges, taken from its views as
+under Clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, compact derivative
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Budget edge, early (ps)
+     - Budget edge, late (ps)
+   * - ``clk``
+     - SS
+     - 172.39
+     - 215.52
+     - 218.84
+     - 200.43
+     - 237.25
+   * - ``clk``
+     - FF
+     - 105.28
+     - 139.88
+     - 134.24
+     - 124.34
+     - 144.14
+   * - ``hclk``
+     - SS
+     - 52.48
+     - 57.56
+     - 68.26
+     - 62.46
+     - 74.06
+   * - ``hclk``
+     - FF
+     - 34.1
+     - 37.58
+     - 42.07
+     - 38.67
+     - 45.48
+
+Power and the drop on the stream window at TT, from the derivative's
+sign-off run r32 and the 1.0 GHz block's of release 1.3 (r26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz block
+     - Compact derivative
+   * - Power
+     - 86.8 mW
+     - 86.7 mW
+   * - of which SRAMs (fixed figures)
+     - 66.8 mW
+     - 66.8 mW
+   * - Clock and leakage
+     - 5.34 and 1.03 mW
+     - 5.25 and 1.01 mW
+   * - Block's static drop, VDD and VSS
+     - 1.88% and 1.07%
+     - 1.54% and 1.48%
+   * - Chip grid's share, VDD and VSS
+     - 1.12% (7.9 mV) and 1.93% (13.5 mV)
+     - 1.46% (10.2 mV) and 1.52% (10.7 mV)
+
+The bump model centres the pads on the die, so on the derivative each rail
+has 12 pads and 288 source points on the M9 straps, and the pads stand
+about 6 um further south relative to the SRAMs. The worst VDD point lies
+at the coarse row store, as in the 1.0 GHz block, and the worst VSS point
+at the edge-error memory. A chip that places the derivative must feed it from pads at these
+places (``signoff/bromo_pec-compact_power.toml``) or take the drop again.
+
+What differs from the 1.0 GHz block for the chip:
+
+- the outline, the SRAM places and the pin positions above;
+- the clock insertion and budget edges in the table above;
+- power, the static drop and the chip grid's share;
+- the cells after synthesis (hold, repair and clock tree buffers, and 718
+  spare cells in columns down the SRAM channels and rows across the strip
+  above them, in place of 1,067 on tiles), so the spare inventory and a
+  metal-only change file belong to the derivative.
+
+The netlist's synthesized cells, the constraints, the budgets, the
+register windows after ``rst_n``, the scan chains' ports and lengths and
+the interface are those of the 1.0 GHz block.
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 adds the compact derivative (see The compact derivative). For
+a chip that keeps the 1.0 GHz block or the 1.1 GHz grade, nothing in their
+layouts, views or figures changes: both routed DEFs are byte for byte
+release 1.3's. The hand-off gains the folder ``build/handoff/compact``.
+
 Changes since release 1.2
 -------------------------
 
