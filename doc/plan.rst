@@ -1558,3 +1558,80 @@ The tree is built by the same rules. The farthest sinks lie about 10%
 closer to the tree's root than in the 1.0 GHz block, whose latest arrival
 after the tree stage was 295.8 ps against the 300 ps target, so the
 derivative's should come out near 270 ps.
+
+Closure
+~~~~~~~
+
+The outline closed at its first trial, judged at placement and global
+route (run r30) and routed in the next (run r31). The one miss of the
+first trial was a spare flip-flop reach of 39.7 um, because flip-flop
+groups drawn up to 8 um toward a clock sink left the foot of a channel
+34 um away; they now stand at 9, 43 and 77 um of each channel and take a
+sink within 5 um only. No setting was swept, and no class of path needed
+more than the flow's own repair.
+
+.. list-table:: The derivative against its targets (runs r31 and r32)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Planned
+     - Measured
+   * - Die area
+     - at most 25,200 um2
+     - 25,134.5 um2
+     - 25,135 um2
+   * - Setup at SS
+     - +45 ps
+     - above 45 ps
+     - +58.6 ps
+   * - Worst loop at SS (own script on sign-off's extraction)
+     - +45 ps
+     - above 45 ps
+     - +80.2 ps (lane 7)
+   * - Hold at SS and FF, func and shift
+     - +6 ps
+     - as the 1.0 GHz block
+     - +14.5 ps at SS, +8.8 ps at FF
+   * - Hold buffers
+     - at most 3,150
+     - as the 1.0 GHz block (1,070)
+     - 880
+   * - SLVT share
+     - at most 35%
+     - as the 1.0 GHz block (6.2%)
+     - 4.3%
+   * - Placed utilization
+     - at most 70% (floorplan check)
+     - about 67.5%
+     - 66.5%
+   * - Standard cells over the free core
+     - none
+     - about 62.5%
+     - 62.4%
+   * - Wire length
+     - none
+     - about 343,500 um
+     - 353,556 um
+   * - Global route supply used
+     - none
+     - about 23.6%
+     - 24.5%, 2 tracks over at the end
+   * - Spare cells and reach
+     - about 1%, 20 and 40 um
+     - 718 (1.2%), 19 and 35 um on the map
+     - 718 (1.2%), 18.0 and 33.1 um
+   * - Clock insertion after the tree
+     - at most 300 ps
+     - near 270 ps
+     - 271.3 ps (249.4 ps routed)
+   * - Static drop, VDD and VSS
+     - at most 3%
+     - about 2.15% and 1.30%
+     - 1.54% and 1.48%
+
+The drop came out lower on VDD and higher on VSS than the estimate, which
+scaled the release's figures by the floorplan check's ratios. In the
+derivative's sign-off the worst VSS point lies at the edge-error memory,
+where the 1.0 GHz block's lies at the coarse row store, and a scaling of
+the release's figures cannot follow such a move.

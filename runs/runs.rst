@@ -284,6 +284,38 @@ involves a macro is an estimate.
      - 0
      - 60,585 (grade), 58,879
      - 30,431 (die)
+   * - :doc:`r30_compact_trial`
+     - cce8362 (working tree)
+     - The compact derivative at placement and global route; spare
+       flip-flop reach 39.7 um, fixed
+     - +37.1 (global route)
+     - 0
+     - +10.0
+     - 1 track (global route)
+     -
+     -
+     - 25,135 (die)
+   * - :doc:`r31_compact_routed`
+     - 12f7ba1
+     - The compact derivative routed, 29 sign-off checks passed, no
+       record yet; the toy metal-only change on it
+     - +58.6
+     - 0
+     - +8.8 (FF)
+     - 2 tracks (global route)
+     - 0
+     - 58,226
+     - 25,135 (die)
+   * - :doc:`r32_compact_record`
+     - 12f7ba1
+     - The compact derivative recorded, SIGNOFF PASS
+     - +58.6
+     - 0
+     - +8.8 (FF)
+     - 2 tracks (global route)
+     - 0
+     - 58,226
+     - 25,135 (die)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,

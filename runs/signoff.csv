@@ -35,6 +35,24 @@ bromo_pec-1100,setup_slack_ns,0.068849
 bromo_pec-1100,synth_cells,56235
 bromo_pec-1100,timed_endpoints,63022
 bromo_pec-1100,wire_length_um,390015
+bromo_pec-compact,bench_band_cycles,1056
+bromo_pec-compact,bench_band_cycles_frame_seam,1056
+bromo_pec-compact,bench_band_cycles_in_frame,1040
+bromo_pec-compact,bench_stream_end_ns,176075
+bromo_pec-compact,bench_stream_start_ns,163986
+bromo_pec-compact,cell_area_um2,9691.18
+bromo_pec-compact,core_area_um2,25030
+bromo_pec-compact,die_area_um2,25134.5
+bromo_pec-compact,excepted_endpoints,1128
+bromo_pec-compact,exceptions,13
+bromo_pec-compact,hold_slack_ns,0.008831
+bromo_pec-compact,max_delays_ns,1
+bromo_pec-compact,period_ns,1
+bromo_pec-compact,power_mw,86.6666
+bromo_pec-compact,setup_slack_ns,0.058637
+bromo_pec-compact,synth_cells,54339
+bromo_pec-compact,timed_endpoints,63010
+bromo_pec-compact,wire_length_um,353556
 bromo_pec-drill,bench_band_cycles,1056
 bromo_pec-drill,bench_band_cycles_frame_seam,1056
 bromo_pec-drill,bench_band_cycles_in_frame,1040
