@@ -316,6 +316,27 @@ involves a macro is an estimate.
      - 0
      - 58,226
      - 25,135 (die)
+   * - :doc:`r33_release`
+     - fe7a83c
+     - Release 1.4: release bars on all three configurations, clean
+       rebuild, sign-off and hand-off of all three, SIGNOFF PASS
+     - +58.6 (derivative), +68.8 (grade), +75.6
+     - 0
+     - +8.8 (FF, derivative), +8.1 (grade), +9.1
+     - 2, 2 and 1 tracks (global route)
+     - 0
+     - 58,226 (derivative), 60,585 (grade), 58,879
+     - 25,135 (derivative), 30,431 (die)
+   * - :doc:`r34_ci`
+     - fe7a83c
+     - CI of release 1.4, 17 passed, 0 failed in 904 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,
