@@ -56,11 +56,12 @@ LAYOUT_ENV = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_HOOKS=$(abspath tools/layout
 # a stage runs again when the content of its inputs or the tool's version
 # changes, whatever the files' dates say. its stamp file holds their sha256
 # sums and is rewritten only when they differ, and a stage's output depends
-# on its stamp alone.
+# on its stamp alone. the sums go to a file of this shell's own, so that two
+# builds that read the same stamp at once do not remove each other's.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ $(2); sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$@.new.$$$$; { $(2); sha256sum $(1); } > $$sums; \
+	if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 endef
 
 define run_logged
