@@ -1387,8 +1387,8 @@ cell-count``:
 
 At the floorplan the netlist holds 9,252.5 um2 of cells at their scan twins.
 Placement adds about 5% to it (439 um2 in the 1.0 GHz block). The SRAMs,
-their halos and keep-outs take 9,322 um2 of the core in either outline,
-because they do not shrink with it.
+their halos and keep-outs take about 9,310 um2 of the core in either
+outline, because they do not shrink with it.
 
 The outline is 193.536 by 129.870 um (25,134.5 um2, 17.4% smaller). The
 width is 112 steps of 1.728 um, the smallest step that holds both whole
@@ -1470,8 +1470,11 @@ The 1.0 GHz block routed 377,961 um of wire (run r20). Wire length scales
 about with the outline's side, so the derivative should need about
 343,500 um. Global routing's supply on M2 to M7, less the straps, the SRAMs'
 obstructions, the reserved M7 tracks and the layers' adjustment, was
-3,267,202 track units in the 1.0 GHz block, and scales with the core to
-about 2,572,000, so the overall usage rises from 20.5% to about 23.6%.
+3,267,202 track units in the 1.0 GHz block and is 2,572,461 on the
+derivative's core (the router's count in the first trial, run r30), 21%
+less for 17% less core, because the SRAMs' obstructions do not shrink.
+The demand should fall with the wire to about 607,800 track units, so the
+overall usage rises from 20.5% to about 23.6%.
 Release 1.3's global route overflowed on 2,294 gcell edges in its first
 pass and ended with one track over, and its tightest spot lay on the pin
 side of the second gain bank, where the map reads leave on M4. The
@@ -1601,10 +1604,10 @@ more than the flow's own repair.
      - at most 35%
      - as the 1.0 GHz block (6.2%)
      - 4.3%
-   * - Placed utilization
-     - at most 70% (floorplan check)
+   * - Placed utilization after routing, with taps
+     - none (70% at placement, floorplan check)
      - about 67.5%
-     - 66.5%
+     - 67.3% (66.5% at placement)
    * - Standard cells over the free core
      - none
      - about 62.5%
