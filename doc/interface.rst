@@ -672,6 +672,68 @@ down and P rounded up to 0.1 ns:
      - 15.8 ns
      - 21.5 ns
 
+Output signature
+----------------
+
+The level ``bromo_pec-eco1`` adds a signature of the output stream, so
+that the chip can compare each block's output of a test frame with the
+signature that software computes from the same frame. Every other level
+leaves both addresses below unmapped.
+
+The signature is a 32-bit multiple-input signature register S on the
+compute side. At every ``clk`` edge at which ``m_axis_tvalid`` and
+``m_axis_tready`` are both 1 (an accepted beat), S takes the value::
+
+   S = {S[30:0], 0} ^ (S[31] ? 0x04C11DB7 : 0) ^ m_axis_tdata
+
+Every accepted beat counts, those of closing bands included. S changes at
+no other edge, except by a clear or a compute reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Side
+     - Description
+   * - 0x0150
+     - ``OUT_SIGNATURE_LO``
+     - RW
+     - 0
+     - compute
+     - Reads S[15:0]. A write of any value clears S to 0
+   * - 0x0154
+     - ``OUT_SIGNATURE_HI``
+     - RO
+     - 0
+     - compute
+     - Reads S[31:16]
+
+``rst_n`` clears S, as it clears ``BAND_COUNT``, and no beat is accepted
+while it acts. ``hresetn`` leaves S unchanged.
+
+A compute-side access is performed at one ``clk`` edge. A read returns S
+as it was before that edge: it includes every beat accepted at earlier
+edges and not the beat accepted at that edge. A clear takes effect at its
+edge before the beat accepted there is added, so a beat accepted at the
+edge of a clear is the first beat of the new signature and S then equals
+its ``m_axis_tdata``. Seen from the bus, a read that starts after beat
+``k`` has been accepted and returns its data before beat ``m`` is accepted
+returns S after one of the beats ``k`` to ``m - 1``; which of them is free.
+A clear behaves in the same way. A write or read that a compute reset
+refuses (see Resets) ends with ERROR and has no effect, so a refused write
+does not clear S.
+
+The two halves are read in two accesses, so they form one value only if
+no beat is accepted between them. The chip clears S while the output
+stream is idle, sends the test frame without a frame seam, waits for
+``FRAME_DONE`` with no further band sent, and then reads
+``OUT_SIGNATURE_LO`` and ``OUT_SIGNATURE_HI``. The expected value is S
+folded from 0 over every output beat of the frame in order, those of its
+closing band included.
+
 Scan
 ----
 
