@@ -1638,3 +1638,160 @@ scaled the release's figures by the floorplan check's ratios. In the
 derivative's sign-off the worst VSS point lies at the edge-error memory,
 where the 1.0 GHz block's lies at the coarse row store, and a scaling of
 the release's figures cannot follow such a move.
+
+Functional ECO 1
+----------------
+
+The chip's test team compares each block's output after a test frame with
+a signature that software computes from the same frame. The level
+``bromo_pec-eco1`` adds the output signature of the interface's Output
+signature section to the released 1.0 GHz block as a functional ECO on its
+routed database. Every released cell keeps its place, the new logic goes
+into free sites, and only the nets that the change touches are routed
+again. The released RTL, scripts and levels stay as they are, and the
+change to the RTL is a patch that the build applies to a copy. The grade
+and the derivative do not take the change.
+
+Why all layers
+~~~~~~~~~~~~~~
+
+A metal-only change cannot carry it. The signature needs 32 flip-flops
+beside the output register, and the released spares hold one spare
+flip-flop within 20 um of the output register's centre, two within 40 um
+and seven within 60 um, of 56 in the block. The read path needs about
+440 gates where 21 spare gates lie within 20 um of the output register and
+101 within 40 um. The change therefore adds cells on the base layers, and
+the spares stay free for later metal-only fixes.
+
+Change list
+~~~~~~~~~~~
+
+The change is derived from a synthesis of the patched RTL with the
+released script and settings, in three steps:
+
+1. The equivalence checker compares the new synthesis with the released
+   synthesis register by register. Two registers get another next state,
+   ``u_regs.ahb_state_q[1]`` and ``u_regs.hresp_q``, because 0x0150 and
+   0x0154 now decode as compute-side registers. Sixteen more points rest on
+   registers that only the new netlist has: the data inputs of
+   ``u_regs.rdata_c_q[15:0]``, whose read multiplexer now reads S. The new
+   registers are the 32 bits of ``u_out_signature.signature`` and the clock
+   gate ``u_out_signature.u_signature_gate.u_icg``.
+2. Each of these 18 registers, the 32 new ones and the clock gate takes
+   its fan-in cone from the new netlist, cut at registers, clock gates,
+   SRAMs and ports, which the layout has under the same names. A gate of
+   the layout with the same function of the same nets serves in place of a
+   copy. The released gates that then drive nothing are swept.
+3. The changed netlist, the layout's own with the cones in place, is given
+   to the router's netlist update, which proves nets equal once more and
+   keeps every cell that still serves.
+
+The derivation gives 474 cells added (32 scan flip-flops, one clock gate
+and 441 gates, 103 existing gates used) and 155 removed. In the trial
+placement of the change the netlist update proved more nets equal and
+added 369 cells and removed 86. Hold buffers on the new paths come on top,
+about 40 by the shift hops below. The goals of the level are therefore at
+most 560 cells added, at most 170 removed, none moved and at most 1,000
+nets rerouted, against 744 nets with other pins in the trial.
+
+Placement
+~~~~~~~~~
+
+The output register ``u_stream_out.m_axis_tdata`` sits at the east edge
+(x 208 to 213 um, y 49 to 59 um), and ``u_regs.rdata_c_q`` at the north
+centre (x 91 to 95 um, y 96 to 102 um), about 160 um apart along the
+routes. The signature goes beside the output register, in the stream-out
+region, so its 32 data inputs, ``m_axis_tvalid`` and ``m_axis_tready``
+stay within about 10 um of their drivers, and the 32 read lines cross the
+block to the register read multiplexer. Beside the register block the
+data inputs would have to cross instead, as branches of the output ports'
+nets, which would load the output register against its 500 ps port budget.
+The stage puts the signature's flip-flops and clock gate at the output
+register's clock gate and the other new gates at the centre of the pins
+that they connect to. The legalizer then takes the nearest free sites,
+with every released cell locked. Fillers leave the sites that new cells
+take and return after routing.
+
+Clock
+~~~~~
+
+The signature's clock gate is a wrapper clock gate whose enable is an
+accepted beat, a clear or the compute reset. The reset term keeps the
+block's rule that every gate opens during reset, so ``rst_n`` clears S
+while the output is stalled. The gate's clock comes from the tree leaf
+that drives the output register's gate (``clknet_leaf_78_clk`` in the
+released layout), so the hop from ``m_axis_tdata`` to S starts and ends on
+one leaf. In the trial the leaf reached the gates at about 266 ps and the
+output register at about 300 ps. The new gate drives its 32 flip-flops
+directly, so S is expected at about 300 to 320 ps, within the 300 ps of
+the tree's other leaves plus one gate, and within 20 ps of the output
+register.
+
+Scan
+~~~~
+
+The 32 new flip-flops are scan flip-flops (SDFHx1). They are stitched in
+bit order as one segment into the ``clk`` chain that passes the output
+register, chain 5, between ``m_axis_tdata[19]`` and ``m_axis_tdata[14]``.
+The segment has an even length, so the chain keeps its parity and its end
+inverter. Chains 0 to 7 then hold 1,521 to 1,554 flip-flops, 2.2% apart
+against the 5% limit, and chain 8 keeps the 122 ``hclk`` registers
+alone. Each new flip-flop takes its scan enable from the output register's
+scan enable net, and the clock gate from the one of the output register's
+gate.
+
+Routing
+~~~~~~~
+
+The changed nets are routed on M2 to M6, as in a metal-only change, so V6
+and everything above it, the reserved M7 tracks among them, stay as
+released. Every other net keeps its wiring unless a new cell's pins force
+a change, as where the router's incremental session removes the detailed
+wire of a net whose pins change. Such nets are listed by the layout
+comparison of the stage against the start.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS with the block's uncertainty and derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Logic and wire
+     - Expected setup slack
+   * - Output register to S
+     - clock-to-output, three gate levels, under 10 um
+     - about 800 ps
+   * - S back to S
+     - clock-to-output, three gate levels
+     - about 800 ps
+   * - S to ``u_regs.rdata_c_q``
+     - clock-to-output, 160 um of wire, read multiplexer of five levels
+     - about 500 ps
+   * - Clear to S and to the gate's enable
+     - decode in the register block, 160 um of wire, two levels
+     - about 400 ps
+   * - ``m_axis_tready`` to the gate's enable
+     - 500 ps input delay, two levels, gate setup
+     - about 350 ps
+
+Hold at FF is the risk. The output register and S hang on one leaf, so
+each hop keeps its clock-to-output and gates against 8 ps of uncertainty
+and up to 20 ps of skew. The scan hops into and within the segment have no
+logic at all. The stage times every end of a path through a changed net at
+SS and FF after routing, and puts hold buffers before an end under the
+10 ps margin, as the flow's own repair does.
+
+What the frozen check keeps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level's ``[frozen]`` section starts from the 1.0 GHz block's routed
+DEF of the same commit and keeps ports, pins, pin order, outline,
+placement and the clock tree, with the layers V6, M7, V7, M8, V8 and M9.
+Its ``except`` list holds two kinds of names only. The dead gates that the
+change removes are taken out of placement on purpose. The new clock gate
+and the 32 new flip-flops are new sinks and a new clock cell on the tree.
+The list is written from the stage's report, and a check fails when the
+committed list differs from the one that the stage writes.
