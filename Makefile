@@ -5,6 +5,7 @@ include tools/analysis.mk
 -include tools/cdc.mk
 include tools/handoff.mk
 include tools/metal_eco.mk
+include tools/functional_eco.mk
 
 .DEFAULT_GOAL := flow
 
