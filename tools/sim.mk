@@ -7,13 +7,13 @@ SIM_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 SIM_RTL_LISTED = $(shell sed -e 's@//.*@@' -e 's@#.*@@' -e '/^ *+/d' $(SIM_RTL_LIST) 2>/dev/null)
 SIM_RTL = $(foreach file,$(SIM_RTL_LISTED),$(if $(wildcard $(file)),$(file),$(dir $(SIM_RTL_LIST))$(file)))
 SIM_CELLS := $(SIM_DIR)/cells/ICGx2_ASAP7_75t_L.v
-SIM_BENCH := model/bromo_pec_model_pkg.sv tb/bromo_pec_tb_pkg.sv tb/bromo_pec_tb.sv
+SIM_BENCH ?= model/bromo_pec_model_pkg.sv tb/bromo_pec_tb_pkg.sv tb/bromo_pec_tb.sv
 SIM_SOURCES = $(SIM_BENCH) $(wildcard tb/macros/*.sv) $(SIM_CELLS) $(SIM_RTL)
 SIM_BIN := $(SIM_DIR)/bench/bromo_pec_tb
 MODEL_TEST_BIN := $(SIM_DIR)/model_test/bromo_pec_model_test
 
 # bench runs, one per plusargs entry of the sign-off configuration
-SIM_RUNS := workload backpressure kernel_writes resets frame_end seams saturation malformed register_map coarse_rows \
+SIM_RUNS ?= workload backpressure kernel_writes resets frame_end seams saturation malformed register_map coarse_rows \
             delayed_start
 SIM_ARGS_backpressure := +seed=7
 SIM_4STATE_RUN ?= resets
