@@ -312,3 +312,6 @@ drill-signoff: drill-released
 	signoff run $(DRILL_CONFIG) $(DRILL_SIGNOFF_ARGS) --out $(DRILL_DIR)/signoff/fixed > $(DRILL_DIR)/logs/signoff_fixed.log 2>&1 || status=1; \
 	tail -3 $(DRILL_DIR)/logs/signoff_fixed.log; \
 	test $$status -eq 0 && tail -1 $(DRILL_DIR)/logs/signoff_fixed.log | grep -q '^SIGNOFF PASS'
+
+# ECO 1, the output signature: its patched sources, benches and synthesis
+include eco/eco1/function.mk
