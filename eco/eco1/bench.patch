@@ -18,7 +18,7 @@ diff -ruN a/model/bromo_pec_model_pkg.sv b/model/bromo_pec_model_pkg.sv
 diff -ruN a/tb/bromo_pec_tb.sv b/tb/bromo_pec_tb.sv
 --- a/tb/bromo_pec_tb.sv
 +++ b/tb/bromo_pec_tb.sv
-@@ -1641,6 +1641,272 @@
+@@ -1641,6 +1641,277 @@
      scoreboard.check_all();
    endtask
  
@@ -116,6 +116,7 @@ diff -ruN a/tb/bromo_pec_tb.sv b/tb/bromo_pec_tb.sv
 +    logic [31:0] beats[$];
 +    int held_beats;
 +    int first_beat;
++    logic [31:0] bits_seen;
 +    int window_start[$] = '{0, 448, 960};
 +    int window_end[$] = '{64, 512, 1024};
 +    // The worked example: a one-band frame of density 0x80 in columns 0 to 15 of every row and 0 elsewhere, under
@@ -170,10 +171,14 @@ diff -ruN a/tb/bromo_pec_tb.sv b/tb/bromo_pec_tb.sv
 +    foreach (frame.density[y]) for (int x = 0; x < COLUMNS; x++) frame.density[y][x] = 8'($urandom_range(255));
 +    frame.keep_windows(window_start, window_end);
 +    sink_random(20, 8);
++    first_beat = scoreboard.outputs.size();
 +    push_band(frame, 0, 10, 6, 1);
 +    push_band(frame, 1, 10, 6, 1);
 +    wait_outputs_done();
 +    signature_pair(signature);
++    bits_seen = '0;
++    for (int n = first_beat; n < scoreboard.outputs.size(); n++) bits_seen |= scoreboard.outputs[n].data;
++    scoreboard.check(bits_seen == '1, $sformatf("bench: beat bits %08h never set", ~bits_seen));
 +
 +    // reads while streaming, and a clear in the middle of a frame where the doses are not 0. S runs on through the
 +    // kernel load before it
@@ -291,7 +296,7 @@ diff -ruN a/tb/bromo_pec_tb.sv b/tb/bromo_pec_tb.sv
    task automatic finish_run();
      $display("%s: %0d frames, %0d output beats checked", test_name, scoreboard.frames_checked, scoreboard.beats_checked);
      $display("%0d passed, %0d failed", scoreboard.passed, scoreboard.failed);
-@@ -1687,6 +1953,7 @@
+@@ -1687,6 +1958,7 @@
        "malformed": run_malformed();
        "register_map": run_register_map();
        "delayed_start": run_delayed_start();
