@@ -19,18 +19,45 @@ flow: place floorplan-ir placed-timing check-floorplan
 # placement with its floorplan check and early sign-off run, the register
 # crossing's stress test and the reset windows of both grades, the
 # requantizer's unit test and the bench's bound checks, each with its fault
-# run. every step runs, and the last line counts the steps that passed and
+# run. the ECO level bromo_pec-eco1 adds its function checks, its early run on
+# its synthesis, the signature test's fault runs and the locked bench on its
+# RTL. every step runs, and the last line counts the steps that passed and
 # failed.
 SIGNOFF_CONFIG ?= signoff/bromo_pec$(if $(GRADE),-$(GRADE))$(if $(DERIVATIVE),-$(DERIVATIVE)).toml
 CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early \
             ci-compact-floorplan ci-compact-early \
             ci-cdc ci-cdc-fault ci-reset-window ci-reset-window-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
-.PHONY: ci $(CI_STEPS)
+
+# the ECO level's steps run beside these in two background lines of four
+# cores each, the function checks in one and the rest in the other, and are
+# counted at the end. their output goes to build/ci
+CI_ECO1_FUNCTION := ci-eco1-function
+CI_ECO1_OTHERS := ci-eco1-early ci-eco1-bench-fault ci-eco1-locked-bench
+CI_ECO1_STEPS := $(CI_ECO1_FUNCTION) $(CI_ECO1_OTHERS)
+CI_LOG_DIR := build/ci
+.PHONY: ci $(CI_STEPS) $(CI_ECO1_STEPS)
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOG_DIR) && rm -f $(CI_LOG_DIR)/*.status $(CI_LOG_DIR)/*.log
+	@$(MAKE) --no-print-directory eco1-src || echo "ci: the ECO level's sources could not be written"
+	@for line in "$(CI_ECO1_FUNCTION)" "$(CI_ECO1_OTHERS)"; do \
+	  ( for step in $$line; do \
+	      start=$$(date +%s); \
+	      $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; status=$$?; \
+	      echo "elapsed $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_LOG_DIR)/$$step.log; \
+	      echo $$status > $(CI_LOG_DIR)/$$step.status; \
+	    done ) & \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	wait; \
+	for step in $(CI_ECO1_STEPS); do \
+	  echo "ci: $$step, the end of $(CI_LOG_DIR)/$$step.log:"; \
+	  if [ "$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null)" = 0 ]; then \
+	    tail -4 $(CI_LOG_DIR)/$$step.log; passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else tail -25 $(CI_LOG_DIR)/$$step.log; failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -56,6 +83,10 @@ ci-reset-window-fault: reset-window-fault
 ci-requant: requant-test
 ci-requant-fault: requant-test-fault
 ci-checks: bench-checks
+ci-eco1-function: eco1-function
+ci-eco1-early: eco1-early
+ci-eco1-bench-fault: eco1-bench-fault
+ci-eco1-locked-bench: eco1-locked-bench
 
 # the bound checks' fault run builds the bench once for each check, five at
 # a time on three threads each
