@@ -33,6 +33,9 @@ handoff:
 	$(MAKE) --no-print-directory GRADE= DERIVATIVE= handoff-grade
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) DERIVATIVE= handoff-grade &&) true
 	$(foreach derivative,$(DERIVATIVES),$(MAKE) --no-print-directory GRADE= DERIVATIVE=$(derivative) handoff-grade &&) true
+	$(MAKE) --no-print-directory GRADE= DERIVATIVE= FLOW_DIR=build/eco1/flow HANDOFF_DIR=build/handoff/eco1 \
+	    GRADE_LABEL='bromo_pec-eco1, 1.0 GHz, clk 1000 ps' HANDOFF_START=build/flow/final.odb \
+	    $(foreach file,final.odb final.def final.v scan_chains.txt 5_cts.odb,-o build/eco1/flow/$(file)) handoff-grade
 
 handoff-grade: $(HANDOFF_SOURCES)
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
@@ -57,6 +60,9 @@ handoff-grade: $(HANDOFF_SOURCES)
 	  entry bromo_pec_shift.sdc "shift mode constraints written for the routed block" all; \
 	  entry bromo_pec_scan_chains.txt "scan chain order: chain, clock, flip-flop from input to output" all; \
 	  entry bromo_pec_spares.csv "spare cells: name, cell, function, centre in um, region, clock of a flip-flop" all; \
+	  if [ -n "$(HANDOFF_START)" ]; then printf '%s\t%s\t%s\t%s\t%s\t%s\n' start.odb "$(GRADE_LABEL)" \
+	      "the routed database that the functional change starts from ($(HANDOFF_START)), not copied" all "$$commit" \
+	      "$$(sha256sum $(HANDOFF_START) | cut -d' ' -f1)"; fi; \
 	} > $(HANDOFF_DIR)/manifest.tsv
 	@column -t -s '	' $(HANDOFF_DIR)/manifest.tsv | cut -c1-160
 
