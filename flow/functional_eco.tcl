@@ -218,6 +218,16 @@ foreach inst $new_cells {
         incr cluster
     }
 }
+
+# a new clock gate takes the cell that the tree gave its anchor, which
+# drives a register group of the same size
+set gate_master [$anchor getMaster]
+foreach inst $new_cells {
+    if {[string match $eco_cluster [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        say "[$inst getName] takes [$gate_master getName], as its anchor has it"
+    }
+}
 for {set pass 0} {$pass < 8} {incr pass} {
     foreach inst $new_cells {
         if {[string match $eco_cluster [$inst getName]] || [string match ${eco_prefix}_tap_* [$inst getName]]} continue

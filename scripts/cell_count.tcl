@@ -6,6 +6,7 @@ read_db $::env(DB)
 set groups {
     synthesis {_* u_* rst_*}
     hold      {hold* eco_hold*}
+    change    {eco*}
     repair    {rebuffer* split* wire* max_* load_slew* input* output* remap* clone*}
     clock     {clkbuf* clkload*}
     scan      {scan_out_inverter*}
@@ -61,7 +62,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set placed 0
 set placed_area 0.0
-foreach group {synthesis hold repair clock scan spare} {
+foreach group {synthesis hold change repair clock scan spare} {
     incr placed [dict get $counts $group]
     set placed_area [expr {$placed_area + [dict get $areas $group]}]
 }

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import collections
 import re
 import sys
@@ -179,6 +180,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--dbu", type=float, default=1000.0)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--cells", help="file with the cells that a functional change adds or removes, one a line")
+    parser.add_argument("--fill", nargs="*", default=[], help="masters of fill cells, which a functional change may replace")
     arguments = parser.parse_args()
 
     start = read_sections(arguments.start)
@@ -207,8 +210,15 @@ def main():
             states[name] = tuple(state)
         return states
 
-    cells_start = cell_states(start)
-    cells_final = cell_states(final)
+    def is_fill(state):
+        return any(fnmatch.fnmatch(state[0], pattern) for pattern in arguments.fill)
+
+    cells_start = {name: state for name, state in cell_states(start).items() if not is_fill(state)}
+    cells_final = {name: state for name, state in cell_states(final).items() if not is_fill(state)}
+    listed_cells = set()
+    if arguments.cells:
+        with open(arguments.cells) as handle:
+            listed_cells = {line.split()[0] for line in handle if line.strip()}
     added = sorted(set(cells_final) - set(cells_start))
     removed = sorted(set(cells_start) - set(cells_final))
     remastered = sorted(name for name in set(cells_start) & set(cells_final) if cells_start[name][0] != cells_final[name][0])
@@ -217,8 +227,13 @@ def main():
     lines.append(f"cells: {len(cells_start)} at the start, {len(added)} added, {len(removed)} removed, "
                  f"{len(remastered)} of another cell, {len(moved)} moved")
     for kind, names in (("added", added), ("removed", removed), ("remastered", remastered), ("moved", moved)):
-        for name in names[:20]:
+        unlisted = [name for name in names if kind not in ("added", "removed") or name not in listed_cells]
+        for name in unlisted[:20]:
             failures.append(f"FAIL cells/{kind} {name}")
+    if arguments.cells:
+        missing = sorted(listed_cells - set(added) - set(removed))
+        for name in missing[:20]:
+            failures.append(f"FAIL cells/listed {name}: listed as added or removed, and neither")
 
     # pins and the rest of the header
     if statements(start["PINS"]) != statements(final["PINS"]):

@@ -17,3 +17,43 @@ sdc = ["constraints/bromo_pec_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bromo_pec_shift.sdc"]
+
+# the change is made on the 1.0 GHz block's routed layout of the same
+# commit. every released cell keeps its place and the clock tree its cells
+# and sinks, and V6 and everything above it stay as built, so that the
+# reserved M7 tracks and the M8 and M9 grid stay the chip's
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+# the gates that the change leaves driving nothing are taken out of
+# placement, and the signature's clock gate and 32 flip-flops are new
+# sinks of the tree. the removed gates are those that the stage lists in
+# functional_eco_removed.txt, which make check-eco1-frozen compares with
+# this list.
+except = [
+  "u_out_signature.*",
+  "_075286_", "_077567_", "_082945_", "_083004_", "_089247_", "_089249_", "_089259_",
+]
+reason = "removed dead gates of the changed registers' old cones, and the new sinks and clock gate of the output signature"
+
+# the change's own targets, from the plan's estimate: 474 cells from the
+# derivation, 47 buffers where nets with M7 wire are tapped and about 40
+# hold buffers; at most 170 gates swept; no released cell moved; the
+# trial's 744 nets with other pins, the tapped branches and the held nets
+# over the new cells
+[[goal]]
+figure = "cells_added"
+max = 560
+
+[[goal]]
+figure = "cells_removed"
+max = 170
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1150

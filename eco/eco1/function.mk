@@ -74,3 +74,76 @@ eco1-function: eco1-src
 
 eco1-early: eco1-synth
 	signoff run $(ECO1_CONFIG) -j $(ECO1_CORES) --early $(ECO1_DIR)/synth/bromo_pec.v --out build/signoff/ci-eco1-early
+
+# the layout of the ECO
+
+# the checks of the routed layout, on the change's own folder. the checks
+# that read the placed and the tree database take the change's final one,
+# copied under their names, since the change has no stage of its own there
+ECO1_LAYOUT := $(ECO1_DIR)/flow
+ECO1_ROUTED_CHECKS := check-floorplan check-m7 check-vt check-boundary scan-shift check-lef check-liberty cell-count \
+                      check-chains check-spares clock-report routed-clock-report routed-timing
+ECO1_ROUTED_FAULTS := check-floorplan-fault check-m7-fault check-vt-fault check-boundary-fault scan-shift-fault check-lef-fault \
+                      check-liberty-fault check-chains-fault check-spares-fault clock-report-fault loop-slack-fault
+ECO1_LAYOUT_ARGS = FLOW_DIR=$(ECO1_LAYOUT) SCAN_DIR=$(ECO1_DIR)/scan GRADE_FLOW_DIR=$(ECO1_LAYOUT) BASE_LEF=build/flow/views/bromo_pec.lef \
+                   CLOCK_TABLE='Clock, ECO 1' \
+                   $(foreach file,final.odb final.def final.v scan_chains.txt 4_detail_place.odb 5_cts.odb,-o $(ECO1_LAYOUT)/$(file))
+ECO1_COMPARE = $(PYTHON_EXE) scripts/compare_layouts.py --start build/flow/final.def --changed $(ECO1_LAYOUT)/functional_eco_nets.txt \
+               --frozen-layers "$(call settings_value,flow/settings.tcl,eco_frozen_layers)" \
+               --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --cells $(ECO1_LAYOUT)/functional_eco_cells.txt \
+               --fill 'FILLER*' 'DECAP*'
+
+.PHONY: signoff-eco1 eco1-routed-checks eco1-layout-compare eco1-layout-compare-fault check-eco1-frozen check-eco1-frozen-fault
+
+eco1-routed-checks:
+	@cp $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/4_detail_place.odb
+	@cp $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/5_cts.odb
+	$(MAKE) --no-print-directory -k $(ECO1_LAYOUT_ARGS) $(ECO1_ROUTED_CHECKS) check-grade-lef $(ECO1_ROUTED_FAULTS) check-grade-lef-fault
+
+# every cell and net that differs from the start is one that the stage
+# lists, and no shape differs on the frozen layers
+$(ECO1_LAYOUT)/functional_eco_cells.txt: $(ECO1_LAYOUT)/final.def
+	@cat $(ECO1_LAYOUT)/functional_eco_removed.txt $(ECO1_LAYOUT)/functional_eco_added.txt > $@
+
+eco1-layout-compare: $(ECO1_LAYOUT)/functional_eco_cells.txt
+	$(ECO1_COMPARE) --final $(ECO1_LAYOUT)/final.def --report $(ECO1_LAYOUT)/reports/functional_eco_layout.rpt > /dev/null || \
+	    { grep FAIL $(ECO1_LAYOUT)/reports/functional_eco_layout.rpt | head -20; exit 1; }
+	@tail -1 $(ECO1_LAYOUT)/reports/functional_eco_layout.rpt
+
+eco1-layout-compare-fault: $(ECO1_LAYOUT)/functional_eco_cells.txt
+	@mkdir -p $(ECO1_LAYOUT)/fault
+	$(PYTHON_EXE) tests/cases/layout_compare_faults.py --def $(ECO1_LAYOUT)/final.def --changed $(ECO1_LAYOUT)/functional_eco_nets.txt \
+	    --faulty-def $(ECO1_LAYOUT)/fault/final.def
+	@if $(ECO1_COMPARE) --final $(ECO1_LAYOUT)/fault/final.def --report $(ECO1_LAYOUT)/reports/functional_eco_layout_fault.rpt > /dev/null; then \
+	    echo "eco1-layout-compare-fault: the comparison passed a spoiled layout" >&2; exit 1; fi
+	@for fault in $$(sed -n 's/^# expect: //p' tests/cases/layout_compare_faults.py); do \
+	    grep -q -- "FAIL $$fault" $(ECO1_LAYOUT)/reports/functional_eco_layout_fault.rpt || \
+	    { echo "eco1-layout-compare-fault: the comparison missed $$fault" >&2; exit 1; }; done
+	@echo "layout_compare_faults: the comparison failed on the spoiled layout of the ECO, as it must"
+
+# the frozen section's except list names exactly the cells that the stage
+# removed; the check must fail on a list with one more
+check-eco1-frozen:
+	$(PYTHON_EXE) scripts/check_frozen_except.py $(ECO1_CONFIG) $(ECO1_LAYOUT)/functional_eco_removed.txt \
+	    --report $(ECO1_LAYOUT)/reports/frozen_except.rpt | tail -1
+
+check-eco1-frozen-fault:
+	@mkdir -p $(ECO1_LAYOUT)/fault
+	@{ cat $(ECO1_LAYOUT)/functional_eco_removed.txt; echo "_000000_ INVx1_ASAP7_75t_L"; } > $(ECO1_LAYOUT)/fault/functional_eco_removed.txt
+	@if $(PYTHON_EXE) scripts/check_frozen_except.py $(ECO1_CONFIG) $(ECO1_LAYOUT)/fault/functional_eco_removed.txt \
+	    --report $(ECO1_LAYOUT)/reports/frozen_except_fault.rpt > /dev/null; then \
+	    echo "check-eco1-frozen-fault: the check passed a removed cell that is not excepted" >&2; exit 1; fi
+	@grep -q 'FAIL removed and not excepted: _000000_' $(ECO1_LAYOUT)/reports/frozen_except_fault.rpt
+	@echo "frozen_except: the check failed on a removed cell left out of the list, as it must"
+
+# the ECO level's sign-off with the project's checks of its layout, each
+# also on its spoiled input, and of its RTL
+signoff-eco1:
+	$(MAKE) --no-print-directory eco1
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run $(ECO1_CONFIG) > build/signoff/bromo_pec-eco1_run.log 2>&1 || status=1; \
+	tail -3 build/signoff/bromo_pec-eco1_run.log; \
+	$(MAKE) --no-print-directory -k eco1-routed-checks eco1-layout-compare eco1-layout-compare-fault check-eco1-frozen \
+	    check-eco1-frozen-fault eco1-bench-fault eco1-locked-bench || status=1; \
+	exit $$status
