@@ -149,6 +149,31 @@ foreach inst [$block getInsts] {
 }
 say "fillers taken out: $fillers, released cells locked: [llength $locked]"
 
+# an input port feeds its input buffer alone, so a new cell that the
+# netlist update joined to a port's net reads the buffer's output instead
+set moved_to_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    set buffer_out ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $cells_before [$inst getName]] && [string match input* [$inst getName]] \
+                && [string match BUF* [[$inst getMaster] getName]]} {
+            set buffer_out [[$inst findITerm Y] getNet]
+        }
+    }
+    if {$buffer_out eq ""} continue
+    foreach iterm [$net getITerms] {
+        if {![dict exists $cells_before [[$iterm getInst] getName]]} {
+            $iterm disconnect
+            $iterm connect $buffer_out
+            incr moved_to_buffers
+        }
+    }
+}
+say "new pins moved from a port to its input buffer: $moved_to_buffers"
+
 # taps
 # a net with wire on the frozen layers that gains pins gets a buffer beside
 # its driver, which drives the new pins, so that the router joins the
@@ -255,6 +280,40 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 say "new cells: [llength $new_cells], $cluster of them at $eco_anchor"
+
+# repair
+# the new nets and those that gained pins get buffers for slew, capacitance
+# and length, with every other released net, those with wire on the frozen
+# layers and every released cell kept from the repair, on the placement's
+# estimate
+set kept_objects {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [$net isDoNotTouch]} continue
+    if {[dict exists $frozen_start $name] || [dict get $nets_before $name] eq [net_pins $net]} {
+        $net setDoNotTouch 1
+        lappend kept_objects $net
+    }
+}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept_objects $inst
+    }
+}
+estimate_parasitics -placement
+repair_design
+foreach object $kept_objects {
+    $object setDoNotTouch 0
+}
+set repaired {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+        lappend repaired $inst
+    }
+}
+set new_cells [concat $new_cells $repaired]
+say "buffers from the repair of the new nets: [llength $repaired]"
 
 # a site to either side of a new cell leaves its pins and its neighbours'
 # room to be reached

@@ -239,13 +239,22 @@ def main():
                 gates_by_key.setdefault(gate_key(master, inputs), outputs[0])
         return gates_by_key
 
+    # an input port whose net feeds the layout's input buffer is read after
+    # that buffer, as every cell of the layout reads it
+    def after_input_buffer(net):
+        for name, pin in layout.loads.get(net, []):
+            master, pins = layout.cells[name]
+            if master.startswith('BUF') and name.startswith('input'):
+                return pins['Y']
+        return net
+
     def layout_net(net, sink_master=None, sink_pin=None):
         if net in golden.ports:
             if net == 'clk' and sink_master and sink_master.startswith('ICG'):
                 return clock_net
             if net == 'scan_en':
                 return scan_enable_net
-            return net
+            return after_input_buffer(net)
         if re.fullmatch(r"\d+'b[01]", net):
             sys.exit(f'eco_change: constant {net} in a cone; the synthesis ties constants with cells')
         if net in mapped:

@@ -77,9 +77,10 @@ eco1-early: eco1-synth
 
 # the layout of the ECO
 
-# the checks of the routed layout, on the change's own folder. the checks
-# that read the placed and the tree database take the change's final one,
-# copied under their names, since the change has no stage of its own there
+# the checks of the routed layout, on the change's own folder, each run
+# afresh. the checks that read the placed and the tree database take the
+# change's final one, copied under their names, since the change has no
+# stage of its own there
 ECO1_LAYOUT := $(ECO1_DIR)/flow
 ECO1_ROUTED_CHECKS := check-floorplan check-m7 check-vt check-boundary scan-shift check-lef check-liberty cell-count \
                       check-chains check-spares clock-report routed-clock-report routed-timing
@@ -96,6 +97,8 @@ ECO1_COMPARE = $(PYTHON_EXE) scripts/compare_layouts.py --start build/flow/final
 .PHONY: signoff-eco1 eco1-routed-checks eco1-layout-compare eco1-layout-compare-fault check-eco1-frozen check-eco1-frozen-fault
 
 eco1-routed-checks:
+	@find $(ECO1_LAYOUT)/reports -maxdepth 1 -type f ! -name 'functional_eco*' -delete
+	@rm -rf $(ECO1_DIR)/scan
 	@cp $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/4_detail_place.odb
 	@cp $(ECO1_LAYOUT)/final.odb $(ECO1_LAYOUT)/5_cts.odb
 	$(MAKE) --no-print-directory -k $(ECO1_LAYOUT_ARGS) $(ECO1_ROUTED_CHECKS) check-grade-lef $(ECO1_ROUTED_FAULTS) check-grade-lef-fault

@@ -31,8 +31,9 @@ for index, line in enumerate(lines):
     if words[:1] == ["-"]:
         current = words[1]
 
-    # one cell a site to the east, and an inverter of another drive
-    if section == "COMPONENTS" and "moved" not in planted and " PLACED " in line and "_ASAP7_75t_" in line:
+    # one logic cell a site to the east, and an inverter of another drive
+    if section == "COMPONENTS" and "moved" not in planted and " PLACED " in line and "_ASAP7_75t_" in line \
+            and not re.search(r" (FILLER|DECAP)\w*_ASAP7_75t_", line):
         lines[index] = re.sub(r"\( (\d+) ", lambda match: f"( {int(match.group(1)) + 54} ", line, count=1)
         planted.add("moved")
     elif section == "COMPONENTS" and "remastered" not in planted and " INVx1_ASAP7_75t_L " in line:
