@@ -141,7 +141,8 @@ the time (R18 to R24). The third kernel set that answered R18 was reviewed
 the same way (R25).
 The plans of later releases were read against the released block in the
 same way: spare cells and metal-only changes (R26 to R30), the 1.1 GHz
-grade (R31 to R35) and the compact derivative (R36 to R40).
+grade (R31 to R35), the compact derivative (R36 to R40) and the first
+functional ECO, the output signature (R41 to R44).
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +448,43 @@ grade (R31 to R35) and the compact derivative (R36 to R40).
        releases every level again.
      - The derivative's sign-off (loops by the project's script) and the
        released levels' DEFs compared byte for byte
+   * - R41
+     - A signature clock gate enabled by an accepted beat or a clear alone
+       stays shut during a compute reset while the output is stalled, since
+       no beat fires and no clear can be performed, so S keeps its old value
+       V and the first beat B after the reset gives (V << 1) ^ poly ^ B
+       where the model expects B.
+     - High
+     - The gate's enable also takes the compute reset, as every clock gate
+       of the block does, and the reset forces S to 0.
+     - The signature run of the ECO level's bench (``rst_n`` during an
+       output stall and during an input gap), on the RTL and in sign-off's
+       gate-level runs on both netlists
+   * - R42
+     - Nine chains within 5% of each other cannot be met: chains 0 to 7
+       hold about 1,521 ``clk`` flip-flops and chain 8 the 122 ``hclk``
+       ones, and the 32 new ``clk`` flip-flops may not go into chain 8.
+     - Medium
+     - Chains 0 to 7 within 5% of each other after the change, chain 8
+       with the ``hclk`` registers alone, all nine passing the shift test.
+     - ``make check-floorplan`` (scan balance) and ``make scan-shift`` on
+       the ECO's layout
+   * - R43
+     - A signature test outside the design file's bench needs its own top,
+       which sign-off takes only as an extra bench that counts for
+       coverage and mutants but not at a release, and bench and gatesim
+       never run it on the netlists.
+     - Medium
+     - The test is a twelfth run of a patched copy of the bench, named in
+       the ECO level's design file, with the eleven locked runs unchanged.
+     - The ECO level's sign-off (bench, gatesim) and its release run
+   * - R44
+     - A CI that runs only the signature test would pass a patch that
+       widened the decode to 0x0148, which the locked bench probes as
+       unmapped, and adding the level's mutants in series would take CI
+       far past its 20 minutes.
+     - Medium
+     - CI runs the ECO level's lock, design, bench, coverage and mutants
+       checks and its early run on its synthesis beside the 1.0 GHz
+       block's steps, with the measured time recorded.
+     - CI (``make ci``, steps ``ci-eco1-*``) and its recorded time

@@ -853,6 +853,81 @@ The netlist's synthesized cells, the constraints, the budgets, the
 register windows after ``rst_n``, the scan chains' ports and lengths and
 the interface are those of the 1.0 GHz block.
 
+Functional ECO 1, the output signature
+--------------------------------------
+
+The level ``bromo_pec-eco1`` is the 1.0 GHz block with the output
+signature of the interface's Output signature section. It lets the chip
+find a data-path fault in the field (a stuck output bit, a bad SRAM word,
+a broken lane) by comparing each block's signature after a test frame with
+the one that software computes from the same frame. The change was made on
+the 1.0 GHz block's routed database: every released cell keeps its place,
+the pins, outline, abstract and everything from V6 up are the 1.0 GHz
+block's, and the level drops into the same place in the chip floorplan.
+Its views are in ``build/handoff/eco1``, and the manifest names the level,
+the commit and the sha256 of the database that the change started from.
+
+Reading the signature
+~~~~~~~~~~~~~~~~~~~~~
+
+Software clears S by writing ``OUT_SIGNATURE_LO`` while the output stream
+is idle, sends the test frame without a frame seam, waits for
+``FRAME_DONE`` and reads ``OUT_SIGNATURE_LO`` and ``OUT_SIGNATURE_HI``.
+The expected value is computed from the model's output beats of the same
+frame (the frame's bands and its closing band, 1,024 beats a band), each
+32-bit beat folded into S from 0 as the interface states it. For example,
+one band with density 0x80 in columns 0 to 15 of every row and 0
+elsewhere, the reset kernel, and the gain 0x800 in those columns, gives
+2,048 output beats and S = 0xD434ED8E. The signature test checks this
+value on the block.
+
+Clock, ECO 1
+~~~~~~~~~~~~
+
+The signature's 32 flip-flops hang on a new clock gate on the tree leaf
+of the output register's gate. The new sinks and the wires around them
+move the tree's arrivals by a few picoseconds, so the ECO level has a
+clock table of its own for the chip's port constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, ECO 1
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Mean (ps)
+     - Budget edge, early (ps)
+     - Budget edge, late (ps)
+   * - ``clk``
+     - SS
+     - 190.43
+     - 241.82
+     - 241.93
+     - 221.85
+     - 262.01
+   * - ``clk``
+     - FF
+     - 119.95
+     - 148.44
+     - 143.16
+     - 132.68
+     - 153.65
+   * - ``hclk``
+     - SS
+     - 55.35
+     - 59.71
+     - 69.2
+     - 63.46
+     - 74.95
+   * - ``hclk``
+     - FF
+     - 35.53
+     - 38.83
+     - 42.76
+     - 39.44
+     - 46.12
+
 Changes since release 1.3
 -------------------------
 

@@ -1795,3 +1795,36 @@ change removes are taken out of placement on purpose. The new clock gate
 and the 32 new flip-flops are new sinks and a new clock cell on the tree.
 The list is written from the stage's report, and a check fails when the
 committed list differs from the one that the stage writes.
+
+As built
+~~~~~~~~
+
+The first runs of the stage (run r35) changed the plan in four places.
+
+- A released gate that the change leaves driving nothing stays in place
+  when one of its nets has wire on V6 or above, because taking its pin off
+  the net would cut that wire, and the frozen layers must not change. The
+  derivation keeps 19 such gates and the gates that feed them, so the
+  netlist update removes 7 gates, not about 90.
+- The netlist update joins new pins to released nets that cross the block
+  on M7. Routing a new pin to such a net let the router tap the M7 wire
+  with a new V6 via, so each of these nets (46) now drives its new pins
+  through a buffer placed beside its driver, where the router joins the
+  buffer's input far below M7.
+- The read lines and the tapped branches are long, and the first layout
+  had 87 pins over the 320 ps slew limit. The stage repairs the new nets
+  and those that gained pins with every released cell and net kept from
+  the repair, which adds 39 buffers, and it moves new pins that the
+  netlist update joined to an input port onto the port's input buffer.
+- The new clock gate drove its 32 flip-flops with an edge of 90 ps at TT
+  against the 60 ps limit, so it takes the cell that the tree gave the
+  output register's gate (ICGx8DC).
+
+With these the stage adds 485 cells (32 flip-flops, the clock gate, 366
+gates of the cones, 46 tap buffers and 39 repair buffers, with 1 hold
+buffer in some runs) and removes 7, and routes about 1,120 nets again:
+the cones' nets, the 46 tapped branches and about 220 held nets whose M2
+wire lay over a new cell's pins. The level's goals stay at 560 cells
+added and 170 removed, and the goal on nets rerouted is 1,150 in place of
+the first estimate's 1,000, which did not count the taps and the held
+nets over new cells.

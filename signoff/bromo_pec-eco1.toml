@@ -5,6 +5,11 @@ name = "bromo_pec-eco1"
 # patched copies of the RTL and the bench that make eco1-src writes
 design = "eco/eco1/design.json"
 
+# the ECO's synthesis builds the multipliers anew, so equiv proves the
+# released layout's multipliers against other structures, and 21 of them
+# were left undecided within the default time
+patience = 3
+
 [files]
 synth = "build/eco1/synth/bromo_pec.v"
 def = "build/eco1/flow/final.def"
@@ -38,10 +43,10 @@ except = [
 reason = "removed dead gates of the changed registers' old cones, and the new sinks and clock gate of the output signature"
 
 # the change's own targets, from the plan's estimate: 474 cells from the
-# derivation, 47 buffers where nets with M7 wire are tapped and about 40
-# hold buffers; at most 170 gates swept; no released cell moved; the
-# trial's 744 nets with other pins, the tapped branches and the held nets
-# over the new cells
+# derivation, buffers where nets with M7 wire are tapped and where the new
+# nets are repaired, and a few hold buffers; at most 170 gates swept; no
+# released cell moved; the cones' nets, the tapped branches and the held
+# nets over the new cells rerouted
 [[goal]]
 figure = "cells_added"
 max = 560
