@@ -82,3 +82,39 @@ eco1-layout: eco1-change
 eco1:
 	$(MAKE) --no-print-directory GRADE= DERIVATIVE= flow layout
 	$(MAKE) --no-print-directory eco1-layout
+
+# the change's routed netlist against the patched RTL, with the released
+# and the ECO's synthesis stages as hints, in the settings of the flow's
+# own equivalence check. it stands in where the sign-off command's
+# equivalence run leaves points undecided, and must fail against the
+# patched RTL with one polynomial tap dropped.
+ECO1_EQ_DIR = $(shell realpath -m $(ECO1_DIR))/equivalence
+define eco1_equivalence
+	@rm -rf $(ECO1_EQ_DIR)/$(1) && mkdir -p $(ECO1_EQ_DIR)/$(1)/in/stages
+	$(call run_logged,$(SYNTH_TOOL) ref --top bromo_pec $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	    -o $(ECO1_EQ_DIR)/$(1)/in/ref.v --findings $(ECO1_EQ_DIR)/$(1)/in/ref.findings \
+	    $$(sed 's@^@$(2)/@' $(2)/files.f),$(ECO1_EQ_DIR)/$(1)/reference.log)
+	$(call run_logged,env $(LAYOUT_ENV) FLOW_BUILD=$(abspath $(ECO1_FLOW)) DB=$(abspath $(ECO1_FLOW)/final.odb) \
+	    NETLIST=$(ECO1_EQ_DIR)/$(1)/in/placed.v laypnr -exit tools/eq_netlist.tcl,$(ECO1_EQ_DIR)/$(1)/netlist.log)
+	@cp -r build/synth/stages $(ECO1_EQ_DIR)/$(1)/in/stages/released
+	@cp -r $(ECO1_DIR)/synth/stages $(ECO1_EQ_DIR)/$(1)/in/stages/eco
+	@golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(ECO1_EQ_DIR)/$(1)/in/ref.findings && echo dont_care || echo free); \
+	sed -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(SLOW_LIBS) $(subst _LVT_,_SLVT_,$(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_220123.lib,$(SLOW_LIBS))))|" \
+	    -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@THREADS@|$(THREADS)|" -e "s|hints: \[in/stages\]|hints: [in/stages/released, in/stages/eco]|" \
+	    tools/eqcheck.yaml > $(ECO1_EQ_DIR)/$(1)/job.yaml
+endef
+
+.PHONY: eco1-equivalence eco1-equivalence-fault
+eco1-equivalence:
+	$(call eco1_equivalence,proof,$(ECO1_DIR)/src/rtl)
+	@cd $(ECO1_EQ_DIR)/proof && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' eqcheck.log; \
+	test $$status -eq 0 || { echo "eco1-equivalence: the change's netlist is not proved equal to the patched RTL (exit $$status)" >&2; exit 1; }
+
+eco1-equivalence-fault:
+	@rm -rf $(ECO1_EQ_DIR)/spoiled_rtl && mkdir -p $(ECO1_EQ_DIR)/spoiled_rtl
+	@cp -r $(ECO1_DIR)/src/rtl $(ECO1_EQ_DIR)/spoiled_rtl/rtl
+	@patch -s -d $(ECO1_EQ_DIR)/spoiled_rtl -p1 < eco/eco1/dropped_tap.patch
+	$(call eco1_equivalence,fault,$(ECO1_EQ_DIR)/spoiled_rtl/rtl)
+	@cd $(ECO1_EQ_DIR)/fault && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' eqcheck.log; \
+	test $$status -eq 1 || { echo "eco1-equivalence-fault: exit $$status against the RTL with a dropped tap, where 1 (not equivalent) must come" >&2; exit 1; }
+	@echo "eco1-equivalence-fault: the netlist differs from the RTL with a dropped tap, as it must"
