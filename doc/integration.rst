@@ -901,32 +901,32 @@ clock table of its own for the chip's port constraints:
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 190.43
-     - 241.82
-     - 241.93
-     - 221.85
-     - 262.01
+     - 190
+     - 240.1
+     - 241.36
+     - 222.36
+     - 260.36
    * - ``clk``
      - FF
-     - 119.95
-     - 148.44
-     - 143.16
-     - 132.68
-     - 153.65
+     - 119.46
+     - 147.99
+     - 142.81
+     - 132.49
+     - 153.14
    * - ``hclk``
      - SS
-     - 55.35
-     - 59.71
-     - 69.2
-     - 63.46
-     - 74.95
+     - 55.37
+     - 59.73
+     - 69.21
+     - 63.47
+     - 74.92
    * - ``hclk``
      - FF
      - 35.53
-     - 38.83
-     - 42.76
-     - 39.44
-     - 46.12
+     - 38.84
+     - 42.77
+     - 39.51
+     - 45.98
 
 Changes since release 1.3
 -------------------------
