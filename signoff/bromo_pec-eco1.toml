@@ -5,11 +5,6 @@ name = "bromo_pec-eco1"
 # patched copies of the RTL and the bench that make eco1-src writes
 design = "eco/eco1/design.json"
 
-# the ECO's synthesis builds the multipliers anew, so equiv proves the
-# released layout's multipliers against other structures, and 21 of them
-# were left undecided within the default time
-patience = 3
-
 [files]
 synth = "build/eco1/synth/bromo_pec.v"
 def = "build/eco1/flow/final.def"
