@@ -71,3 +71,21 @@ bromo_pec-drill,setup_slack_ns,0.067067
 bromo_pec-drill,synth_cells,54339
 bromo_pec-drill,timed_endpoints,63019
 bromo_pec-drill,wire_length_um,373421
+bromo_pec-eco1,bench_band_cycles,1056
+bromo_pec-eco1,bench_band_cycles_frame_seam,1056
+bromo_pec-eco1,bench_band_cycles_in_frame,1040
+bromo_pec-eco1,bench_stream_end_ns,176075
+bromo_pec-eco1,bench_stream_start_ns,163986
+bromo_pec-eco1,cell_area_um2,9803.05
+bromo_pec-eco1,core_area_um2,30315.2
+bromo_pec-eco1,die_area_um2,30430.9
+bromo_pec-eco1,excepted_endpoints,1260
+bromo_pec-eco1,exceptions,13
+bromo_pec-eco1,hold_slack_ns,0.007112
+bromo_pec-eco1,max_delays_ns,1
+bromo_pec-eco1,period_ns,1
+bromo_pec-eco1,power_mw,87.113
+bromo_pec-eco1,setup_slack_ns,0.073077
+bromo_pec-eco1,synth_cells,54652
+bromo_pec-eco1,timed_endpoints,63185
+bromo_pec-eco1,wire_length_um,394067
