@@ -928,6 +928,73 @@ clock table of its own for the chip's port constraints:
      - 39.51
      - 45.98
 
+What the change touched
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change added 485 cells (32 scan flip-flops, one clock gate, the
+signature's and the read path's gates, 46 buffers where released nets
+that cross the block on M7 give the new logic its inputs, and 39 buffers
+from the repair of the new nets) and removed 7 gates of the released read
+path. No released cell moved or changed its size. The new cells took free
+sites, mostly beside the output register and along the read path to the
+register block, and the fillers were placed again around them. About
+1,100 nets were routed again on M2 to M6 with every other net held,
+among them about 220 whose M2 wire lay over a new cell's pins.
+
+For a chip that takes the ECO level in place of the 1.0 GHz block:
+
+- The masks that change are the base layers (diffusion to contacts, for
+  the new cells and the fill around them) and M1 to M6 with V1 to V5. V6,
+  M7, V7, M8, V8 and M9 are those of the 1.0 GHz block, the reserved M7
+  tracks among them.
+- The LEF abstract equals the 1.0 GHz block's in size, pins and
+  obstructions, and the pins are those of the pin file.
+- The Liberty views keep every port group within 4 ps of the block, but
+  the clock table above replaces the 1.0 GHz block's for the chip's port
+  constraints, because the new sinks and wires moved the tree's arrivals
+  by up to 2.4 ps on the mean.
+- The netlist and SPEF hold the new cells and nets, and the scan chain
+  order gains the 32 signature flip-flops in chain 5, between
+  ``m_axis_tdata[19]`` and ``m_axis_tdata[14]`` (1,554 flip-flops there,
+  1,521 to 1,522 in the other ``clk`` chains).
+- The spares are the 1.0 GHz block's, none used, and their inventory is
+  the same.
+
+Power and the drop on the stream window at TT, from the level's sign-off
+run r35 and the 1.0 GHz block's of release 1.3 (r26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz block
+     - ECO 1
+   * - Power
+     - 86.8 mW
+     - 87.1 mW
+   * - Clock and leakage
+     - 5.34 and 1.03 mW
+     - 5.40 and 1.03 mW
+   * - Block's static drop, VDD and VSS
+     - 1.88% and 1.07%
+     - 1.88% and 1.07%
+   * - Chip grid's share, VDD and VSS
+     - 1.12% (7.9 mV) and 1.93% (13.5 mV)
+     - 1.12% (7.9 mV) and 1.93% (13.5 mV)
+
+The signature's registers switch on every accepted beat, and the
+workload's beats carry few toggles, so the figures are a low bound like
+the block's.
+
+Changes since release 1.4
+-------------------------
+
+Release 1.5 adds the level ``bromo_pec-eco1`` (see Functional ECO 1, the
+output signature). For a chip that keeps the 1.0 GHz block, the 1.1 GHz
+grade or the compact derivative, nothing in their layouts, views or
+figures changes: the three routed DEFs are byte for byte release 1.4's.
+The hand-off gains the folder ``build/handoff/eco1``.
+
 Changes since release 1.3
 -------------------------
 
