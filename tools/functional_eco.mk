@@ -26,7 +26,7 @@ $(ECO1_CHANGE)/start.v $(ECO1_CHANGE)/frozen_nets.txt &: $(ECO1_CHANGE)/start.sh
 # registers whose next state differs, by the equivalence checker's
 # comparison of the two syntheses register by register. it ends with exit
 # 2, since the new registers have no partner, and its report must then
-# name the differing points and leave none undecided.
+# name the differing points and leave none undecided (scripts/eco_differing.py).
 $(ECO1_CHANGE)/compare.sha256: FORCE
 	$(call content_stamp,$(ECO1_DIR)/synth/bromo_pec.v $(ECO1_RELEASED_SYNTH),eqcheck --version)
 
@@ -41,12 +41,34 @@ $(ECO1_CHANGE)/compare.json: $(ECO1_CHANGE)/compare.sha256
 	if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "the comparison of the syntheses ended with exit $$status" >&2; exit 1; fi
 	@cp $(ECO1_CHANGE)/compare/report.json $@
 
+# the differing registers are committed in eco/eco1/differing.txt, since
+# the comparison can leave points undecided on a loaded machine, and the
+# layout must rebuild the same. make eco1-differing writes the list from a
+# new comparison and fails if it differs from the committed one.
+ECO1_DIFFERING := eco/eco1/differing.txt
+
+.PHONY: eco1-differing eco1-differing-fault eco1-differing-write
+eco1-differing: $(ECO1_CHANGE)/compare.json
+	$(PYTHON_EXE) scripts/eco_differing.py $(ECO1_CHANGE)/compare.json --out $(ECO1_CHANGE)/differing.txt
+	@cmp $(ECO1_CHANGE)/differing.txt $(ECO1_DIFFERING) && echo "$(ECO1_DIFFERING) is the list that the comparison gives"
+
+eco1-differing-fault: $(ECO1_CHANGE)/compare.json
+	@mkdir -p $(ECO1_CHANGE)/fault
+	@grep -v 'hresp_q' $(ECO1_DIFFERING) > $(ECO1_CHANGE)/fault/differing.txt
+	$(PYTHON_EXE) scripts/eco_differing.py $(ECO1_CHANGE)/compare.json --out $(ECO1_CHANGE)/differing.txt
+	@if cmp -s $(ECO1_CHANGE)/differing.txt $(ECO1_CHANGE)/fault/differing.txt; then \
+	    echo "eco1-differing-fault: a list without u_regs.hresp_q compared equal" >&2; exit 1; fi
+	@echo "eco1-differing-fault: a list without u_regs.hresp_q differs from the comparison, as it must"
+
+eco1-differing-write: $(ECO1_CHANGE)/compare.json
+	$(PYTHON_EXE) scripts/eco_differing.py $(ECO1_CHANGE)/compare.json --out $(ECO1_DIFFERING)
+
 # the change, as the released netlist with the new cones in place
 $(ECO1_CHANGE)/changed.v $(ECO1_CHANGE)/scan_chains.txt $(ECO1_CHANGE)/kept.txt $(ECO1_CHANGE)/change.rpt &: \
-        $(ECO1_CHANGE)/start.v $(ECO1_CHANGE)/frozen_nets.txt $(ECO1_CHANGE)/compare.json \
+        $(ECO1_CHANGE)/start.v $(ECO1_CHANGE)/frozen_nets.txt $(ECO1_DIFFERING) \
         $(ECO1_DIR)/synth/bromo_pec.v $(ECO1_START)/scan_chains.txt scripts/eco_change.py flow/settings.tcl $(ECO1_SETTINGS)
 	$(call run_logged,$(PYTHON_EXE) scripts/eco_change.py --layout $(ECO1_CHANGE)/start.v --golden $(ECO1_DIR)/synth/bromo_pec.v \
-	    --report $(ECO1_CHANGE)/compare.json --keep-nets $(ECO1_CHANGE)/frozen_nets.txt --kept $(ECO1_CHANGE)/kept.txt --chains $(ECO1_START)/scan_chains.txt --lef $(ECO1_LEFS) \
+	    --differing $(ECO1_DIFFERING) --keep-nets $(ECO1_CHANGE)/frozen_nets.txt --kept $(ECO1_CHANGE)/kept.txt --chains $(ECO1_START)/scan_chains.txt --lef $(ECO1_LEFS) \
 	    --scan-twin "$(call eco1_setting,scan_twin,flow/settings.tcl)" \
 	    --clock-beside $(call eco1_setting,eco_anchor,$(ECO1_SETTINGS)) \
 	    --stitch-beside $(call eco1_setting,eco_stitch_beside,$(ECO1_SETTINGS)) \
