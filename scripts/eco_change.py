@@ -2,8 +2,8 @@
 """Derive a functional change of a routed block from a synthesis of the
 changed RTL, and write the block's netlist with the change made.
 
-The registers to change are those whose next state the equivalence report
-names as different, those whose fan-in reaches a register that the layout
+The registers to change are those whose next state the equivalence
+checker's comparison of the two syntheses names as different, those whose fan-in reaches a register that the layout
 does not have, and the new registers and clock gates. Each one takes its
 fan-in cone from the new netlist, cut at registers, clock gates, SRAMs and
 ports, which the layout has under the same names. Gates of the layout that
@@ -14,7 +14,6 @@ into the chains beside the registers named by --stitch-beside.
 import argparse
 import collections
 import glob
-import json
 import os
 import re
 import sys
@@ -111,7 +110,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--layout', required=True, help="the routed block's netlist")
     parser.add_argument('--golden', required=True, help='synthesis of the changed RTL')
-    parser.add_argument('--report', required=True, help="the equivalence checker's report of golden against layout")
+    parser.add_argument('--differing', required=True, help='registers whose next state differs, one a line')
     parser.add_argument('--chains', required=True, help="the routed block's scan chains")
     parser.add_argument('--keep-nets', required=True, help='nets whose wiring on the frozen layers must stay')
     parser.add_argument('--kept', required=True, help='written: gates that drive nothing and are kept')
@@ -137,15 +136,13 @@ def main():
         lines.append(line)
 
     # registers to change
-    report = json.load(open(args.report))
-    diagnosis = report.get('diagnosis') or {}
-    if diagnosis.get('undecided'):
-        sys.exit('eco_change: the equivalence report leaves points undecided')
     differing = set()
-    for point in diagnosis.get('failing', []):
-        name, _, kind = point['golden'].rpartition(':')
-        if kind != 'data' or name not in layout.cells:
-            sys.exit(f"eco_change: a differing point that is no register's data input: {point['golden']}")
+    for line in open(args.differing):
+        name = line.strip()
+        if not name or name.startswith('#'):
+            continue
+        if name not in layout.cells or name not in golden.cells:
+            sys.exit(f'eco_change: differing register {name} is not in both netlists')
         differing.add(name)
     new_registers = [name for name in golden.cells if golden.sequential(name) and name not in layout.cells]
     for name in layout.cells:
@@ -193,7 +190,7 @@ def main():
     changed = sorted({name for name, _, _ in endpoints if name not in new_registers})
     say(f'registers with another next state: {len(changed)}')
     for name in changed:
-        say(f'  {name}' + (' (differs in the equivalence report)' if name in differing else ' (reads a new register)'))
+        say(f'  {name}' + (' (differs between the syntheses)' if name in differing else ' (reads a new register)'))
     say(f'new registers and clock gates: {len(new_registers)}')
     for name in new_registers:
         say(f'  {name} ({golden.cells[name][0]})')

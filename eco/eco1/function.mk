@@ -147,6 +147,6 @@ signoff-eco1:
 	@status=0; \
 	signoff run $(ECO1_CONFIG) > build/signoff/bromo_pec-eco1_run.log 2>&1 || status=1; \
 	tail -3 build/signoff/bromo_pec-eco1_run.log; \
-	$(MAKE) --no-print-directory -k eco1-routed-checks eco1-layout-compare eco1-layout-compare-fault check-eco1-frozen \
+	$(MAKE) --no-print-directory -k eco1-differing eco1-differing-fault eco1-routed-checks eco1-layout-compare eco1-layout-compare-fault check-eco1-frozen \
 	    check-eco1-frozen-fault eco1-equivalence eco1-equivalence-fault eco1-bench-fault eco1-locked-bench || status=1; \
 	exit $$status
