@@ -247,7 +247,7 @@ doc/images/layout_%.png: build/%/flow/final.def scripts/readme_picture.py flow/s
 
 .PHONY: picture readme-picture
 picture: $(FLOW_DIR)/reports/layout.png
-readme-picture: doc/images/layout.png doc/images/layout_1100.png doc/images/layout_compact.png
+readme-picture: doc/images/layout.png doc/images/layout_1100.png doc/images/layout_compact.png doc/images/layout_eco1.png
 
 # the drill: a copy of the RTL with a seeded bug is built through the same
 # flow, the sign-off bench is seen to fail on it, and the routed block is
