@@ -17,8 +17,12 @@ two new addresses), 16 points rest on the new registers (the data inputs
 of ``u_regs.rdata_c_q[15:0]``), and the 32 bits of the signature and its
 clock gate are new. A comparison with the released layout's netlist
 instead left 37 points undecided, and one comparison of the two syntheses
-on a loaded machine left 38, so the derivation takes the two syntheses
-and stops when any point is undecided.
+on a loaded machine left 38, so the derivation takes the two syntheses.
+A fresh clone's comparison beside a release run later left points
+undecided and named no differing register, so the list of the two is
+committed (``eco/eco1/differing.txt``, written by
+``scripts/eco_differing.py``), the change is derived from it, and ``make
+eco1-differing`` checks it against a new comparison.
 
 .. code-block:: text
 

@@ -338,6 +338,39 @@ involves a macro is an estimate.
      -
      -
 
+   * - :doc:`r35_eco1`
+     - 6059633
+     - Functional ECO 1 on the routed 1.0 GHz block, record; SIGNOFF OPEN
+       (equivalence open as a tool item)
+     - +73.1
+     - 0
+     - +7.1 (FF)
+     - 0 (detailed route of the changed nets)
+     - 0
+     - 59,357 (485 added, 7 removed)
+     - 30,431 (die)
+   * - :doc:`r36_release`
+     - 4899ee7
+     - Release 1.5: release bars on all four configurations, the ECO
+       rebuilt in a fresh clone
+     - +73.1 (ECO), +58.6 (derivative), +68.8 (grade), +75.6
+     - 0
+     - +7.1 (FF, ECO), +8.8 (derivative), +8.1 (grade), +9.1
+     - 
+     - 0
+     - 59,357 (ECO), 58,226, 60,585, 58,879
+     - 30,431 (die), 25,135 (derivative)
+   * - :doc:`r37_ci`
+     - 6059633
+     - CI of release 1.5, 21 passed, 0 failed in 988 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,
 :doc:`r17_hold_cause`.
