@@ -86,6 +86,9 @@ ECO level's own checks then ran in the clone:
 What was not run, for want of time: ``make signoff``, ``make
 signoff-1100``, ``make signoff-compact`` and the sign-off command's run
 of ``make signoff-eco1`` in the fresh clone, and ``make handoff`` there.
+``make signoff-eco1`` itself did not run as one command anywhere: its
+parts (``make eco1``, the sign-off run and the own checks with their fault
+runs) ran one by one, as above and in run r35.
 ``make handoff`` ran in the main checkout and wrote
 ``build/handoff/1000``, ``build/handoff/1100``, ``build/handoff/compact``
 and ``build/handoff/eco1``; the ECO level's manifest names the level, the
