@@ -31,3 +31,7 @@ RTL and bench) is the longest of them and ended about eight minutes before
 the main chain. The lock check is not applicable in the clone, which has
 no lock beside it. With the ECO's steps CI took 988 s against 851 to 904 s
 before (run r34), beside a sign-off run in both cases.
+
+After the release records, ``.ci/run`` ran again the same way in a fresh
+clone of commit b4dbbc8, alone on the machine: 21 passed, 0 failed, exit
+0 in 770 s.
