@@ -60,10 +60,17 @@ set ahb_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}]
 set_output_delay {*}$hclk_edge -max 1000 $ahb_out
 set_output_delay {*}$hclk_edge -min 0 $ahb_out
 
-# the AHB system releases hresetn on an hclk edge, and the fabric domain uses
-# it directly as a synchronous reset, so it is timed as an hclk input.
-set_input_delay {*}$hclk_edge -max 900 [get_ports hresetn]
-set_input_delay {*}$hclk_edge -min 0 [get_ports hresetn]
+# hresetn may fall at any time, and its fall enters the fabric side only
+# through a two-flop synchronizer, so it is an asynchronous input as rst_n is:
+# an input delay of 0 and the crossing bound below in place of a budget. its
+# rise, which the AHB system makes on an hclk edge and at the pin within 900 ps
+# of it, also ends the fabric reset directly. within the bound it reaches
+# every fabric register by 900 ps + one compute period (1900 ps, or 1809 ps in
+# the 1.1 GHz grade) after the releasing edge, before the next edge at 2000 ps,
+# so an access in the first cycle after the release is taken. the hold check
+# stays, so that a rise at the releasing edge is not seen at that edge.
+set_input_delay {*}$hclk_edge 0 [get_ports hresetn]
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_ports hresetn]
 
 # rst_n is asynchronous and enters only a two-flop synchronizer. it gets an
 # input delay so that the synchronizer is a timed endpoint, and the bound and
@@ -73,8 +80,9 @@ set_max_delay $::crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan
-# the scan ports are timed here at a fifth of each period, so that placement
-# and repair see the shift paths. the shift mode holds them to its own budgets.
+# the scan ports are timed here at 200 ps on clk and 400 ps on hclk, so that
+# placement and repair see the shift paths. the shift mode holds them to its
+# own budgets.
 set_input_delay {*}$clk_edge -max 200 [get_ports scan_en]
 set_input_delay {*}$clk_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$clk_edge -max 200 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]

@@ -78,8 +78,12 @@ set_output_delay {*}$hclk_edge -max 1000 $ahb_out
 set_output_delay {*}$hclk_edge -min 0 $ahb_out
 
 # resets
-set_input_delay {*}$hclk_edge -max 900 [get_ports hresetn]
-set_input_delay {*}$hclk_edge -min 0 [get_ports hresetn]
+# hresetn is asynchronous as in the func mode: its fall enters the fabric side
+# only through a two-flop synchronizer, and its rise, made on an hclk edge,
+# ends the fabric reset within the bound. the hold check stays, so that a
+# rise at the releasing edge is not seen at that edge.
+set_input_delay {*}$hclk_edge 0 [get_ports hresetn]
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_ports hresetn]
 
 # rst_n is asynchronous and enters only a two-flop synchronizer. it gets an
 # input delay so that the synchronizer is a timed endpoint, and the bound and

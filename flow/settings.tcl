@@ -11,8 +11,9 @@ set site asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # floorplan
-# the outline was computed from the netlist at RTL freeze (51,814 cells,
-# 14,619 um2 with the SRAMs, at 53% and 1.5:1) and is held from then on
+# the outline was computed from the netlist at the second RTL freeze (9,103
+# um2 of cells at their scan twins and 7,032 um2 of SRAMs, at 53% and 1.5:1)
+# and is held from then on
 set frozen_outline {214.272 142.020}
 set target_utilization 0.53
 set utilization_tolerance 0.01

@@ -74,15 +74,41 @@ module regs #(
   logic [3:0] compute_hold_count_q;
   logic       compute_hold_q;
 
+  // hresetn may fall at any time, so its fall enters the fabric side only
+  // through a two-flop synchronizer (hresetn_h). Its rise comes on an hclk
+  // edge, and the pin ends the fabric reset at once, so that an access in the
+  // first cycle after the release is taken. The pin counts only while
+  // release_armed_q is set, from the cycle after the synchronized copy has
+  // put the fabric side into reset until that copy shows the release;
+  // otherwise the synchronized copy alone decides. A fall that the copy has
+  // not yet shown therefore changes no fabric register, and the fabric side
+  // is in reset only on edges at which every one of its registers sees it.
+  logic hresetn_h;
+  logic release_armed_q;
+  logic fabric_in_reset_h;
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_hresetn_sync (
+    .clk   (hclk),
+    .reset (1'b0),
+    .d     (hresetn),
+    .q     (hresetn_h)
+  );
+
+  assign fabric_in_reset_h = ~hresetn_h & ~(hresetn & release_armed_q);
+
   always_ff @(posedge hclk) begin
-    if (~hresetn) begin
+    release_armed_q <= ~hresetn_h & (release_armed_q | fabric_in_reset_h);
+  end
+
+  always_ff @(posedge hclk) begin
+    if (fabric_in_reset_h) begin
       fabric_hold_q <= '1;
     end else begin
       fabric_hold_q <= {fabric_hold_q[1:0], 1'b0};
     end
   end
 
-  assign fabric_reset_h = ~hresetn | fabric_hold_q[2];
+  assign fabric_reset_h = fabric_in_reset_h | fabric_hold_q[2];
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
@@ -256,15 +282,16 @@ module regs #(
   assign irq_clear = (ahb_state_q == FABRIC_WRITE) & (address_q[1:0] == 2'd1)
                      ? ahb_hwdata[EVENTS-1:0] : '0;
 
-  assign raise_request = hresetn & (ahb_state_q == COMPUTE_FREE) & ~compute_reset_h & ~ack_h;
+  // the request logic takes the synchronized copy only: the fabric side is in
+  // reset only while it is low, and no request rises while it is low
+  assign raise_request = hresetn_h & (ahb_state_q == COMPUTE_FREE) & ~compute_reset_h & ~ack_h;
 
   always_ff @(posedge hclk) begin
-    if (~hresetn) begin
+    if (fabric_in_reset_h) begin
       ahb_state_q <= IDLE;
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
       hrdata_q <= '0;
-      request_h_q <= 1'b0;
       irq_status_q <= '0;
       irq_enable_q <= '0;
       event_seen_h_q <= '0;
@@ -289,7 +316,6 @@ module regs #(
             hresp_q <= 1'b1;
           end else if (raise_request) begin
             ahb_state_q <= COMPUTE_WAIT;
-            request_h_q <= 1'b1;
           end
         end
 
@@ -298,9 +324,7 @@ module regs #(
           if (compute_reset_h) begin
             ahb_state_q <= ERROR_FIRST;
             hresp_q <= 1'b1;
-            request_h_q <= 1'b0;
           end else if (ack_h) begin
-            request_h_q <= 1'b0;
             if (err_c_q) begin
               ahb_state_q <= ERROR_FIRST;
               hresp_q <= 1'b1;
@@ -321,10 +345,6 @@ module regs #(
         end
       endcase
 
-      if (compute_reset_h) begin
-        request_h_q <= 1'b0;
-      end
-
       if ((ahb_state_q == FABRIC_WRITE) & (address_q[1:0] == 2'd2)) begin
         irq_enable_q <= ahb_hwdata[EVENTS-1:0];
       end
@@ -332,6 +352,19 @@ module regs #(
       event_seen_h_q <= event_sync_h;
       irq_status_q <= (irq_status_q & ~irq_clear) | (event_sync_h ^ event_seen_h_q);
       irq_q <= |(irq_status_q & irq_enable_q);
+    end
+  end
+
+  // the request rises with raise_request and falls on the acknowledge, on a
+  // compute reset, and while the synchronized hresetn is low. It is 0 whenever
+  // the fabric side leaves reset, so the raw pin has no term here.
+  always_ff @(posedge hclk) begin
+    if (~hresetn_h | compute_reset_h) begin
+      request_h_q <= 1'b0;
+    end else if (raise_request) begin
+      request_h_q <= 1'b1;
+    end else if ((ahb_state_q == COMPUTE_WAIT) & ack_h) begin
+      request_h_q <= 1'b0;
     end
   end
 
@@ -350,10 +383,13 @@ module regs #(
     end
   end
 
-  assign ahb_hreadyout = hreadyout_q;
-  assign ahb_hresp = hresp_q;
+  // while the pin is low the bus sees hreadyout 1, OKAY and no interrupt at
+  // once, as AHB-Lite asks of a slave in reset, although the registers behind
+  // them reset only when the synchronized copy arrives
+  assign ahb_hreadyout = hreadyout_q | ~hresetn;
+  assign ahb_hresp = hresp_q & hresetn;
   assign ahb_hrdata = hrdata_q;
-  assign irq = irq_q;
+  assign irq = irq_q & hresetn;
 
   // compute side of the handshake
 
