@@ -8,6 +8,17 @@ CDC_RTL = $(filter-out rtl/sync_2ff.sv,$(CDC_RTL_LISTED))
 CDC_CELLS := $(CDC_DIR)/cells/ICGx2_ASAP7_75t_L.v
 CDC_SOURCES = tests/cdc/sync_2ff_jitter.sv tests/cdc/cdc_stress_tb.sv $(wildcard tb/macros/*.sv) $(CDC_CELLS)
 CDC_VERILATOR_FLAGS := --binary --timing -Wno-fatal --build-jobs $(CDC_THREADS)
+CDC_PYTHON ?= python3
+
+# the stress test's register block is a copy in which each group of fabric registers reads hresetn
+# through its own delay, written by tests/cdc/split_hresetn.py
+CDC_SPLIT := tests/cdc/split_hresetn.py
+CDC_STRESS_RTL = $(patsubst rtl/regs.sv,$(CDC_DIR)/work/regs.sv,$(CDC_RTL))
+
+$(CDC_DIR)/work/regs.sv: rtl/regs.sv $(CDC_SPLIT)
+	@mkdir -p $(dir $@)
+	@test -n "$(filter rtl/regs.sv,$(CDC_RTL))" || { echo "rtl/files.f does not list rtl/regs.sv" >&2; exit 1; }
+	$(CDC_PYTHON) $(CDC_SPLIT) rtl/regs.sv $@
 
 # the whole RTL from before the reset handshake was reworked, since the units' ports have
 # moved since then
@@ -15,22 +26,30 @@ CDC_FAULT_REV ?= 5163020
 CDC_FAULT_FILES ?= $(CDC_RTL)
 CDC_FAULT_COPIES = $(addprefix $(CDC_DIR)/fault/,$(notdir $(CDC_FAULT_FILES)))
 CDC_FAULT_RTL = $(foreach file,$(CDC_RTL),$(if $(filter $(file),$(CDC_FAULT_FILES)),$(CDC_DIR)/fault/$(notdir $(file)),$(file)))
+CDC_FAULT_STRESS_RTL = $(patsubst $(CDC_DIR)/fault/regs.sv,$(CDC_DIR)/fault/split/regs.sv,$(patsubst rtl/regs.sv,$(CDC_DIR)/fault/split/regs.sv,$(CDC_FAULT_RTL)))
+# the register block of 5163020 performs the access from the registers of the address phase
+CDC_FAULT_DEFINES ?= +define+PERFORMED_ADDRESS=address_q +define+PERFORMED_WRITE=write_q +define+PERFORMED_WDATA=wdata_q
 
-.PHONY: cdc-stress cdc-stress-fault cdc-fault-sources
+# the register block from before hresetn's fall was synchronized, with the rest of the current RTL
+CDC_HRESETN_FAULT_REV ?= edd7e8b
+CDC_HRESETN_DIR := $(CDC_DIR)/hresetn_fault
+CDC_HRESETN_RTL = $(patsubst rtl/regs.sv,$(CDC_HRESETN_DIR)/split/regs.sv,$(CDC_RTL))
+
+.PHONY: cdc-stress cdc-stress-fault cdc-fault-sources cdc-hresetn-fault cdc-hresetn-fault-source
 
 # the clock gate model comes from the simulator include's own rule, built in this folder
 $(CDC_CELLS): tools/sim.mk
 	$(MAKE) --no-print-directory -f tools/sim.mk SIM_DIR=$(CDC_DIR) FLOW_HOME=$(FLOW_HOME) $@
 
-# $(1) is the build folder, $(2) the RTL files
+# $(1) is the build folder, $(2) the RTL files, $(3) the defines
 define cdc_build
 	@mkdir -p $(1)
-	verilator $(CDC_VERILATOR_FLAGS) --top-module cdc_stress_tb -Mdir $(1) -o cdc_stress_tb \
+	verilator $(CDC_VERILATOR_FLAGS) $(3) --top-module cdc_stress_tb -Mdir $(1) -o cdc_stress_tb \
 	  $(CDC_SOURCES) $(2) > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 endef
 
-$(CDC_DIR)/work/cdc_stress_tb: $(CDC_SOURCES) $(CDC_RTL) rtl/files.f tools/cdc.mk
-	$(call cdc_build,$(CDC_DIR)/work,$(CDC_RTL))
+$(CDC_DIR)/work/cdc_stress_tb: $(CDC_SOURCES) $(CDC_STRESS_RTL) rtl/files.f tools/cdc.mk
+	$(call cdc_build,$(CDC_DIR)/work,$(CDC_STRESS_RTL))
 
 # a copy changes only when the revision's file differs from it, so that the build is not redone every time
 cdc-fault-sources:
@@ -44,8 +63,28 @@ cdc-fault-sources:
 
 $(CDC_FAULT_COPIES): cdc-fault-sources
 
-$(CDC_DIR)/fault/cdc_stress_tb: $(CDC_SOURCES) $(CDC_FAULT_COPIES) $(CDC_RTL) rtl/files.f tools/cdc.mk
-	$(call cdc_build,$(CDC_DIR)/fault,$(CDC_FAULT_RTL))
+$(CDC_DIR)/fault/split/regs.sv: $(CDC_FAULT_COPIES) rtl/regs.sv $(CDC_SPLIT)
+	@mkdir -p $(dir $@)
+	$(CDC_PYTHON) $(CDC_SPLIT) $(if $(filter rtl/regs.sv,$(CDC_FAULT_FILES)),$(CDC_DIR)/fault/regs.sv,rtl/regs.sv) $@ \
+	  --name "rtl/regs.sv$(if $(filter rtl/regs.sv,$(CDC_FAULT_FILES)), of $(CDC_FAULT_REV))"
+
+$(CDC_DIR)/fault/cdc_stress_tb: $(CDC_SOURCES) $(CDC_FAULT_STRESS_RTL) $(CDC_RTL) rtl/files.f tools/cdc.mk
+	$(call cdc_build,$(CDC_DIR)/fault,$(CDC_FAULT_STRESS_RTL),$(CDC_FAULT_DEFINES))
+
+cdc-hresetn-fault-source:
+	@mkdir -p $(CDC_HRESETN_DIR)
+	@git show $(CDC_HRESETN_FAULT_REV):rtl/regs.sv > $(CDC_HRESETN_DIR)/regs.sv.new || exit 1; \
+	cmp -s $(CDC_HRESETN_DIR)/regs.sv.new $(CDC_HRESETN_DIR)/regs.sv || cp $(CDC_HRESETN_DIR)/regs.sv.new $(CDC_HRESETN_DIR)/regs.sv; \
+	rm -f $(CDC_HRESETN_DIR)/regs.sv.new
+
+$(CDC_HRESETN_DIR)/regs.sv: cdc-hresetn-fault-source
+
+$(CDC_HRESETN_DIR)/split/regs.sv: $(CDC_HRESETN_DIR)/regs.sv $(CDC_SPLIT)
+	@mkdir -p $(dir $@)
+	$(CDC_PYTHON) $(CDC_SPLIT) $< $@ --name "rtl/regs.sv of $(CDC_HRESETN_FAULT_REV)"
+
+$(CDC_HRESETN_DIR)/cdc_stress_tb: $(CDC_SOURCES) $(CDC_HRESETN_RTL) rtl/files.f tools/cdc.mk
+	$(call cdc_build,$(CDC_HRESETN_DIR),$(CDC_HRESETN_RTL))
 
 # every seed runs on its own, CDC_THREADS at a time; a seed passes when its last line is CDC PASS,
 # and lines starting "- " are the simulator's
@@ -68,6 +107,9 @@ define cdc_run
 	  if grep -q ': PASS' $(1)/runs/seed_$$seed.result 2>/dev/null; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); grep -E '^FAIL' $(1)/runs/seed_$$seed.log | head -3 | sed 's/^/  /'; fi; \
 	done; \
+	cat $(1)/runs/seed_*.log | awk '/^hresetn between edges:/ { episodes += $$4; split_views += $$6; split_used += $$11 } \
+	  END { printf "hresetn falls between edges: %d episodes, %d with the groups split at an edge, %d of them among the groups that read the pin\n", \
+	        episodes, split_views, split_used }'; \
 	echo "cdc: $$passed passed, $$failed failed"
 endef
 
@@ -83,6 +125,22 @@ cdc-stress-fault: $(CDC_DIR)/fault/cdc_stress_tb
 	@if grep -q 'cdc: [0-9]* passed, 0 failed' $(CDC_DIR)/fault/summary.txt; then \
 	  echo "cdc stress test passed the register block of $(CDC_FAULT_REV), which it must fail" >&2; exit 1; \
 	else echo "cdc stress test failed on the register block of $(CDC_FAULT_REV), as it must"; fi
+
+# the register block of CDC_HRESETN_FAULT_REV takes hresetn's fall unsynchronized, so a fall close
+# before an edge makes the compute side perform a mix of two accesses. the run must fail, and on the
+# check of performed accesses, not only on another one
+cdc-hresetn-fault: $(CDC_HRESETN_DIR)/cdc_stress_tb
+	@$(call cdc_run,$(CDC_HRESETN_DIR)) > $(CDC_HRESETN_DIR)/summary.txt
+	@cat $(CDC_HRESETN_DIR)/summary.txt
+	@seeds=$$(grep -l '^property performed_as_issued: FAIL' $(CDC_HRESETN_DIR)/runs/seed_*.log 2>/dev/null | wc -l); \
+	if grep -q 'cdc: [0-9]* passed, 0 failed' $(CDC_HRESETN_DIR)/summary.txt; then \
+	  echo "cdc stress test passed the register block of $(CDC_HRESETN_FAULT_REV), which it must fail" >&2; exit 1; \
+	elif [ $$seeds -eq 0 ]; then \
+	  echo "cdc stress test failed on the register block of $(CDC_HRESETN_FAULT_REV), but no seed failed performed_as_issued" >&2; exit 1; \
+	else \
+	  grep -h '^FAIL performed_as_issued' $(CDC_HRESETN_DIR)/runs/seed_*.log | head -2; \
+	  echo "cdc stress test failed on the register block of $(CDC_HRESETN_FAULT_REV), performed_as_issued in $$seeds of $(words $(CDC_SEEDS)) seeds, as it must"; \
+	fi
 
 # reset windows of both grades. each grade's clk period and its bounds R and P are read from its row of
 # the window table in the interface document, so that the statement and the test cannot drift apart
