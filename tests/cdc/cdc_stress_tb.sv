@@ -1,10 +1,28 @@
 `timescale 1ns / 1ps
 
+// the register block's copy of the access that the compute side performs
+`ifndef PERFORMED_ADDRESS
+`define PERFORMED_ADDRESS request_address_q
+`endif
+`ifndef PERFORMED_WRITE
+`define PERFORMED_WRITE request_write_q
+`endif
+`ifndef PERFORMED_WDATA
+`define PERFORMED_WDATA request_wdata_q
+`endif
+
 module cdc_stress_tb;
 
   localparam real CLK_NS = 1.0;
   localparam real RST_N_MINIMUM_NS = 3.0 * CLK_NS;
-  localparam int HRESETN_MINIMUM_CYCLES = 1;
+  // a low pulse of this many hclk periods always acts, and a shorter one acts in full or not at all
+  localparam int HRESETN_MINIMUM_CYCLES = 2;
+  localparam int HRESETN_HIGH_CYCLES = 3;
+  // falls placed close before an edge land within this of it, about the spread of the pin's fan-out
+  localparam real NEAR_EDGE_NS = 0.06;
+  // the bus stays idle this long after a pulse that may or may not act, since such a pulse may reset the
+  // fabric side after the rise
+  localparam int SETTLE_CYCLES = 24;
   // inputs change this long after the edge, so that no register behind a clock gate races with the bench
   localparam real DRIVE_NS = 0.1;
   localparam int WAIT_LIMIT = 32;
@@ -199,6 +217,8 @@ module cdc_stress_tb;
     outcome_t    outcome;
     int          waits;
     int          episode;
+    bit          presented_low;
+    int          performed;
   } access_t;
 
   access_t accesses[$];
@@ -219,6 +239,8 @@ module cdc_stress_tb;
     entry.outcome = PENDING;
     entry.waits = 0;
     entry.episode = episode_number;
+    entry.presented_low = 1'b0;
+    entry.performed = 0;
     accesses.push_back(entry);
     return accesses.size() - 1;
   endfunction
@@ -241,7 +263,7 @@ module cdc_stress_tb;
   endfunction
 
   // results
-  string property_names[$] = '{"performed_twice", "never_requested", "okay_write_performed",
+  string property_names[$] = '{"performed_as_issued", "performed_twice", "never_requested", "okay_write_performed",
                                 "error_write_no_effect", "read_value", "first_cycle", "wait_bound",
                                 "ahb_protocol", "response", "access_timing", "bench"};
   int failures[string];
@@ -265,7 +287,8 @@ module cdc_stress_tb;
       OKAY: outcome_name = "OKAY";
       ERROR: outcome_name = "ERROR";
       ABORTED: outcome_name = "aborted by hresetn";
-      DROPPED: outcome_name = "dropped, address phase in hresetn";
+      DROPPED: outcome_name = choose(entry.presented_low, "dropped, address phase still on the bus at the first edge after hresetn fell",
+                                     "dropped, address phase in hresetn");
       default: outcome_name = "pending";
     endcase
     return $sformatf("#%0d %s %s 0x%08h, address phase %.3f ns, end %.3f ns, %s%s", index,
@@ -309,10 +332,13 @@ module cdc_stress_tb;
   bit rst_n_first_request = 1'b0;
   event rst_n_first_driven;
   event hresetn_released;
+  int settle_left = 0;
+  real compute_data_phase_ns = -1.0;
 
   typedef struct {
     real fall_ns;
     real rise_ns;
+    bit  short_pulse;
   } pulse_t;
 
   pulse_t compute_pulses[$];
@@ -350,7 +376,11 @@ module cdc_stress_tb;
 
   // response signals as sampled before the edge
   task automatic check_protocol(logic ready, logic response);
-    if (previous_in_reset) begin
+    if (!hresetn) begin
+      if (!(ready && !response)) begin
+        fail("ahb_protocol", $sformatf("hreadyout %b hresp %b at %.3f ns while hresetn is low", ready, response, $realtime));
+      end
+    end else if (previous_in_reset) begin
       if (!(ready && !response)) begin
         fail("ahb_protocol", $sformatf("hreadyout %b hresp %b in the cycle after an edge with hresetn low", ready, response));
       end
@@ -383,8 +413,11 @@ module cdc_stress_tb;
     read_data = ahb_hrdata;
     now = $realtime;
     release_edge = 1'b0;
+    note_views();
 
-    if (monitor_armed) check_protocol(ready, response);
+    // after a pulse that may or may not act, the slave may still finish the access that the master abandoned
+    if (monitor_armed && settle_left == 0) check_protocol(ready, response);
+    if (settle_left > 0) settle_left--;
     monitor_armed = 1'b1;
     previous_ready = ready;
     previous_response = response;
@@ -393,6 +426,7 @@ module cdc_stress_tb;
     // transfers
     if (!hresetn) begin
       if (data_slot >= 0) finish_access(data_slot, ABORTED, now, '0);
+      if (address_slot >= 0 && ahb_hsel && ahb_htrans[1]) note_presented_low(address_slot);
       if (address_slot >= 0) finish_access(address_slot, DROPPED, now, '0);
       data_slot = -1;
       address_slot = -1;
@@ -406,9 +440,15 @@ module cdc_stress_tb;
         data_slot = address_slot;
         address_slot = -1;
         accesses[data_slot].address_ns = now;
+        if (registers[accesses[data_slot].register_index].side != SIDE_FABRIC) begin
+          note_issued(data_slot);
+          compute_data_phase_ns = now;
+        end
         if (accesses[data_slot].write) ahb_hwdata <= #(DRIVE_NS) accesses[data_slot].data;
         else ahb_hwdata <= #(DRIVE_NS) next_random();
       end
+      low_cycles = 0;
+    end else if (settle_left > 0) begin
       low_cycles = 0;
     end else begin
       if (data_slot >= 0) accesses[data_slot].waits++;
@@ -435,19 +475,20 @@ module cdc_stress_tb;
         hresetn <= #(DRIVE_NS) 1'b1;
         release_edge = 1'b1;
         if (fabric_pulses.size() > 0) fabric_pulses[$].rise_ns = now + DRIVE_NS;
+        if (fabric_pulses.size() > 0 && fabric_pulses[$].short_pulse) settle_left = SETTLE_CYCLES;
         ->hresetn_released;
       end
     end else if (hresetn_command > 0 && hresetn) begin
       hresetn <= #(DRIVE_NS) 1'b0;
       hresetn_left = hresetn_command;
       hresetn_command = 0;
-      fabric_pulses.push_back('{now + DRIVE_NS, 0.0});
+      fabric_pulses.push_back('{now + DRIVE_NS, 0.0, 1'b0});
     end
     next_high = release_edge || (hresetn && hresetn_left == 0);
 
     // next address phase
     pick = -1;
-    if (address_slot < 0 && next_high) begin
+    if (address_slot < 0 && next_high && settle_left == 0) begin
       if (release_edge && hresetn_first_access) begin
         hresetn_first_access = 1'b0;
         pick = random_access(0);
@@ -470,12 +511,195 @@ module cdc_stress_tb;
     if (address_slot < 0) drive_idle();
   end
 
+  // accesses that the compute side performs, each against the accesses issued on the bus. the block
+  // takes one at a time, so a performed access closes every older one
+  int issued[$];
+  int issued_open = 0;
+  int issued_at[longint];
+  int performed_count = 0;
+  int presented_low_count = 0;
+  int presented_low_writes = 0;
+
+  function automatic longint access_key(logic [13:0] address, logic write, logic [11:0] wdata);
+    return longint'({write, write ? wdata : 12'h0, address});
+  endfunction
+
+  function automatic string performed_text(logic [13:0] address, logic write, logic [11:0] wdata);
+    string name = register_at.exists(int'({address, 2'b00})) ? registers[register_at[int'({address, 2'b00})]].name : "an unmapped address";
+    if (write) return $sformatf("write of 0x%03h to %s (0x%04h)", wdata, name, {address, 2'b00});
+    return $sformatf("read of %s (0x%04h)", name, {address, 2'b00});
+  endfunction
+
+  function automatic void note_issued(int index);
+    access_t entry = accesses[index];
+    issued.push_back(index);
+    if (!entry.presented_low || !entry.write) begin
+      issued_at[access_key(registers[entry.register_index].address[15:2], entry.write, entry.data[11:0])] = issued.size() - 1;
+    end
+  endfunction
+
+  // an address phase still on the bus at the first edge after the fall may be taken, but the master,
+  // in reset, never drives its write data
+  function automatic void note_presented_low(int index);
+    accesses[index].presented_low = 1'b1;
+    accesses[index].address_ns = $realtime;
+    if (registers[accesses[index].register_index].side == SIDE_FABRIC) return;
+    presented_low_count++;
+    if (accesses[index].write) presented_low_writes++;
+    note_issued(index);
+  endfunction
+
+  function automatic void note_perform(logic [13:0] address, logic write, logic [11:0] wdata);
+    longint key = access_key(address, write, wdata);
+    string recent = "";
+    performed_count++;
+    for (int i = issued_open; i < issued.size(); i++) begin
+      access_t entry = accesses[issued[i]];
+      if (entry.presented_low && entry.write) continue;
+      if (access_key(registers[entry.register_index].address[15:2], entry.write, entry.data[11:0]) != key) continue;
+      accesses[issued[i]].performed++;
+      issued_open = i + 1;
+      return;
+    end
+    for (int i = issued.size() - 1; i >= 0 && i >= issued.size() - 3; i--) recent = {recent, "; ", describe(issued[i])};
+    for (int i = issued_open; i < issued.size(); i++) begin
+      access_t entry = accesses[issued[i]];
+      if (entry.presented_low && entry.write && write && registers[entry.register_index].address[15:2] == address) begin
+        fail("performed_as_issued", $sformatf("the compute side performed a %s at %.3f ns, the address of #%0d with data that the master never drove%s",
+                                              performed_text(address, write, wdata), $realtime, issued[i], recent));
+        accesses[issued[i]].performed++;
+        issued_open = i + 1;
+        return;
+      end
+    end
+    // a replay would be of a recent access, and an older one can share the address and the 12 data bits
+    if (issued_at.exists(key) && issued_at[key] >= issued.size() - 64) begin
+      fail("performed_twice", $sformatf("the compute side performed a %s at %.3f ns, again or after a later access: %s%s",
+                                        performed_text(address, write, wdata), $realtime, describe(issued[issued_at[key]]), recent));
+    end else begin
+      fail("performed_as_issued", $sformatf("the compute side performed a %s at %.3f ns, which no access issued%s",
+                                            performed_text(address, write, wdata), $realtime, recent));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (dut.u_regs.perform === 1'b1) begin
+      note_perform(dut.u_regs.`PERFORMED_ADDRESS, dut.u_regs.`PERFORMED_WRITE, dut.u_regs.`PERFORMED_WDATA);
+    end
+  end
+
+  // the arrival of hresetn at each group of fabric registers, as the register block's copy models it
+  int split_edges = 0;
+  int used_split_edges = 0;
+  bit episode_split = 1'b0;
+  bit episode_used_split = 1'b0;
+
+  function automatic void note_views();
+    logic [5:0] views = dut.u_regs.hresetn_views;
+    logic [5:0] used = dut.u_regs.hresetn_groups_used;
+    if (views != '0 && views != '1) begin
+      split_edges++;
+      episode_split = 1'b1;
+    end
+    if ((views & used) != '0 && (views & used) != used) begin
+      used_split_edges++;
+      episode_used_split = 1'b1;
+    end
+  endfunction
+
   // resets
   task automatic pulse_hresetn(int start_cycles, int width_cycles, bit first_access);
     repeat (start_cycles) @(negedge hclk);
     while (hresetn_left > 0 || !hresetn) @(negedge hclk);
     hresetn_first_access = first_access;
     hresetn_command = width_cycles;
+    @(hresetn_released);
+  endtask
+
+  // hresetn falls between two edges, aimed at the end of a compute-side access's first wait cycle, close
+  // before an edge, or anywhere in the cycle. width 0 gives a pulse below the minimum, 1 the shortest
+  // pulse of the minimum or more and 2 a longer one. the master is reset by the pin too and takes its
+  // transfer off the bus master_ns after the fall, or after its own drive from the last edge
+  typedef enum int {FALL_AIMED, FALL_NEAR_EDGE, FALL_ANYWHERE} fall_t;
+
+  int between_episodes = 0;
+  int between_split = 0;
+  int between_used_split = 0;
+  int between_placed[fall_t];
+  int between_width[3];
+
+  task automatic fall_hresetn(int start_cycles, fall_t placement, int width, bit first_access, real master_ns);
+    real edge_ns;
+    real offset_ns;
+    real fall_ns;
+    real idle_ns;
+    real next_edge_ns;
+    int edges;
+    bit aimed = 1'b0;
+
+    repeat (start_cycles) @(negedge hclk);
+    while (hresetn_left > 0 || !hresetn || hresetn_command > 0 || settle_left > 0) @(negedge hclk);
+    if (placement == FALL_AIMED) begin
+      for (int cycle = 0; cycle < 64 && !aimed; cycle++) begin
+        @(posedge hclk);
+        #0.001;
+        aimed = compute_data_phase_ns > $realtime - 0.002;
+      end
+      edge_ns = $realtime - 0.001;
+      if (!aimed) placement = FALL_NEAR_EDGE;
+    end else begin
+      @(posedge hclk);
+      edge_ns = $realtime;
+    end
+    next_edge_ns = edge_ns + hclk_ns;
+    if (placement == FALL_ANYWHERE) offset_ns = uniform(0.001, hclk_ns - 0.001);
+    else offset_ns = hclk_ns - uniform(0.001, NEAR_EDGE_NS);
+
+    // the low pulse runs from the fall to DRIVE_NS after its last low edge
+    if (width == 0) begin
+      edges = (offset_ns > DRIVE_NS && chance(50)) ? 2 : 1;
+      while (real'(edges) * hclk_ns + DRIVE_NS - offset_ns >= real'(HRESETN_MINIMUM_CYCLES) * hclk_ns) edges--;
+    end else begin
+      edges = 1;
+      while (real'(edges) * hclk_ns + DRIVE_NS - offset_ns < real'(HRESETN_MINIMUM_CYCLES) * hclk_ns) edges++;
+      if (width == 2) edges += 1 + below(27);
+    end
+
+    #(edge_ns + offset_ns - $realtime);
+    fall_ns = $realtime;
+    if (fabric_pulses.size() > 0 && fall_ns - fabric_pulses[$].rise_ns < real'(HRESETN_HIGH_CYCLES) * hclk_ns) begin
+      fail("bench", $sformatf("hresetn falls at %.3f ns, %.3f ns after it rose", fall_ns, fall_ns - fabric_pulses[$].rise_ns));
+    end
+    hresetn = 1'b0;
+    hresetn_left = edges;
+    hresetn_first_access = first_access && width != 0;
+    fabric_pulses.push_back('{fall_ns, 0.0, width == 0});
+    between_episodes++;
+    if (between_placed.exists(placement)) between_placed[placement]++;
+    else between_placed[placement] = 1;
+    between_width[width]++;
+
+    idle_ns = fall_ns + master_ns;
+    if (idle_ns < edge_ns + DRIVE_NS + 0.001) idle_ns = edge_ns + DRIVE_NS + 0.001;
+    if (idle_ns > next_edge_ns - 0.002 && idle_ns < next_edge_ns + 0.002) idle_ns = next_edge_ns + 0.002;
+    episode_scenario[episode_number] = {episode_scenario[episode_number],
+      $sformatf("; hresetn falls at %.3f ns, %.3f ns before an edge (%s), low at %0d edges%s, the master idle at %.3f ns",
+                fall_ns, next_edge_ns - fall_ns,
+                choose(placement == FALL_AIMED, "aimed at a compute access", choose(placement == FALL_NEAR_EDGE, "near an edge", "anywhere")),
+                edges, choose(width == 0, ", below the minimum", ""), idle_ns)};
+
+    fork
+      begin
+        #0.001;
+        if (!hresetn && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && irq === 1'b0)) begin
+          fail("ahb_protocol", $sformatf("hreadyout %b hresp %b irq %b 1 ps after hresetn fell", ahb_hreadyout, ahb_hresp, irq));
+        end
+      end
+      begin
+        #(idle_ns - fall_ns);
+        if (!hresetn) ahb_htrans = 2'b00;
+      end
+    join_none
     @(hresetn_released);
   endtask
 
@@ -493,7 +717,7 @@ module cdc_stress_tb;
     if (fall_first) begin
       rst_n = 1'b0;
       fall_ns = $realtime;
-      compute_pulses.push_back('{fall_ns, 0.0});
+      compute_pulses.push_back('{fall_ns, 0.0, 1'b0});
       if (!first_access) begin
         #(width_ns);
         rst_n = 1'b1;
@@ -504,7 +728,7 @@ module cdc_stress_tb;
     end
     hold_bus = 1'b1;
     @(negedge hclk);
-    while (!bus_idle() || !hresetn || hresetn_left > 0 || hresetn_command > 0) @(negedge hclk);
+    while (!bus_idle() || !hresetn || hresetn_left > 0 || hresetn_command > 0 || settle_left > 0) @(negedge hclk);
 
     // the access goes out after the edge that is cycles edges from here, and rst_n rises offset_ns later
     offset_ns = uniform(0.15, hclk_ns - 0.1);
@@ -525,7 +749,7 @@ module cdc_stress_tb;
         begin
           #(delay_ns);
           rst_n = 1'b0;
-          compute_pulses.push_back('{$realtime, 0.0});
+          compute_pulses.push_back('{$realtime, 0.0, 1'b0});
         end
       join_none
     end
@@ -562,6 +786,11 @@ module cdc_stress_tb;
   int last_okay_write[int];
   real performed_ns[int];
   real last_wipe_ns = 0.0;
+
+  // a pulse of hresetn below the minimum in the episode
+  bit  fabric_short;
+  bit  fabric_short_distinct;
+  bit  fabric_short_counted;
 
   // compute reset of the episode
   bit  reset_seen;
@@ -635,6 +864,7 @@ module cdc_stress_tb;
     int first = -1;
     access_t entry;
     real limit_ns;
+    if (pulse.short_pulse) return;
 
     // the access list is kept in completion order, so the first one is the earliest address phase
     for (int i = first_access; i < accesses.size(); i++) begin
@@ -799,9 +1029,17 @@ module cdc_stress_tb;
     logic [31:0] value = entry.data & register_entry.mask;
     if (register_entry.side == SIDE_FABRIC) begin
       if (entry.write && entry.outcome == OKAY && register_entry.writable) set_only(target, value, SOURCE_OKAY, index);
-      if (!entry.write && entry.outcome == OKAY && entry.data != allowed[target][0].value) begin
-        fail("read_value", $sformatf("%s read 0x%08h, expected 0x%08h: %s", register_entry.name, entry.data,
-                                     allowed[target][0].value, describe(index)));
+      if (entry.write && entry.outcome == ABORTED && register_entry.writable && fabric_short) add_candidate(target, value, SOURCE_ABORTED, index);
+      if (!entry.write && entry.outcome == OKAY) begin
+        if (!has_value(allowed[target], entry.data)) begin
+          fail("read_value", $sformatf("%s read 0x%08h, allowed %s: %s", register_entry.name, entry.data,
+                                       list_values(allowed[target]), describe(index)));
+        end
+        if (fabric_short && !fabric_short_counted && target == irq_enable_register) begin
+          fabric_short_counted = 1'b1;
+          count($sformatf("hresetn pulse below %0d hclk: %s", HRESETN_MINIMUM_CYCLES,
+                          choose(entry.data != 0, "no effect", choose(fabric_short_distinct, "acted", "not seen"))));
+        end
         set_only(target, entry.data, SOURCE_READ, -1);
       end
       return;
@@ -865,6 +1103,8 @@ module cdc_stress_tb;
 
     reset_seen = 1'b0;
     reset_short = 1'b0;
+    fabric_short = 1'b0;
+    fabric_short_counted = 1'b0;
     acted_seen = 1'b0;
     no_effect_seen = 1'b0;
     gain_cut_ns = 0.0;
@@ -886,7 +1126,7 @@ module cdc_stress_tb;
       if (registers[accesses[i].register_index].side == SIDE_GAIN && accesses[i].outcome == ABORTED && gain_cut_ns == 0.0) begin
         gain_cut_ns = accesses[i].response_ns;
       end
-      if (accesses[i].after == AFTER_RST_N && reset_seen) begin
+      if (accesses[i].after == AFTER_RST_N && accesses[i].outcome != DROPPED && reset_seen) begin
         real lead_ns = accesses[i].address_ns - reset_rise_ns;
         if (lead_ns <= 0.0 || lead_ns > hclk_ns) fail("bench", $sformatf("%.3f ns after rst_n rose: %s", lead_ns, describe(i)));
       end
@@ -915,12 +1155,27 @@ module cdc_stress_tb;
           check_response(events[i].index);
           check_data(events[i].index);
         end
-        1: set_only(irq_enable_register, 32'h0, SOURCE_RESET, -1);
+        1: begin
+          if (fabric_pulses[events[i].index].short_pulse) begin
+            fabric_short = 1'b1;
+            fabric_short_distinct = !has_value(allowed[irq_enable_register], 32'h0);
+            add_candidate(irq_enable_register, 32'h0, SOURCE_MAYBE_RESET, -1);
+          end else begin
+            set_only(irq_enable_register, 32'h0, SOURCE_RESET, -1);
+          end
+        end
         default: compute_reset_acts();
       endcase
     end
 
     for (int i = first_fabric_pulse; i < fabric_pulses.size(); i++) check_first_after_hresetn(fabric_pulses[i], first_access);
+    for (int i = first_access; i < accesses.size(); i++) begin
+      if (registers[accesses[i].register_index].side == SIDE_FABRIC) continue;
+      if (accesses[i].presented_low) count({"address phase on the bus at the first edge after hresetn fell, ", choose(accesses[i].write, "write", "read"),
+                                            choose(accesses[i].performed > 0, ": performed", ": not performed")});
+      if (accesses[i].outcome == ABORTED) count(choose(accesses[i].performed > 0, "in progress when hresetn fell: performed",
+                                                       "in progress when hresetn fell: not performed"));
+    end
 
     // a pulse below the minimum width acts in full or not at all
     if (reset_short) begin
@@ -950,7 +1205,7 @@ module cdc_stress_tb;
   endfunction
 
   task automatic wait_drained();
-    while (request_queue.size() > 0 || !bus_idle() || hold_bus || hresetn_left > 0 || hresetn_command > 0 || !rst_n) begin
+    while (request_queue.size() > 0 || !bus_idle() || hold_bus || hresetn_left > 0 || hresetn_command > 0 || settle_left > 0 || !rst_n) begin
       @(negedge hclk);
     end
   endtask
@@ -967,19 +1222,37 @@ module cdc_stress_tb;
     real rst_width = width_pick < 40 ? RST_N_MINIMUM_NS : width_pick < 55 ? uniform(0.3, RST_N_MINIMUM_NS - 0.05) : uniform(3.0, 80.0);
     real rst_start = uniform(0.0, real'(traffic) * 8.0 * hclk_ns);
     bit rst_first = chance(60);
-    int hreset_width = chance(50) ? HRESETN_MINIMUM_CYCLES : 2 + below(30);
+    int hreset_width = chance(50) ? HRESETN_MINIMUM_CYCLES : HRESETN_MINIMUM_CYCLES + below(30);
     int hreset_start = below(traffic * 8);
     bit hreset_first = chance(60);
+    bit between = use_hresetn && chance(70);
+    int placement_pick = below(10);
+    fall_t placement = placement_pick < 4 ? FALL_AIMED : placement_pick < 7 ? FALL_NEAR_EDGE : FALL_ANYWHERE;
+    int between_pick = below(100);
+    int between_width = between_pick < 30 ? 0 : between_pick < 65 ? 1 : 2;
+    real master_ns = uniform(0.01, 0.3);
     bit touched[int];
 
     episode_scenario[episode_number] = scenario_text(use_rst_n, rst_start, rst_width, rst_first,
-                                                     use_hresetn, hreset_start, hreset_width, hreset_first);
+                                                     use_hresetn && !between, hreset_start, hreset_width, hreset_first);
+    if (between) episode_scenario[episode_number] = {episode_scenario[episode_number],
+      $sformatf(", hresetn low between edges after %0d hclk%s", hreset_start, choose(hreset_first && between_width != 0, " then an access in the first hclk cycle", ""))};
+    episode_split = 1'b0;
+    episode_used_split = 1'b0;
+
+    // a pulse below the minimum shows whether it acted in IRQ_ENABLE, so the episode writes it first
+    if (between && between_width == 0) request_queue.push_back(new_access(irq_enable_register, 1'b1, 0));
     for (int i = 0; i < traffic; i++) request_queue.push_back(random_access(random_gap()));
     fork
       if (use_rst_n) pulse_rst_n(rst_start, rst_width, rst_first);
-      if (use_hresetn) pulse_hresetn(hreset_start, hreset_width, hreset_first);
+      if (use_hresetn && !between) pulse_hresetn(hreset_start, hreset_width, hreset_first);
+      if (between) fall_hresetn(hreset_start, placement, between_width, hreset_first, master_ns);
     join
     wait_drained();
+    if (between) begin
+      between_split += episode_split;
+      between_used_split += episode_used_split;
+    end
 
     // read back every register that the episode touched, and a few others
     repeat (16) @(negedge hclk);
@@ -995,6 +1268,7 @@ module cdc_stress_tb;
   task automatic report();
     int failed = 0;
     int hresetn_short = 0;
+    int hresetn_minimum = 0;
     int rst_n_minimum = 0;
     int rst_n_below = 0;
     int open_suspects[$];
@@ -1005,10 +1279,24 @@ module cdc_stress_tb;
       if (width_ns < RST_N_MINIMUM_NS) rst_n_below++;
       else if (width_ns < RST_N_MINIMUM_NS + 0.01) rst_n_minimum++;
     end
-    foreach (fabric_pulses[i]) if (fabric_pulses[i].rise_ns - fabric_pulses[i].fall_ns < 1.5 * hclk_ns) hresetn_short++;
-    $display("seed %0d: hclk %.3f ns, phase %.3f ns, %0d episodes, %0d accesses, %0d rst_n pulses (%0d of 3 ns, %0d shorter), %0d hresetn pulses (%0d of one cycle), longest wait %0d hclk, latest ERROR address phase %.3f ns after rst_n rose",
+    foreach (fabric_pulses[i]) begin
+      real width_ns = fabric_pulses[i].rise_ns - fabric_pulses[i].fall_ns;
+      if (fabric_pulses[i].short_pulse) hresetn_short++;
+      else if (width_ns < real'(HRESETN_MINIMUM_CYCLES + 1) * hclk_ns) hresetn_minimum++;
+    end
+    $display("seed %0d: hclk %.3f ns, phase %.3f ns, %0d episodes, %0d accesses, %0d rst_n pulses (%0d of 3 ns, %0d shorter), %0d hresetn pulses (%0d below %0d hclk, %0d of %0d to %0d), longest wait %0d hclk, latest ERROR address phase %.3f ns after rst_n rose",
              seed, hclk_ns, hclk_phase_ns, episode_number, accesses.size(), compute_pulses.size(), rst_n_minimum, rst_n_below,
-             fabric_pulses.size(), hresetn_short, longest_wait, latest_error_ns);
+             fabric_pulses.size(), hresetn_short, HRESETN_MINIMUM_CYCLES, hresetn_minimum, HRESETN_MINIMUM_CYCLES, HRESETN_MINIMUM_CYCLES + 1,
+             longest_wait, latest_error_ns);
+    $display("hresetn between edges: %0d episodes, %0d split at an edge, %0d split among the groups that read the pin",
+             between_episodes, between_split, between_used_split);
+    $display("hresetn falls between edges: %0d aimed at a compute access, %0d near an edge, %0d anywhere; %0d pulses below the minimum, %0d of the minimum, %0d longer; %0d split edges in the run, %0d among the groups that read the pin",
+             between_placed.exists(FALL_AIMED) ? between_placed[FALL_AIMED] : 0,
+             between_placed.exists(FALL_NEAR_EDGE) ? between_placed[FALL_NEAR_EDGE] : 0,
+             between_placed.exists(FALL_ANYWHERE) ? between_placed[FALL_ANYWHERE] : 0,
+             between_width[0], between_width[1], between_width[2], split_edges, used_split_edges);
+    $display("compute side: %0d accesses performed, %0d address phases on the bus at the first edge after hresetn fell (%0d writes)",
+             performed_count, presented_low_count, presented_low_writes);
     $display("longest register access outside the rst_n windows %.1f hclk cycles from its address phase, first register access after hresetn at most %.1f hclk cycles %s its bound",
              longest_register_ns / hclk_ns, (worst_margin_ns < 0.0 ? -worst_margin_ns : worst_margin_ns) / hclk_ns,
              choose(worst_margin_ns > 0.0, "past", "inside"));
@@ -1060,8 +1348,8 @@ module cdc_stress_tb;
 
     // both resets from the start, then every gain is written once
     episode_number = 0;
-    compute_pulses.push_back('{0.0, 0.0});
-    fabric_pulses.push_back('{0.0, 0.0});
+    compute_pulses.push_back('{0.0, 0.0, 1'b0});
+    fabric_pulses.push_back('{0.0, 0.0, 1'b0});
     #(30.0);
     rst_n = 1'b1;
     compute_pulses[0].rise_ns = $realtime;
