@@ -72,6 +72,12 @@ set_output_delay {*}$hclk_edge -min 0 $ahb_out
 set_input_delay {*}$hclk_edge 0 [get_ports hresetn]
 set_max_delay $::crossing_bound -ignore_clock_latency -from [get_ports hresetn]
 
+# hreadyout, hresp and irq show reset through gates alone while the pin is
+# low. the master is reset by the same pin and samples none of them before
+# the release, and the release leaves them unchanged because their registers
+# hold reset values, so these paths need no setup bound.
+set_false_path -setup -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp irq}]
+
 # rst_n is asynchronous and enters only a two-flop synchronizer. it gets an
 # input delay so that the synchronizer is a timed endpoint, and the bound and
 # hold exception below in place of a budget.

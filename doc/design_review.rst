@@ -84,8 +84,9 @@ or flow run that covers it; the run records in ``runs/`` give the results.
      - The first AHB access after ``hresetn`` was lost, because a two-flop
        chain still held the slave in reset while the bus issued a write.
      - High
-     - ``hresetn`` used directly as a synchronous reset and timed as an
-       ``hclk`` input.
+     - The rise of ``hresetn``, made on an ``hclk`` edge, ends the fabric
+       reset directly, within the bound on the pin, while its fall acts
+       through a two-flop synchronizer.
      - ``resets``: an access in the first cycle after ``hresetn`` rises,
        write then read back
    * - R8
@@ -488,3 +489,19 @@ functional ECO, the output signature (R41 to R44).
        checks and its early run on its synthesis beside the 1.0 GHz
        block's steps, with the measured time recorded.
      - CI (``make ci``, steps ``ci-eco1-*``) and its recorded time
+   * - R45
+     - A fall of ``hresetn`` between ``hclk`` edges, landing within the skew
+       of its fan-out, lets the request registers, ``request_h_q`` and the
+       state registers take different views of it at one edge, so the
+       compute side can perform a mix of two accesses (one access's address
+       with another's data).
+     - High
+     - The fall acts only through a two-flop synchronizer, the request
+       logic reads the synchronized copy alone, and the rise, made on an
+       ``hclk`` edge, ends the fabric reset at once. ``hresetn`` is bounded
+       like ``rst_n`` in both grades.
+     - The crossing stress test with ``hresetn`` falling at random times
+       and its arrival at each group of registers modelled apart, which
+       fails on the register block from before the change; sign-off's
+       crossing check, in which no path from the pin reaches the request
+       registers

@@ -248,7 +248,7 @@ Clocks), and every minimum delay is 0.
      - 0.5
      -
      -
-   * - AHB inputs, ``hresetn``
+   * - AHB inputs
      - ``hclk``
      - 0.9
      -
@@ -268,15 +268,15 @@ Clocks), and every minimum delay is 0.
      - 2.0
      - 2.0
      - 10
-   * - ``rst_n``
+   * - ``rst_n``, ``hresetn``
      - none
      - Bound of 1.0 ns from the pin, without clock latency
      -
      -
 
 In func mode ``scan_en`` must be 0. The block's func constraints also time
-the scan ports at a fifth of each period, only so that the flow repairs the
-shift paths, and these are no budgets for the chip.
+the scan ports at 0.2 ns on ``clk`` and 0.4 ns on ``hclk``, only so that the
+flow repairs the shift paths, and these are no budgets for the chip.
 
 Resets
 ------
@@ -297,8 +297,13 @@ either may be applied alone.
      - 3 ``clk`` periods always act. A shorter pulse acts in full or not
        at all
    * - ``hresetn``
-     - Released on an ``hclk`` edge and at the pin within 0.9 ns of it
-     - 1 ``hclk`` cycle
+     - Asynchronous at the pin, may fall at any time. Rises on an ``hclk``
+       edge and at the pin within 0.9 ns of it, then stays high for at
+       least three ``hclk`` cycles. The chip keeps the bound above in its
+       own constraints, so that the rise reaches the block's registers
+       before the next ``hclk`` edge.
+     - 2 ``hclk`` periods always act. A shorter pulse acts in full or not
+       at all
 
 The times for which the register interface refuses or delays accesses
 around either reset are given in *Bromo-PEC interface*, section Resets.

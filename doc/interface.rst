@@ -40,8 +40,9 @@ driven from a register.
    * - ``hresetn``
      - in
      - 1
-     - ``hclk``
-     - Fabric reset, active low, released on an ``hclk`` edge
+     - async
+     - Fabric reset, active low, asynchronous at the pin, released on an
+       ``hclk`` edge
    * - ``s_axis_tdata``
      - in
      - 64
@@ -604,8 +605,14 @@ lane therefore never uses a window loaded before or during a reset, and
 the carried errors are cleared by the empty slots before the first pixel.
 
 ``hresetn`` resets the fabric side: ``IRQ_STATUS``, ``IRQ_ENABLE``,
-``hreadyout`` = 1, ``hresp`` = OKAY and ``irq`` = 0. It must be low for at
-least one ``hclk`` cycle. The compute side keeps streaming throughout.
+``hreadyout`` = 1, ``hresp`` = OKAY and ``irq`` = 0. It may fall at any time.
+Its fall is synchronized into ``hclk`` by two flip-flops, so the fabric
+registers reset on the second or third ``hclk`` edge after it, while
+``hreadyout``, ``hresp`` and ``irq`` show their reset values as soon as the
+pin is low. It rises on an ``hclk`` edge, which ends the reset at once, and
+must then stay high for at least three ``hclk`` cycles. A low pulse of two
+``hclk`` periods or more always acts. A shorter pulse either acts in full or
+has no effect. The compute side keeps streaming throughout.
 Events that occur before ``hresetn`` rises are not recorded in
 ``IRQ_STATUS``, and events in the first 10 ns after it rises may not be.
 
@@ -633,7 +640,7 @@ are given below.
      - ERROR with no effect, or performed and OKAY
    * - Starts P or more after ``rst_n`` rises
      - Performed and OKAY
-   * - In progress when ``hresetn`` falls
+   * - In progress when ``hresetn`` falls, or starts while it is low
      - No response. The access is performed once or not at all, and a gain
        access that the compute side has begun is finished, possibly after
        ``hresetn`` has risen.

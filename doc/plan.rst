@@ -365,9 +365,17 @@ is data held stable by the handshake, and is bounded by a maximum delay of
 Resets act synchronously, because ASAP7's scan flip-flops have no
 asynchronous reset. ``rst_n`` is synchronized by two plain flip-flops, and
 the synchronized reset (``rst_sync``) is stretched to at least two cycles.
-``hresetn`` is released on an ``hclk`` edge by the AHB system, so the
-fabric side uses it directly and the constraints time it as an ``hclk``
-input. While a reset acts, and for the advance latency after it, every
+``hresetn`` may fall at any time, so its fall reaches the fabric side only
+through a two-flop synchronizer (``hresetn_h``). The AHB system releases it
+on an ``hclk`` edge and may issue an access in the next cycle, which a
+synchronizer would hold in reset, so the pin itself ends the reset. The
+fabric side is in reset while ``hresetn_h`` is low, except that once the
+reset has acted (``release_armed_q``), the pin's rise ends it at once.
+``raise_request`` and ``request_h_q`` read ``hresetn_h`` alone, and
+``hreadyout``, ``hresp`` and ``irq`` show their reset values while the pin
+is low. The pin is bounded like ``rst_n``, so its rise reaches every fabric
+register by 0.9 ns plus one ``clk`` period after the releasing edge, before
+the next one. While a reset acts, and for the advance latency after it, every
 clock-gate enable is forced on so that every gated register sees its
 reset. The advance copies that force the gates are registered, so a gated
 register sees the reset only from its second cycle, which is why
@@ -410,8 +418,8 @@ takes from the other side's own stretched reset register:
      - The fabric end refuses compute-side accesses with ERROR and drops a
        waiting request
    * - ``hresetn``
-     - ``fabric_hold_q``, high while ``hresetn`` is low and 3 ``hclk``
-       cycles after it
+     - ``fabric_hold_q``, high while the fabric side is in reset and 3
+       ``hclk`` cycles after it
      - The clk end finishes a gain access that has begun, then performs
        nothing
 
@@ -419,7 +427,7 @@ While its handshake reset is active, the clk end performs nothing and holds
 the acknowledge high, with the error flag set if the request had not been
 answered, and it holds its request synchronizer at 1. The fabric end holds
 its acknowledge synchronizer at 1 and its event synchronizers at 0 while
-``hresetn`` or its hold is active. Both synchronizers thus start on the busy
+the fabric side is in reset or its hold is active. Both synchronizers thus start on the busy
 value, and an end leaves reset by waiting for the other to go idle, never
 by acting on a value from before the reset.
 
@@ -430,8 +438,8 @@ edge after it arrives, since the first stage may resolve a change one cycle
 late. A change launched at time t is therefore seen by the receiving logic
 by t + 1 ns + 3 periods and acted on by t + 1 ns + 4 periods.
 
-For ``hresetn``, ``fabric_hold_q`` rises at the first edge E that samples
-``hresetn`` low. The clk end sees it by E + 4 ns, raises the acknowledge and
+For ``hresetn``, ``fabric_hold_q`` rises at the first edge E at which the
+fabric side is in reset. The clk end sees it by E + 4 ns, raises the acknowledge and
 clears the event toggles by E + 5 ns, and these arrive at the ``hclk``
 synchronizers by E + 6 ns. Those synchronizers are held at E and the three
 edges after it and first sample at E + 8 ns, 2 ns later, so the fabric never
@@ -482,6 +490,22 @@ ns, which the fabric sees by 20 ns. A register access whose request rises
 at 22 ns completes at 38 ns, 19 ``hclk`` cycles after the release.
 Interrupt events are dropped while the copy of ``hresetn`` is active in
 ``clk``, that is until at most 10 ns after the release.
+
+The fall of ``hresetn`` reaches the synchronizer up to B after the pin, and
+``hresetn_h`` follows it on the second or third ``hclk`` edge after that.
+The fabric side enters reset on the next edge, which every fabric register
+sees alike, so no edge leaves some of them in the old state and others in
+reset, and no request rises on an edge at which ``hresetn_h`` is low. A
+pulse acts when the synchronizer's first stage samples it low. A pulse of
+two ``hclk`` periods, shortened by up to B on its way, still spans an edge
+with setup and hold, so it always acts. A shorter pulse is sampled low or
+not, and then acts in full on one edge or more, or has no effect. From the
+edge after the reset acts until ``hresetn_h`` shows the release, the pin
+itself decides. The rise is bounded, so the first stage samples it on the
+first edge after the releasing edge and ``hresetn_h`` shows it on the
+second. A fall in that time would reach the fabric registers unsynchronized,
+which is why the pin must stay high for three ``hclk`` cycles, one cycle
+more than the synchronizer needs.
 
 Timing budgets
 --------------

@@ -75,14 +75,12 @@ module regs #(
   logic       compute_hold_q;
 
   // hresetn may fall at any time, so its fall enters the fabric side only
-  // through a two-flop synchronizer (hresetn_h). Its rise comes on an hclk
-  // edge, and the pin ends the fabric reset at once, so that an access in the
-  // first cycle after the release is taken. The pin counts only while
-  // release_armed_q is set, from the cycle after the synchronized copy has
-  // put the fabric side into reset until that copy shows the release;
-  // otherwise the synchronized copy alone decides. A fall that the copy has
-  // not yet shown therefore changes no fabric register, and the fabric side
-  // is in reset only on edges at which every one of its registers sees it.
+  // through a two-flop synchronizer (hresetn_h). its rise comes on an hclk
+  // edge and ends the fabric reset at once, so that an access in the first
+  // cycle after the release is taken. the pin counts only while
+  // release_armed_q is set, from the edge after the synchronized copy fell
+  // until that copy shows the release, so a fall that the copy has not yet
+  // shown changes no fabric register.
   logic hresetn_h;
   logic release_armed_q;
   logic fabric_in_reset_h;
@@ -97,7 +95,7 @@ module regs #(
   assign fabric_in_reset_h = ~hresetn_h & ~(hresetn & release_armed_q);
 
   always_ff @(posedge hclk) begin
-    release_armed_q <= ~hresetn_h & (release_armed_q | fabric_in_reset_h);
+    release_armed_q <= ~hresetn_h;
   end
 
   always_ff @(posedge hclk) begin
@@ -282,7 +280,7 @@ module regs #(
   assign irq_clear = (ahb_state_q == FABRIC_WRITE) & (address_q[1:0] == 2'd1)
                      ? ahb_hwdata[EVENTS-1:0] : '0;
 
-  // the request logic takes the synchronized copy only: the fabric side is in
+  // the request logic takes the synchronized copy only. the fabric side is in
   // reset only while it is low, and no request rises while it is low
   assign raise_request = hresetn_h & (ahb_state_q == COMPUTE_FREE) & ~compute_reset_h & ~ack_h;
 
@@ -355,9 +353,9 @@ module regs #(
     end
   end
 
-  // the request rises with raise_request and falls on the acknowledge, on a
-  // compute reset, and while the synchronized hresetn is low. It is 0 whenever
-  // the fabric side leaves reset, so the raw pin has no term here.
+  // the request falls on the acknowledge, on a compute reset and while the
+  // synchronized hresetn is low. it is 0 whenever the fabric side leaves
+  // reset, so the raw pin needs no term here
   always_ff @(posedge hclk) begin
     if (~hresetn_h | compute_reset_h) begin
       request_h_q <= 1'b0;
@@ -383,8 +381,8 @@ module regs #(
     end
   end
 
-  // while the pin is low the bus sees hreadyout 1, OKAY and no interrupt at
-  // once, as AHB-Lite asks of a slave in reset, although the registers behind
+  // the bus sees hreadyout 1, OKAY and no interrupt as soon as the pin is
+  // low, as AHB-Lite asks of a slave in reset, although the registers behind
   // them reset only when the synchronized copy arrives
   assign ahb_hreadyout = hreadyout_q | ~hresetn;
   assign ahb_hresp = hresp_q & hresetn;

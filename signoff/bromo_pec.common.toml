@@ -17,8 +17,6 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "hresetn"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.9]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
@@ -95,6 +93,17 @@ reason = "bursts are taken beat by beat, protection is not decoded, NONSEQ and S
 scheme = "reset"
 from = ["rst_n"]
 reason = "the compute reset is asynchronous at the pin and enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_regs.u_hresetn_sync.stage_q[0]"]
+reason = "the fabric reset may fall at any time, and its fall acts only through this two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "the fabric reset's rise, made on an hclk edge and bounded like a crossing, ends the fabric reset at once through fabric_in_reset_h. Its fall reaches these registers only from the edge after the synchronized copy has put the fabric side into reset until that copy shows the release, so a fall between edges changes none of them. The request registers and request_h_q take the synchronized copy alone. The crossing stress test drops the pin between edges with its arrival at each group of registers modelled apart"
 
 [[crossing]]
 scheme = "synchroniser"
