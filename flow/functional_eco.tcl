@@ -129,6 +129,42 @@ foreach name $kept_gates {
     [$block findInst $name] setDoNotTouch 0
 }
 say "gates kept for their wiring on the frozen layers: [llength $kept_gates]"
+
+# the update may join a new cell's pin to any net of the same function, such
+# as another branch of the clock tree. the clock and scan enable pins of the
+# new cells go to the nets that the changed netlist names, so that a new
+# clock gate hangs on its anchor's leaf
+set named {}
+set file [open $netlist]
+set instance ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*[A-Za-z][A-Za-z0-9_]*\s+\\?(\S+)\s+\(} $line -> name]} {
+        set instance [string map {[ \\[ ] \\]} $name]
+    }
+    if {$instance ne "" && ![dict exists $cells_before $instance]} {
+        foreach {- pin net} [regexp -all -inline {\.(CLK|SE)\(([^()]+)\)} $line] {
+            dict set named $instance $pin [string trim $net]
+        }
+    }
+    if {[string match {*);} $line]} {
+        set instance ""
+    }
+}
+close $file
+set rejoined 0
+dict for {name pins} $named {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    dict for {pin net_name} $pins {
+        set net [$block findNet $net_name]
+        set iterm [$inst findITerm $pin]
+        if {$net eq "NULL" || $iterm eq "NULL" || [$iterm getNet] eq $net} continue
+        $iterm disconnect
+        $iterm connect $net
+        incr rejoined
+    }
+}
+say "clock and scan enable pins of new cells joined to their named nets: $rejoined"
 step_done "netlist update"
 
 # every released cell that stays is locked. the fillers leave, so that new
@@ -303,6 +339,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 foreach object $kept_objects {
     $object setDoNotTouch 0
 }
@@ -369,11 +406,14 @@ proc nets_in {boxes} {
     return [dict keys $found]
 }
 
+# clock nets keep their wire, since a clock net routed again moves the
+# arrival at every register that it clocks
 proc clear_over {insts} {
     global block frozen_start routed_pins
     set cleared 0
     foreach name [nets_over $insts] {
         if {[dict exists $frozen_start $name]} continue
+        if {[string match clknet_* $name] || [[$block findNet $name] getSigType] eq "CLOCK"} continue
         odb::dbWire_destroy [[$block findNet $name] getWire]
         incr cleared
     }
@@ -635,6 +675,14 @@ for {set round 1} {1} {incr round} {
         set iterm [$block findITerm $name]
         if {$iterm eq "NULL"} {
             say [format "hold round %d: %s is %.1f ps under the margin and is a port" $round $name [expr {$hold_margin - $hold}]]
+            continue
+        }
+
+        # a buffer in front of a sink of a net with frozen wire makes the
+        # router cut that wire anew, so such an end keeps its slack
+        if {[llength [wire_atoms_on [$iterm getNet] $eco_frozen_layers]]} {
+            say [format "hold round %d: %s is %.1f ps under the margin, but its net has wire on %s" \
+                     $round $name [expr {$hold_margin - $hold}] [join $eco_frozen_layers {, }]]
             continue
         }
         incr hold_added

@@ -33,7 +33,9 @@ layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 # this list.
 except = [
   "u_out_signature.*",
-  "_075286_", "_077567_", "_082945_", "_083004_", "_089247_", "_089249_", "_089259_",
+  "_082840_", "_082841_", "_083365_", "_091716_", "_091718_", "_091735_",
+  "_091759_", "_091760_", "_091762_", "_091763_", "_091765_", "_091766_",
+  "_096977_", "_100991_", "_100992_", "_101058_", "_101059_",
 ]
 reason = "removed dead gates of the changed registers' old cones, and the new sinks and clock gate of the output signature"
 
