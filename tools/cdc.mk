@@ -87,27 +87,28 @@ $(CDC_HRESETN_DIR)/cdc_stress_tb: $(CDC_SOURCES) $(CDC_HRESETN_RTL) rtl/files.f 
 	$(call cdc_build,$(CDC_HRESETN_DIR),$(CDC_HRESETN_RTL))
 
 # every seed runs on its own, CDC_THREADS at a time; a seed passes when its last line is CDC PASS,
-# and lines starting "- " are the simulator's
+# and lines starting "- " are the simulator's. $(1) is the build folder, $(2) extra arguments and
+# $(3) a suffix of the runs folder
 define cdc_run
-	rm -f $(1)/runs/*.result; mkdir -p $(1)/runs; \
+	rm -f $(1)/runs$(3)/*.result; mkdir -p $(1)/runs$(3); \
 	set -- $$($(call reset_window_row,1000)); \
 	if [ $$# -ne 3 ]; then echo "the interface document has no window row for the $(RESET_WINDOW_TITLE_1000)" >&2; exit 1; fi; \
 	window="+refused_under_ns=$$2 +performed_from_ns=$$3"; \
 	printf '%s\n' $(CDC_SEEDS) | xargs -P $(CDC_THREADS) -I @ sh -c '\
-	  log=$(1)/runs/seed_@.log; start=$$(date +%s%N); \
-	  $(1)/cdc_stress_tb +seed=@ +episodes=$(CDC_EPISODES) '"$$window"' > $$log 2>&1; status=$$?; \
+	  log=$(1)/runs$(3)/seed_@.log; start=$$(date +%s%N); \
+	  $(1)/cdc_stress_tb +seed=@ +episodes=$(CDC_EPISODES) $(2) '"$$window"' > $$log 2>&1; status=$$?; \
 	  elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  counts=$$(grep -E "^[0-9]+ passed, [0-9]+ failed$$" $$log | tail -1); \
 	  last=$$(grep -v "^- " $$log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "CDC PASS" ]; then result=PASS; else result=FAIL; fi; \
-	  echo "seed @: $$result in $$elapsed ms, properties $$counts" > $(1)/runs/seed_@.result'; \
+	  echo "seed @: $$result in $$elapsed ms, properties $$counts" > $(1)/runs$(3)/seed_@.result'; \
 	passed=0; failed=0; \
 	for seed in $(CDC_SEEDS); do \
-	  cat $(1)/runs/seed_$$seed.result 2>/dev/null || echo "seed $$seed: FAIL, no result"; \
-	  if grep -q ': PASS' $(1)/runs/seed_$$seed.result 2>/dev/null; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); grep -E '^FAIL' $(1)/runs/seed_$$seed.log | head -3 | sed 's/^/  /'; fi; \
+	  cat $(1)/runs$(3)/seed_$$seed.result 2>/dev/null || echo "seed $$seed: FAIL, no result"; \
+	  if grep -q ': PASS' $(1)/runs$(3)/seed_$$seed.result 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); grep -E '^FAIL' $(1)/runs$(3)/seed_$$seed.log | head -3 | sed 's/^/  /'; fi; \
 	done; \
-	cat $(1)/runs/seed_*.log | awk '/^hresetn between edges:/ { episodes += $$4; split_views += $$6; split_used += $$11 } \
+	cat $(1)/runs$(3)/seed_*.log | awk '/^hresetn between edges:/ { episodes += $$4; split_views += $$6; split_used += $$11 } \
 	  END { printf "hresetn falls between edges: %d episodes, %d with the groups split at an edge, %d of them among the groups that read the pin\n", \
 	        episodes, split_views, split_used }'; \
 	echo "cdc: $$passed passed, $$failed failed"
@@ -141,6 +142,14 @@ cdc-hresetn-fault: $(CDC_HRESETN_DIR)/cdc_stress_tb
 	  grep -h '^FAIL performed_as_issued' $(CDC_HRESETN_DIR)/runs/seed_*.log | head -2; \
 	  echo "cdc stress test failed on the register block of $(CDC_HRESETN_FAULT_REV), performed_as_issued in $$seeds of $(words $(CDC_SEEDS)) seeds, as it must"; \
 	fi
+
+# the same test with a master that keeps its transfer on the bus for 10 to 300 ps after hresetn
+# falls. the block may then perform a write whose data phase the master never drove, so this run
+# fails; it is a listed miss and is not part of signoff or ci
+.PHONY: cdc-stress-lagging-master
+cdc-stress-lagging-master: $(CDC_DIR)/work/cdc_stress_tb
+	@$(call cdc_run,$(CDC_DIR)/work,+master_lag,_lagging) | tee $(CDC_DIR)/work/summary_lagging.txt
+	@grep -q 'cdc: [0-9]* passed, 0 failed' $(CDC_DIR)/work/summary_lagging.txt
 
 # reset windows of both grades. each grade's clk period and its bounds R and P are read from its row of
 # the window table in the interface document, so that the statement and the test cannot drift apart
