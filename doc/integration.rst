@@ -299,11 +299,12 @@ either may be applied alone.
    * - ``hresetn``
      - Asynchronous at the pin, may fall at any time. Rises on an ``hclk``
        edge and at the pin within 0.9 ns of it, then stays high for at
-       least three ``hclk`` cycles. The chip keeps the bound above in its
-       own constraints, so that the rise reaches the block's registers
-       before the next ``hclk`` edge.
-     - 2 ``hclk`` periods always act. A shorter pulse acts in full or not
-       at all
+       least three ``hclk`` cycles. The AHB master drives IDLE from the
+       fall on. The chip keeps the bound above in its own constraints, so
+       that the rise reaches the block's registers before the next ``hclk``
+       edge.
+     - 5 ``hclk`` periods. A shorter pulse acts in full or not at all,
+       possibly after it has risen
 
 The times for which the register interface refuses or delays accesses
 around either reset are given in *Bromo-PEC interface*, section Resets.

@@ -605,14 +605,19 @@ lane therefore never uses a window loaded before or during a reset, and
 the carried errors are cleared by the empty slots before the first pixel.
 
 ``hresetn`` resets the fabric side: ``IRQ_STATUS``, ``IRQ_ENABLE``,
-``hreadyout`` = 1, ``hresp`` = OKAY and ``irq`` = 0. It may fall at any time.
-Its fall is synchronized into ``hclk`` by two flip-flops, so the fabric
-registers reset on the second or third ``hclk`` edge after it, while
-``hreadyout``, ``hresp`` and ``irq`` show their reset values as soon as the
-pin is low. It rises on an ``hclk`` edge, which ends the reset at once, and
-must then stay high for at least three ``hclk`` cycles. A low pulse of two
-``hclk`` periods or more always acts. A shorter pulse either acts in full or
-has no effect. The compute side keeps streaming throughout.
+``hreadyout`` = 1, ``hresp`` = OKAY and ``irq`` = 0. It may fall at any time
+and must stay low for at least five ``hclk`` periods. Its fall is
+synchronized into ``hclk`` by two flip-flops, so the fabric registers reset
+on the third or fourth ``hclk`` edge after the fall reaches the
+synchronizer, up to 1 ns after the pin, while ``hreadyout``, ``hresp`` and
+``irq`` show their reset values as soon as the pin is low. It rises on an
+``hclk`` edge, which ends the reset at once, and must then stay high for at
+least three ``hclk`` cycles. A shorter low pulse resets the fabric side in
+full or not at all, possibly after it has risen, and then cuts an access
+that started after the rise. While ``hresetn`` is low the bus must carry no
+transfer: the fabric side takes a transfer presented at an edge before the
+reset acts, and performs a write with the data then on the bus. The compute
+side keeps streaming throughout.
 Events that occur before ``hresetn`` rises are not recorded in
 ``IRQ_STATUS``, and events in the first 10 ns after it rises may not be.
 

@@ -492,20 +492,32 @@ Interrupt events are dropped while the copy of ``hresetn`` is active in
 ``clk``, that is until at most 10 ns after the release.
 
 The fall of ``hresetn`` reaches the synchronizer up to B after the pin, and
-``hresetn_h`` follows it on the second or third ``hclk`` edge after that.
-The fabric side enters reset on the next edge, which every fabric register
-sees alike, so no edge leaves some of them in the old state and others in
-reset, and no request rises on an edge at which ``hresetn_h`` is low. A
-pulse acts when the synchronizer's first stage samples it low. A pulse of
-two ``hclk`` periods, shortened by up to B on its way, still spans an edge
-with setup and hold, so it always acts. A shorter pulse is sampled low or
-not, and then acts in full on one edge or more, or has no effect. From the
+the fabric side enters reset on the third or fourth ``hclk`` edge after
+that: two synchronizer stages, one more when the first resolves late, and
+the edge that acts on ``hresetn_h``. Every fabric register sees that edge
+alike, and no request rises on an edge at which ``hresetn_h`` is low, so no
+edge leaves some of them in the old state and others in reset. The reset
+acts on that edge even if the pin has risen since, so a pulse that the first
+stage samples low acts in full. For an access in the first cycle after the
+rise to be taken, the reset must act before the rise, by B + 4 H or 9 ns
+after the fall, so the pin must stay low for five ``hclk`` periods. From the
 edge after the reset acts until ``hresetn_h`` shows the release, the pin
 itself decides. The rise is bounded, so the first stage samples it on the
 first edge after the releasing edge and ``hresetn_h`` shows it on the
 second. A fall in that time would reach the fabric registers unsynchronized,
 which is why the pin must stay high for three ``hclk`` cycles, one cycle
 more than the synchronizer needs.
+
+The fabric side stays live for up to four edges after the fall. A transfer
+that the bus still presents then is taken, and a write is performed with the
+data then on the bus, so the master must drive IDLE from the fall, as
+AHB-Lite asks of a master in reset. A master whose transfer lags the fall
+can have a write performed with data that it never drove for it; the
+crossing stress test shows this with ``make cdc-stress-lagging-master``. A
+confirmation from the synchronizer before each request would close it, at a
+cost of two ``hclk`` cycles on every compute-side access, and the locked
+bench's gain timing does not allow that (one gain write's timing falls open
+in its ``kernel_writes`` run).
 
 Timing budgets
 --------------
