@@ -246,6 +246,16 @@ doc/images/layout_%.png: build/%/flow/final.def scripts/readme_picture.py flow/s
 	$(PYTHON_EXE) scripts/readme_picture.py build/$*/flow/final.def $@ \
 	    $$(sed -n 's/^set reserved_track_step //p' flow/settings.tcl) $(PICTURE_LEFS)
 
+# the clock tables of the integration notes, written by scripts/clock_table.py
+# from each level's Liberty check, which must have run (make check-liberty on
+# each build, or make eco1-routed-checks)
+.PHONY: clock-tables
+clock-tables:
+	$(PYTHON_EXE) scripts/clock_table.py doc/integration.rst 'Clock' build/flow/reports/view/liberty_SS_func.rpt build/flow/reports/view/liberty_FF_func.rpt
+	$(PYTHON_EXE) scripts/clock_table.py doc/integration.rst 'Clock, 1.1 GHz, clk 909 ps' build/1100/flow/reports/view/liberty_SS_func.rpt build/1100/flow/reports/view/liberty_FF_func.rpt
+	$(PYTHON_EXE) scripts/clock_table.py doc/integration.rst 'Clock, compact derivative' build/compact/flow/reports/view/liberty_SS_func.rpt build/compact/flow/reports/view/liberty_FF_func.rpt
+	$(PYTHON_EXE) scripts/clock_table.py doc/integration.rst 'Clock, ECO 1' build/eco1/flow/reports/view/liberty_SS_func.rpt build/eco1/flow/reports/view/liberty_FF_func.rpt
+
 .PHONY: picture readme-picture
 picture: $(FLOW_DIR)/reports/layout.png
 readme-picture: doc/images/layout.png doc/images/layout_1100.png doc/images/layout_compact.png doc/images/layout_eco1.png

@@ -159,32 +159,32 @@ grade's is under Speed grades.
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 197.23
-     - 236.69
-     - 238.97
-     - 220.87
-     - 257.06
+     - 185.11
+     - 228.36
+     - 229.97
+     - 209.31
+     - 250.62
    * - ``clk``
      - FF
-     - 118.51
-     - 145.69
-     - 141.51
-     - 130.88
-     - 152.13
+     - 114.07
+     - 147.07
+     - 140.64
+     - 130.03
+     - 151.24
    * - ``hclk``
      - SS
-     - 55.36
-     - 59.73
-     - 69.20
-     - 63.46
-     - 74.91
+     - 49.57
+     - 54.01
+     - 62.13
+     - 56.7
+     - 67.59
    * - ``hclk``
      - FF
-     - 35.55
-     - 38.84
-     - 42.77
-     - 39.45
-     - 46.13
+     - 31.54
+     - 34.68
+     - 38.13
+     - 35.06
+     - 41.19
 
 To time the ports of a copy against the views with the specification's
 budgets, the chip must constrain them as follows:
@@ -470,32 +470,32 @@ the same chip floorplan. What differs for the chip:
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 181.99
-     - 223.17
-     - 224.35
-     - 203.91
-     - 244.79
+     - 176.2
+     - 221.01
+     - 226.22
+     - 205.86
+     - 246.59
    * - ``clk``
      - FF
-     - 112.95
-     - 141.4
-     - 135.02
-     - 123.81
-     - 146.23
+     - 112.7
+     - 142.88
+     - 136.35
+     - 126.37
+     - 146.32
    * - ``hclk``
      - SS
-     - 51.6
-     - 55.93
-     - 66.82
-     - 61.15
-     - 72.5
+     - 46.95
+     - 52.51
+     - 62.94
+     - 57.21
+     - 68.68
    * - ``hclk``
      - FF
-     - 33.39
-     - 36.54
-     - 41.02
-     - 37.73
-     - 44.31
+     - 29.83
+     - 33.2
+     - 37.67
+     - 34.56
+     - 40.78
 
 Power and the drop of each grade, on the stream window at TT, from the
 sign-off runs of release 1.3 (r26 for the 1.0 GHz block, whose figures are
@@ -786,32 +786,32 @@ under Clocks:
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 172.39
-     - 215.52
-     - 218.84
-     - 200.43
-     - 237.25
+     - 175.71
+     - 213.16
+     - 219.56
+     - 199.49
+     - 239.63
    * - ``clk``
      - FF
-     - 105.28
-     - 139.88
-     - 134.24
-     - 124.34
-     - 144.14
+     - 109.71
+     - 136.04
+     - 132.12
+     - 121.99
+     - 142.24
    * - ``hclk``
      - SS
-     - 52.48
-     - 57.56
-     - 68.26
-     - 62.46
-     - 74.06
+     - 50.43
+     - 55.09
+     - 63.81
+     - 58.26
+     - 69.35
    * - ``hclk``
      - FF
-     - 34.1
-     - 37.58
-     - 42.07
-     - 38.67
-     - 45.48
+     - 32.3
+     - 35.8
+     - 39.38
+     - 36.18
+     - 42.58
 
 Power and the drop on the stream window at TT, from the derivative's
 sign-off run r32 and the 1.0 GHz block's of release 1.3 (r26):
@@ -907,32 +907,32 @@ clock table of its own for the chip's port constraints:
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 190
-     - 240.1
-     - 241.36
-     - 222.36
-     - 260.36
+     - 186.21
+     - 229.18
+     - 232.56
+     - 212.0
+     - 253.13
    * - ``clk``
      - FF
-     - 119.46
-     - 147.99
-     - 142.81
-     - 132.49
-     - 153.14
+     - 115.39
+     - 148.67
+     - 142.1
+     - 130.91
+     - 153.3
    * - ``hclk``
      - SS
-     - 55.37
-     - 59.73
-     - 69.21
-     - 63.47
-     - 74.92
+     - 49.58
+     - 54.01
+     - 62.26
+     - 56.82
+     - 67.69
    * - ``hclk``
      - FF
-     - 35.53
-     - 38.84
-     - 42.77
-     - 39.51
-     - 45.98
+     - 31.65
+     - 34.68
+     - 38.19
+     - 35.16
+     - 41.21
 
 What the change touched
 ~~~~~~~~~~~~~~~~~~~~~~~

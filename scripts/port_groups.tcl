@@ -1,6 +1,7 @@
 # port groups of the block, the clock ports aside. rst_n is left out,
 # because it has a bound without clock latency in place of a budget, which a
-# timing view can't carry.
+# timing view can't carry. hresetn has the same bound, so only its hold is
+# compared.
 set port_groups {
     s_axis {s_axis_*}
     m_axis {m_axis_*}
