@@ -103,15 +103,18 @@ foreach net [$block getNets] {
 set wire_before [layer_totals]
 
 # a net with wire on the frozen layers keeps it, so its whole wire is kept
-# aside in case the change takes it away
+# aside in case the change takes it away, and so is every clock net's
 set frozen_start {}
 set saved_wires {}
+set clock_wires {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set on [wire_atoms_on $net $eco_frozen_layers]
     if {[llength $on]} {
         dict set frozen_start [$net getName] $on
         dict set saved_wires [$net getName] [wire_atoms [$net getWire]]
+    } elseif {[string match clknet_* [$net getName]] && [$net getWire] ne "NULL"} {
+        dict set clock_wires [$net getName] [wire_atoms [$net getWire]]
     }
 }
 step_done "start state"
@@ -165,6 +168,18 @@ dict for {name pins} $named {
     }
 }
 say "clock and scan enable pins of new cells joined to their named nets: $rejoined"
+
+# a clock net that the update took the wire off but that ends with the pins
+# it started with gets its start wire back, so that its sinks keep their
+# arrivals
+set restored_clocks 0
+dict for {name atoms} $clock_wires {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL" || [net_pins $net] ne [dict get $nets_before $name]} continue
+    encode_atoms $net $atoms
+    incr restored_clocks
+}
+say "clock nets given their start wire back: $restored_clocks"
 step_done "netlist update"
 
 # every released cell that stays is locked. the fillers leave, so that new
