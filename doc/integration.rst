@@ -202,13 +202,16 @@ budgets, the chip must constrain them as follows:
   (``set_max_delay 1000 -ignore_clock_latency`` from the pin, 909 in the
   1.1 GHz grade, with ``set_false_path -hold``). The views can't carry a bound without clock
   latency, so they don't check it.
+* ``hresetn`` keeps the same bound from the pin, with its hold check, so
+  that its rise on an ``hclk`` edge reaches the block's registers before
+  the next edge; the views don't check its setup either.
 
-Timed this way, the views give the slack of the routed block within 4 ps
+Timed this way, the views give the slack of the routed block within 6 ps
 at every port group, at SS and FF and in both modes (``make
 check-liberty``; the tolerance is derived in
 *Bromo-PEC implementation plan*, section Timing budgets). The block's own
 output slacks include a clock reconvergence credit between the launching
-register and the register that names the budget edge, up to 10.2 ps,
+register and the register that names the budget edge, up to 19.0 ps,
 which a virtual clock can't receive. The chip reading the views is
 therefore pessimistic at the outputs by that credit.
 
@@ -339,17 +342,17 @@ straps under each pad. The chip's grid must feed the block at least that
 densely. The limit of 3% of the supply (21 mV at 0.7 V) covers the whole
 path from the bump, so the chip grid's share on each rail is what remains
 of 3% after the block's own drop. The block's drop is taken at its power while density
-streams at the full rate, 86.6 mW at the typical corner (run r15).
+streams at the full rate, 86.6 mW at the typical corner (run r38).
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's static drop (r15)
+     - Block's static drop (r38)
      - Chip grid's share
    * - VDD
-     - 1.88% (13.1 mV)
-     - 1.12% (7.9 mV)
+     - 1.89% (13.2 mV)
+     - 1.11% (7.8 mV)
    * - VSS
      - 1.07% (7.5 mV)
      - 1.93% (13.5 mV)
@@ -377,7 +380,7 @@ Nine chains run from ``scan_in[n]`` to ``scan_out[n]``. With ``scan_en`` =
      - 1,521 or 1,522
    * - 8
      - ``hclk``
-     - 122
+     - 125
 
 Each chain stays on one clock, so it needs no lockup latch. The chains
 invert at every stage, and an inverter before each odd-length chain's
@@ -396,8 +399,8 @@ are made can be made in metal alone. Gate groups of eleven cells
 ``AOI21x1``, ``OAI21x1``, a hold buffer and both ties) stand on a grid of
 about 18 um, flip-flop groups of two ``SDFHx1`` and two hold buffers on
 every other tile of every other row, and four ``SDFHx1`` on ``hclk`` at the
-register block. No standard cell is more than 18.3 um from a spare gate or
-33.9 um from a spare flip-flop (run r20). The spare flip-flops are sinks of
+register block. No standard cell is more than 18.0 um from a spare gate or
+38.2 um from a spare flip-flop (run r38). The spare flip-flops are sinks of
 the clock trees and stand in the scan chains, so a used one changes
 neither. The inventory in the views gives every spare with its place.
 
@@ -405,7 +408,8 @@ A fix changes M1 to M6 and V1 to V5 at most, so the chip orders new masks
 for those layers alone. V6, M7, V7, M8, V8 and M9 stay as built: the
 reserved M7 tracks stay free, and the grid's vias and the M8 and M9 mesh
 keep the drop under Power. The drill of run r21 fixed a seeded bug in the
-reset hold counter with one spare flip-flop and nine spare gates. The
+reset hold counter of release 1.2's layout with one spare flip-flop and
+nine spare gates. The
 metal-only change took 3 minutes and its whole sign-off 62 more, so a fix
 took 65 minutes from the buggy block's routed database to a signed-off
 fix, on a shared machine. Deriving the change list is not counted. The
@@ -426,7 +430,7 @@ These need base layers, and a metal-only fix cannot make them:
 - more logic in one place than the spares within reach hold, or a cell
   stronger than the spares (``x1`` and ``x2`` gates and ``BUFx4f``)
 - a change inside the diffusion loop that costs more than the loop's
-  slack (93.6 ps at least, run r20)
+  slack (56.2 ps at least, run r38)
 - a fix that would take a pin off a net that reaches it over M7
 
 Speed grades
@@ -498,8 +502,7 @@ the same chip floorplan. What differs for the chip:
      - 40.78
 
 Power and the drop of each grade, on the stream window at TT, from the
-sign-off runs of release 1.3 (r26 for the 1.0 GHz block, whose figures are
-those of release 1.2, and r27 for the grade):
+sign-off runs of run r38:
 
 .. list-table::
    :header-rows: 1
@@ -508,19 +511,19 @@ those of release 1.2, and r27 for the grade):
      - 1.0 GHz block
      - 1.1 GHz grade
    * - Power
-     - 86.8 mW
-     - 95.4 mW
+     - 86.6 mW
+     - 95.5 mW
    * - of which SRAMs (fixed figures)
      - 66.8 mW
      - 73.4 mW
    * - Clock and leakage
-     - 5.34 and 1.03 mW
-     - 5.66 and 1.05 mW
+     - 5.14 and 1.00 mW
+     - 5.73 and 1.04 mW
    * - Block's static drop, VDD and VSS
-     - 1.88% and 1.07%
+     - 1.89% and 1.07%
      - 2.07% and 1.18%
    * - Chip grid's share, VDD and VSS
-     - 1.12% (7.9 mV) and 1.93% (13.5 mV)
+     - 1.11% (7.8 mV) and 1.93% (13.5 mV)
      - 0.93% (6.5 mV) and 1.82% (12.7 mV)
 
 The grade's chip grid must therefore hold its own drop to 0.93% on VDD.
@@ -530,13 +533,13 @@ M7 tracks, and the M1 and M2 rails follow the rows (*Bromo-PEC
 implementation plan*, section The 1.1 GHz grade).
 
 The diffusion loop sets how far the compute clock can go. In the grade's
-layout every lane's worst loop path at SS holds 16 to 22 cells, of which 2
-to 11 are SLVT, with 600 to 653 ps in cells, under 5 ps in wires and 91
-to 106 ps of clock-to-output. The worst, lane 5 at 76.1 ps of slack, keeps
-the 45 ps margin down to a period of 877.9 ps, about 1.14 GHz, if the
-clock tree and the uncertainty stay as they are; the rest of the block
-keeps 68.8 ps at 909 ps, so it would reach about 885 ps with the same
-margin. The next steps for the loop would be SLVT on its remaining LVT
+layout every lane's worst loop path at SS holds 17 to 22 cells, of which 4
+to 9 are SLVT, with 605 to 668 ps in cells, under 6 ps in wires and 81
+to 111 ps of clock-to-output (run r38, on the flow's extraction). The
+worst, lane 4 at 79.4 ps of slack, keeps the 45 ps margin down to a period
+of 874.6 ps, about 1.14 GHz, if the clock tree and the uncertainty stay as
+they are; the rest of the block keeps 69.0 ps at 909 ps in sign-off, so it
+would reach about 885 ps with the same margin. The next steps for the loop would be SLVT on its remaining LVT
 full adders, a faster adder for the carried-error sum, and a shared clock
 leaf for each lane's loop registers and its neighbour's, which would win
 back the clock OCV that the neighbour path pays (19 ps in release 1.2's
@@ -813,8 +816,8 @@ under Clocks:
      - 36.18
      - 42.58
 
-Power and the drop on the stream window at TT, from the derivative's
-sign-off run r32 and the 1.0 GHz block's of release 1.3 (r26):
+Power and the drop on the stream window at TT, from the sign-off runs of
+run r38:
 
 .. list-table::
    :header-rows: 1
@@ -823,19 +826,19 @@ sign-off run r32 and the 1.0 GHz block's of release 1.3 (r26):
      - 1.0 GHz block
      - Compact derivative
    * - Power
-     - 86.8 mW
-     - 86.7 mW
+     - 86.6 mW
+     - 86.5 mW
    * - of which SRAMs (fixed figures)
      - 66.8 mW
      - 66.8 mW
    * - Clock and leakage
-     - 5.34 and 1.03 mW
-     - 5.25 and 1.01 mW
+     - 5.14 and 1.00 mW
+     - 5.05 and 1.02 mW
    * - Block's static drop, VDD and VSS
-     - 1.88% and 1.07%
+     - 1.89% and 1.07%
      - 1.54% and 1.48%
    * - Chip grid's share, VDD and VSS
-     - 1.12% (7.9 mV) and 1.93% (13.5 mV)
+     - 1.11% (7.8 mV) and 1.93% (13.5 mV)
      - 1.46% (10.2 mV) and 1.52% (10.7 mV)
 
 The bump model centres the pads on the die, so on the derivative each rail
@@ -907,18 +910,18 @@ clock table of its own for the chip's port constraints:
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 186.21
-     - 229.18
-     - 232.56
-     - 212.0
-     - 253.13
+     - 185.95
+     - 229
+     - 232.14
+     - 212.84
+     - 251.44
    * - ``clk``
      - FF
-     - 115.39
-     - 148.67
-     - 142.1
-     - 130.91
-     - 153.3
+     - 115.61
+     - 147.7
+     - 141.8
+     - 130.45
+     - 153.15
    * - ``hclk``
      - SS
      - 49.58
@@ -932,20 +935,20 @@ clock table of its own for the chip's port constraints:
      - 34.68
      - 38.19
      - 35.16
-     - 41.21
+     - 41.22
 
 What the change touched
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The change added 485 cells (32 scan flip-flops, one clock gate, the
-signature's and the read path's gates, 46 buffers where released nets
-that cross the block on M7 give the new logic its inputs, and 39 buffers
-from the repair of the new nets) and removed 7 gates of the released read
+The change added 405 cells (32 scan flip-flops, one clock gate, the
+signature's and the read path's gates, 21 buffers where released nets
+that cross the block on M7 give the new logic its inputs, and 41 buffers
+from the repair of the new nets) and removed 17 gates of the released read
 path. No released cell moved or changed its size. The new cells took free
 sites, mostly beside the output register and along the read path to the
-register block, and the fillers were placed again around them. About
-1,100 nets were routed again on M2 to M6 with every other net held,
-among them about 220 whose M2 wire lay over a new cell's pins.
+register block, and the fillers were placed again around them. About 920
+nets were routed again on M2 to M6 with every other net held, among them
+about 175 whose M2 wire lay over a new cell's pins (run r38).
 
 For a chip that takes the ECO level in place of the 1.0 GHz block:
 
@@ -955,10 +958,10 @@ For a chip that takes the ECO level in place of the 1.0 GHz block:
   tracks among them.
 - The LEF abstract equals the 1.0 GHz block's in size, pins and
   obstructions, and the pins are those of the pin file.
-- The Liberty views keep every port group within 4 ps of the block, but
+- The Liberty views keep every port group within 6 ps of the block, but
   the clock table above replaces the 1.0 GHz block's for the chip's port
   constraints, because the new sinks and wires moved the tree's arrivals
-  by up to 2.4 ps on the mean.
+  by up to 2.2 ps on the mean.
 - The netlist and SPEF hold the new cells and nets, and the scan chain
   order gains the 32 signature flip-flops in chain 5, between
   ``m_axis_tdata[19]`` and ``m_axis_tdata[14]`` (1,554 flip-flops there,
@@ -966,8 +969,8 @@ For a chip that takes the ECO level in place of the 1.0 GHz block:
 - The spares are the 1.0 GHz block's, none used, and their inventory is
   the same.
 
-Power and the drop on the stream window at TT, from the level's sign-off
-run r35 and the 1.0 GHz block's of release 1.3 (r26):
+Power and the drop on the stream window at TT, from the sign-off runs of
+run r38:
 
 .. list-table::
    :header-rows: 1
@@ -976,21 +979,41 @@ run r35 and the 1.0 GHz block's of release 1.3 (r26):
      - 1.0 GHz block
      - ECO 1
    * - Power
-     - 86.8 mW
-     - 87.1 mW
+     - 86.6 mW
+     - 86.9 mW
    * - Clock and leakage
-     - 5.34 and 1.03 mW
-     - 5.40 and 1.03 mW
+     - 5.14 and 1.00 mW
+     - 5.20 and 1.00 mW
    * - Block's static drop, VDD and VSS
-     - 1.88% and 1.07%
-     - 1.88% and 1.07%
+     - 1.89% and 1.07%
+     - 1.89% and 1.07%
    * - Chip grid's share, VDD and VSS
-     - 1.12% (7.9 mV) and 1.93% (13.5 mV)
-     - 1.12% (7.9 mV) and 1.93% (13.5 mV)
+     - 1.11% (7.8 mV) and 1.93% (13.5 mV)
+     - 1.11% (7.8 mV) and 1.93% (13.5 mV)
 
 The signature's registers switch on every accepted beat, and the
 workload's beats carry few toggles, so the figures are a low bound like
 the block's.
+
+Changes since release 1.5
+-------------------------
+
+Release 1.6 synchronizes the fall of ``hresetn`` in the register block, so
+every level is a new layout: the 1.0 GHz block, the 1.1 GHz grade, the
+compact derivative and ``bromo_pec-eco1``, whose change was made again on
+the new 1.0 GHz layout. Ports, pins, outlines, budgets and the interface's
+registers are unchanged. For the chip:
+
+- ``hresetn`` is asynchronous at the pin and keeps the 1.0 ns bound (0.909
+  ns in the 1.1 GHz grade) in the chip's own constraints, like ``rst_n``;
+  it must stay low for five ``hclk`` periods and high for three, and the
+  AHB master must drive IDLE from its fall (see Resets).
+- The netlists, SPEF, GDS and views of every level are new, and so are the
+  clock tables, power, drop and chip grid shares above. The views keep
+  every port group within 6 ps of the block.
+- The scan chain on ``hclk`` holds 125 flip-flops (122 before).
+- Spare inventories and metal-only change files belong to the new
+  layouts; change files written for release 1.5's layouts do not apply.
 
 Changes since release 1.4
 -------------------------

@@ -1867,3 +1867,18 @@ wire lay over a new cell's pins. The level's goals stay at 560 cells
 added and 170 removed, and the goal on nets rerouted is 1,150 in place of
 the first estimate's 1,000, which did not count the taps and the held
 nets over new cells.
+
+On the layout of the synchronized fabric reset (run r38) the stage gained
+three more rules. The router's netlist update pairs nets by function, so it
+may join a new pin to any leaf of the clock tree or to any net of the scan
+enable: it hung the new clock gate on a branch high in the tree, which
+moved the clock 20 ps later at the coarse unit's lanes 4 to 6. The clock
+and scan enable pins of new cells are therefore joined to the nets that the
+changed netlist names, and a clock net that ends with the pins that it
+started with gets its start wire back. The new cells get setup repair with
+every released object kept, and an end whose net holds frozen wire gets no
+hold buffer, because a buffer there made the router cut the frozen wire
+anew. With these the stage adds 405 cells (32 flip-flops, the clock gate,
+the gates of the cones, 21 tap buffers and 41 repair buffers) and removes
+17, keeps 12 dead gates for their M7 wiring, and routes about 920 nets
+again.

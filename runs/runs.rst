@@ -370,6 +370,18 @@ involves a macro is an estimate.
      -
      -
      -
+   * - :doc:`r38_hresetn`
+     - 41229ef, fdb5430 (ECO)
+     - The fabric reset synchronized; every level built anew and recorded:
+       SIGNOFF PASS for the 1.0 GHz block, the grade and the derivative,
+       and SIGNOFF OPEN for the ECO level (equivalence open as a tool item)
+     - +53.7, +69.0 (grade), +85.9 (derivative), +51.4 (ECO)
+     - 0
+     - +8.2 (FF), +3.7 (FF, grade), +8.2 (FF, derivative), +2.8 (FF, ECO)
+     - 1 track on 1 gcell edge in each built level
+     - 0
+     - 59,506, 61,573, 59,009, 59,894 (ECO, 405 added, 17 removed)
+     - 30,431 (die), 25,135 (derivative)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,

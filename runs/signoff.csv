@@ -4,55 +4,55 @@ bromo_pec,bench_band_cycles_frame_seam,1056
 bromo_pec,bench_band_cycles_in_frame,1040
 bromo_pec,bench_stream_end_ns,176075
 bromo_pec,bench_stream_start_ns,163986
-bromo_pec,cell_area_um2,9746.98
+bromo_pec,cell_area_um2,9815.37
 bromo_pec,core_area_um2,30315.2
 bromo_pec,die_area_um2,30430.9
-bromo_pec,excepted_endpoints,1128
-bromo_pec,exceptions,13
-bromo_pec,hold_slack_ns,0.009097
+bromo_pec,excepted_endpoints,1294
+bromo_pec,exceptions,17
+bromo_pec,hold_slack_ns,0.008239
 bromo_pec,max_delays_ns,1
 bromo_pec,period_ns,1
-bromo_pec,power_mw,86.8215
-bromo_pec,setup_slack_ns,0.075636
-bromo_pec,synth_cells,54339
-bromo_pec,timed_endpoints,63022
-bromo_pec,wire_length_um,377961
+bromo_pec,power_mw,86.5814
+bromo_pec,setup_slack_ns,0.053712
+bromo_pec,synth_cells,54843
+bromo_pec,timed_endpoints,63037
+bromo_pec,wire_length_um,377054
 bromo_pec-1100,bench_band_cycles,1056
 bromo_pec-1100,bench_band_cycles_frame_seam,1056
 bromo_pec-1100,bench_band_cycles_in_frame,1040
 bromo_pec-1100,bench_stream_end_ns,174075
 bromo_pec-1100,bench_stream_start_ns,163074
-bromo_pec-1100,cell_area_um2,9903.29
+bromo_pec-1100,cell_area_um2,10038.1
 bromo_pec-1100,core_area_um2,30315.2
 bromo_pec-1100,die_area_um2,30430.9
-bromo_pec-1100,excepted_endpoints,1128
-bromo_pec-1100,exceptions,13
-bromo_pec-1100,hold_slack_ns,0.008051
+bromo_pec-1100,excepted_endpoints,1294
+bromo_pec-1100,exceptions,17
+bromo_pec-1100,hold_slack_ns,0.003736
 bromo_pec-1100,max_delays_ns,0.909
 bromo_pec-1100,period_ns,0.909
-bromo_pec-1100,power_mw,95.4006
-bromo_pec-1100,setup_slack_ns,0.068849
-bromo_pec-1100,synth_cells,56235
-bromo_pec-1100,timed_endpoints,63022
-bromo_pec-1100,wire_length_um,390015
+bromo_pec-1100,power_mw,95.4688
+bromo_pec-1100,setup_slack_ns,0.069012
+bromo_pec-1100,synth_cells,57139
+bromo_pec-1100,timed_endpoints,63037
+bromo_pec-1100,wire_length_um,389513
 bromo_pec-compact,bench_band_cycles,1056
 bromo_pec-compact,bench_band_cycles_frame_seam,1056
 bromo_pec-compact,bench_band_cycles_in_frame,1040
 bromo_pec-compact,bench_stream_end_ns,176075
 bromo_pec-compact,bench_stream_start_ns,163986
-bromo_pec-compact,cell_area_um2,9691.18
+bromo_pec-compact,cell_area_um2,9724.15
 bromo_pec-compact,core_area_um2,25030
 bromo_pec-compact,die_area_um2,25134.5
-bromo_pec-compact,excepted_endpoints,1128
-bromo_pec-compact,exceptions,13
-bromo_pec-compact,hold_slack_ns,0.008831
+bromo_pec-compact,excepted_endpoints,1294
+bromo_pec-compact,exceptions,17
+bromo_pec-compact,hold_slack_ns,0.008209
 bromo_pec-compact,max_delays_ns,1
 bromo_pec-compact,period_ns,1
-bromo_pec-compact,power_mw,86.6666
-bromo_pec-compact,setup_slack_ns,0.058637
-bromo_pec-compact,synth_cells,54339
-bromo_pec-compact,timed_endpoints,63010
-bromo_pec-compact,wire_length_um,353556
+bromo_pec-compact,power_mw,86.4883
+bromo_pec-compact,setup_slack_ns,0.085947
+bromo_pec-compact,synth_cells,54843
+bromo_pec-compact,timed_endpoints,63025
+bromo_pec-compact,wire_length_um,355072
 bromo_pec-drill,bench_band_cycles,1056
 bromo_pec-drill,bench_band_cycles_frame_seam,1056
 bromo_pec-drill,bench_band_cycles_in_frame,1040
@@ -76,16 +76,16 @@ bromo_pec-eco1,bench_band_cycles_frame_seam,1056
 bromo_pec-eco1,bench_band_cycles_in_frame,1040
 bromo_pec-eco1,bench_stream_end_ns,176075
 bromo_pec-eco1,bench_stream_start_ns,163986
-bromo_pec-eco1,cell_area_um2,9803.05
+bromo_pec-eco1,cell_area_um2,9865.53
 bromo_pec-eco1,core_area_um2,30315.2
 bromo_pec-eco1,die_area_um2,30430.9
-bromo_pec-eco1,excepted_endpoints,1260
-bromo_pec-eco1,exceptions,13
-bromo_pec-eco1,hold_slack_ns,0.007112
+bromo_pec-eco1,excepted_endpoints,1426
+bromo_pec-eco1,exceptions,17
+bromo_pec-eco1,hold_slack_ns,0.002797
 bromo_pec-eco1,max_delays_ns,1
 bromo_pec-eco1,period_ns,1
-bromo_pec-eco1,power_mw,87.113
-bromo_pec-eco1,setup_slack_ns,0.073077
-bromo_pec-eco1,synth_cells,54652
-bromo_pec-eco1,timed_endpoints,63185
-bromo_pec-eco1,wire_length_um,394067
+bromo_pec-eco1,power_mw,86.9458
+bromo_pec-eco1,setup_slack_ns,0.051444
+bromo_pec-eco1,synth_cells,54751
+bromo_pec-eco1,timed_endpoints,63200
+bromo_pec-eco1,wire_length_um,394437
