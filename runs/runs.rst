@@ -382,6 +382,18 @@ involves a macro is an estimate.
      - 0
      - 59,506, 61,573, 59,009, 59,894 (ECO, 405 added, 17 removed)
      - 30,431 (die), 25,135 (derivative)
+   * - :doc:`r39_release`
+     - 0b954be
+     - Release 1.6: release bars on the 1.0 GHz block, the grade and the
+       derivative, SIGNOFF PASS with the record 20 of 20 each; hand-off;
+       CI 22 passed, 0 failed in 863 s
+     - +53.7, +69.0 (grade), +85.9 (derivative)
+     - 0
+     - +8.2 (FF), +3.7 (FF, grade), +8.2 (FF, derivative)
+     -
+     - 0
+     - 59,506, 61,573, 59,009
+     - 30,431 (die), 25,135 (derivative)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,
