@@ -130,6 +130,13 @@ its commit that gave the same 61,277 cells).
      - 54,266 synthesized cells after repair, 1,067 spare cells, 1,070
        hold buffers, 1,830 setup, slew and port buffers, 640 clock tree
        buffers and 6 scan output inverters
+   * - Fabric reset synchronized
+     - 59,506
+     - 41229ef, r38
+     - 54,843 synthesized cells with the three ``hclk`` flip-flops of the
+       synchronizer and its release flag, 1,067 spare cells, 1,356 hold
+       buffers, 1,717 setup, slew and port buffers and 576 clock tree
+       buffers
 
 Units
 -----
@@ -1774,8 +1781,8 @@ bit order as one segment into the ``clk`` chain that passes the output
 register, chain 5, between ``m_axis_tdata[19]`` and ``m_axis_tdata[14]``.
 The segment has an even length, so the chain keeps its parity and its end
 inverter. Chains 0 to 7 then hold 1,521 to 1,554 flip-flops, 2.2% apart
-against the 5% limit, and chain 8 keeps the 122 ``hclk`` registers
-alone. Each new flip-flop takes its scan enable from the output register's
+against the 5% limit, and chain 8 keeps the ``hclk`` registers alone (122,
+and 125 since the fabric reset's synchronizer, run r38). Each new flip-flop takes its scan enable from the output register's
 scan enable net, and the clock gate from the one of the output register's
 gate.
 
