@@ -45,7 +45,9 @@ Hand-off and CI
 ``make handoff`` wrote the views of all four levels into
 ``build/handoff/1000``, ``1100``, ``compact`` and ``eco1`` in 47 s, each
 with its manifest. CI in a fresh clone of 41229ef with an empty home folder
-ended "22 passed, 0 failed" in 863 s, beside the ECO level's record run.
+ended "22 passed, 0 failed" in 863 s, beside the ECO level's record run,
+and in a fresh clone of 14b8df2, the README's release row on top of these
+records, in 1,116 s with no other run.
 
 Not run
 -------
