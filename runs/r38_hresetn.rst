@@ -101,7 +101,10 @@ their blocks by up to 5.1 ps, where release 1.2's layout gave 3.0 ps: the
 into the routed net at SS. The tolerance was derived again in the plan
 (6 ps), and the check's fault run still fails at its four items. The lock
 now gives the requirements' planned size of 50,000 cells, which the first
-record run of the 1.0 GHz block failed on until the limits were copied.
+record run of the 1.0 GHz block failed on until the limits were copied. With
+the copied limits, sign-off's size check allows 75,000 synthesized cells
+(buffers and ties aside) and counts 54,744 in the 1.0 GHz block and the
+derivative, 56,863 in the grade and 54,680 on the ECO level.
 
 Sign-off
 --------
