@@ -368,7 +368,8 @@ read as 0 and ignore writes.
      - RW
      - 0
      - fabric
-     - ``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is non-zero
+     - Bits [5:0], one for each ``IRQ_STATUS`` bit. ``irq`` is 1 while
+       ``IRQ_STATUS & IRQ_ENABLE`` is non-zero
    * - 0x0100
      - ``FINE_TAP_CENTRE``
      - RW
@@ -430,8 +431,8 @@ read as 0 and ignore writes.
      - RO
      - 0
      - compute
-     - Bit 0 a frame is open or a frame seam waits for its band, bit 1 the
-       pipeline holds pixels
+     - Bit 0 a frame is open or a frame seam waits for its band, bit 1 a
+       band has started whose output band has not left in full
    * - 0x8000 + 4(8x + r)
      - ``GAIN``
      - RW
@@ -468,6 +469,14 @@ read as 0 and ignore writes.
      - A band opened a frame without ``s_axis_tuser[1]``, or had it set
        while a frame was open
 
+An event sets its bit at most 8 T + B + 4 H after the ``clk`` edge at which
+it occurs, and ``irq`` follows one ``hclk`` cycle later: the event waits up
+to eight ``clk`` cycles behind an earlier one, crosses in up to the crossing
+bound B, is synchronized on the second or third ``hclk`` edge after it
+arrives, and is taken into the register on the next. With T the ``clk``
+period and H the ``hclk`` period, that is 17.0 ns (``irq`` 19.0 ns) in the
+1.0 GHz block and 16.2 ns (``irq`` 18.2 ns) in the 1.1 GHz grade.
+
 Any other address, a narrow or unaligned access, and a compute-side
 access that a compute reset refuses (see Resets) end with a two-cycle ERROR
 response and have no effect. A write to a read-only register is ignored
@@ -479,7 +488,14 @@ Access timing
 A write to a fabric-side register completes with no wait state. A read
 of a fabric-side register has one wait state. A compute-side access is
 passed to the ``clk`` domain through a request and acknowledge handshake
-and completes after it returns, typically 6 to 10 ``hclk`` cycles. A gain
+and completes after it returns. Each of the handshake's crossings takes up
+to the crossing bound B and is seen on the second or third receiving edge
+after it arrives. The request waits for the previous access's acknowledge
+to fall, and a gain access then takes five ``clk`` cycles more than a
+register access for its read and write, so an access that directly follows
+another compute-side access has at most 13 wait states for a register and
+15 for a gain in the 1.0 GHz block (11 and 13 in the 1.1 GHz grade). The
+first compute-side access after a reset has the bound under Resets. A gain
 access also waits while the pipeline reads the same bank (about 256 cycles
 of each band per bank) unless the pipeline is frozen. Only one access is
 outstanding at a time.
@@ -527,7 +543,8 @@ Gains
 ~~~~~
 
 The pipeline reads the gains of column ``x`` for all lanes in one access,
-when lane 0 reaches column ``x``. A gain write is a read-modify-write of
+after the band's column ``x`` beat is accepted (for a closing band, after
+the band starts) and before output beat ``x`` is offered. A gain write is a read-modify-write of
 that column's word. A band sees a gain that was written before the
 pipeline read that column, and does not see one written after. A gain write
 that completes before a band starts is seen by the whole band. The gain
@@ -566,8 +583,9 @@ pipeline always sees whole bands. Each error sets its ``IRQ_STATUS`` bit.
      - ``LAST_EARLY``. Columns ``x+1`` to 1023 are taken as density 0;
        the next beat starts the next band.
    * - Column 1023 without ``s_axis_tlast``
-     - ``LAST_LATE``. The band ends with column 1023. Later beats are
-       dropped up to and including the next beat with ``s_axis_tlast``.
+     - ``LAST_LATE``. The band ends with column 1023. Later beats, header
+       beats included, are dropped up to and including the next beat with
+       ``s_axis_tlast``, and raise no event.
    * - ``s_axis_tlast`` on a header beat
      - Ignored.
 

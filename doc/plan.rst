@@ -1109,10 +1109,12 @@ A second review of the plan then found that frame boundaries missed the
 throughput limit (review finding R16). The frame seam that fixes it adds a
 second header row of 1,024 flip-flops and a three-result FIFO, which took
 the cell area at the frozen outline to 54.7% against the target of 53%, so
-the RTL was frozen again after the seam change. Synthesis gave 53,937 cells
-and 15,107 um2 with the SRAMs (9,103 um2 of cells counted at their scan
-twins), and 53.0% at 1.5 to 1 gives a die of 214.272 by 142.020 um, a width
-of 1,116 reserved-track periods and a height of 526 rows. The floorplan
+the RTL was frozen again after the seam change. Synthesis gave 53,937
+cells. Counted as the floorplan counts them, at their scan twins, they take
+9,103 um2, and with the SRAMs' 7,032 um2 by the kit's LEF sizes 16,135 um2,
+which at 53% and 1.5 to 1 gives a die of 214.272 by 142.020 um (53.2% of
+its 30,315 um2 core), a width of 1,116 reserved-track periods and a height
+of 526 rows. The floorplan
 holds this outline. A later RTL change needs a reason from a report, a
 review finding or a failing test.
 
