@@ -79,8 +79,9 @@ module regs #(
   // edge and ends the fabric reset at once, so that an access in the first
   // cycle after the release is taken. the pin counts only while
   // release_armed_q is set, from the edge after the synchronized copy fell
-  // until that copy shows the release, so a fall that the copy has not yet
-  // shown changes no fabric register.
+  // until that copy shows the release. the request flag alone also reads the
+  // pin (below), so a fall that the copy has not yet shown changes no other
+  // fabric register.
   logic hresetn_h;
   logic release_armed_q;
   logic fabric_in_reset_h;
@@ -234,6 +235,7 @@ module regs #(
   logic [EVENTS-1:0] irq_clear;
   logic        accepting;
   logic        raise_request;
+  logic        raised_q;
 
   assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign aligned = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
@@ -280,8 +282,9 @@ module regs #(
   assign irq_clear = (ahb_state_q == FABRIC_WRITE) & (address_q[1:0] == 2'd1)
                      ? ahb_hwdata[EVENTS-1:0] : '0;
 
-  // the request logic takes the synchronized copy only. the fabric side is in
-  // reset only while it is low, and no request rises while it is low
+  // an access is raised on the synchronized copy: the request registers load
+  // and the state moves on. the request itself rises at the next edge, and
+  // only if the pin is still high there (raised_q)
   assign raise_request = hresetn_h & (ahb_state_q == COMPUTE_FREE) & ~compute_reset_h & ~ack_h;
 
   always_ff @(posedge hclk) begin
@@ -317,9 +320,11 @@ module regs #(
           end
         end
 
-        // a compute reset ends the wait with ERROR, performed or not
+        // a compute reset ends the wait with ERROR, performed or not, and so
+        // does a request that the pin kept from rising, which only a pulse
+        // shorter than the minimum leaves without resetting the fabric side
         COMPUTE_WAIT: begin
-          if (compute_reset_h) begin
+          if (compute_reset_h | (~raised_q & ~request_h_q)) begin
             ahb_state_q <= ERROR_FIRST;
             hresp_q <= 1'b1;
           end else if (ack_h) begin
@@ -353,13 +358,20 @@ module regs #(
     end
   end
 
-  // the request falls on the acknowledge, on a compute reset and while the
-  // synchronized hresetn is low. it is 0 whenever the fabric side leaves
-  // reset, so the raw pin needs no term here
+  // the request rises one edge after the access is raised, and only if the
+  // pin is high at that edge. the pin then was high at the edge at which the
+  // request registers loaded, since its path is shorter than an hclk period,
+  // so no access is performed with an address, direction or data that the
+  // bus carried after hresetn fell. the request falls on the acknowledge, on
+  // a compute reset and while the synchronized hresetn is low
+  always_ff @(posedge hclk) begin
+    raised_q <= raise_request;
+  end
+
   always_ff @(posedge hclk) begin
     if (~hresetn_h | compute_reset_h) begin
       request_h_q <= 1'b0;
-    end else if (raise_request) begin
+    end else if (raised_q & hresetn) begin
       request_h_q <= 1'b1;
     end else if ((ahb_state_q == COMPUTE_WAIT) & ack_h) begin
       request_h_q <= 1'b0;
@@ -367,7 +379,7 @@ module regs #(
   end
 
   // the access held for the clk side is copied from the address phase only
-  // as the request rises, because a new address phase can follow a reset at
+  // as the access is raised, because a new address phase can follow a reset at
   // once while the clk side may still act on a request from before it
   always_ff @(posedge hclk) begin
     if (accepting & transfer) begin

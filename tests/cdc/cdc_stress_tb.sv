@@ -35,6 +35,10 @@ module cdc_stress_tb;
   // a master in reset drives IDLE from the fall of hresetn. +master_lag has it keep its transfer on the
   // bus for 10 to 300 ps after the fall, which the block does not tolerate (a listed miss)
   bit master_lag;
+  // a pulse below the minimum in a compute-side write's data phase leaves the write data alone, since
+  // the interface's rule holds for pulses of the minimum or longer. +short_data changes it there too,
+  // which the block does not tolerate (a listed weakness)
+  bit short_data;
   int unsigned random_state;
   real hclk_ns;
   real hclk_phase_ns;
@@ -620,17 +624,27 @@ module cdc_stress_tb;
   endtask
 
   // hresetn falls between two edges, aimed at the end of a compute-side access's first wait cycle, close
-  // before an edge, or anywhere in the cycle. width 0 gives a pulse below the minimum, 1 the shortest
+  // before an edge, anywhere in the cycle, or in a chosen cycle of a compute-side write's data phase,
+  // where the master also changes its write data at the fall, to 0 or to a random value. width 0 gives a pulse below the minimum, 1 the shortest
   // pulse of the minimum or more and 2 a longer one. the master is reset by the pin too and takes its
   // transfer off the bus master_ns after the fall, or after its own drive from the last edge, and a
   // master_ns of 0 keeps it off the edge after the fall
-  typedef enum int {FALL_AIMED, FALL_NEAR_EDGE, FALL_ANYWHERE} fall_t;
+  typedef enum int {FALL_AIMED, FALL_NEAR_EDGE, FALL_ANYWHERE, FALL_WRITE_DATA} fall_t;
+
+  // the cycles of a compute-side write's data phase that a fall is placed in, more than the longest
+  // data phase has, so that every cycle of it is drawn
+  localparam int WRITE_DATA_CYCLES = 20;
 
   int between_episodes = 0;
   int between_split = 0;
   int between_used_split = 0;
   int between_placed[fall_t];
   int between_width[3];
+  int write_data_in_cycle[WRITE_DATA_CYCLES];
+  int write_data_after_phase = 0;
+  int write_data_no_write = 0;
+  int write_data_zero = 0;
+  int write_data_short = 0;
 
   task automatic fall_hresetn(int start_cycles, fall_t placement, int width, bit first_access, real master_ns);
     real edge_ns;
@@ -640,6 +654,11 @@ module cdc_stress_tb;
     real next_edge_ns;
     int edges;
     bit aimed = 1'b0;
+    int write_slot = -1;
+    int write_cycle = -1;
+    bit data_zero = 1'b0;
+    bit data_changed = 1'b0;
+    real data_ns;
 
     repeat (start_cycles) @(negedge hclk);
     while (hresetn_left > 0 || !hresetn || hresetn_command > 0 || settle_left > 0) @(negedge hclk);
@@ -651,12 +670,31 @@ module cdc_stress_tb;
       end
       edge_ns = $realtime - 0.001;
       if (!aimed) placement = FALL_NEAR_EDGE;
+    end else if (placement == FALL_WRITE_DATA) begin
+      // the first edge of a compute-side write's data phase, then the chosen cycle of it
+      for (int cycle = 0; cycle < 400 && write_slot < 0; cycle++) begin
+        @(posedge hclk);
+        #0.001;
+        if (data_slot >= 0 && accesses[data_slot].write && registers[accesses[data_slot].register_index].side != SIDE_FABRIC
+            && accesses[data_slot].address_ns > $realtime - 0.002) write_slot = data_slot;
+      end
+      if (write_slot < 0) begin
+        write_data_no_write++;
+        placement = FALL_NEAR_EDGE;
+      end else begin
+        write_cycle = below(WRITE_DATA_CYCLES);
+        repeat (write_cycle) begin
+          @(posedge hclk);
+          #0.001;
+        end
+      end
+      edge_ns = $realtime - 0.001;
     end else begin
       @(posedge hclk);
       edge_ns = $realtime;
     end
     next_edge_ns = edge_ns + hclk_ns;
-    if (placement == FALL_ANYWHERE) offset_ns = uniform(0.001, hclk_ns - 0.001);
+    if (placement == FALL_ANYWHERE || placement == FALL_WRITE_DATA && chance(50)) offset_ns = uniform(0.001, hclk_ns - 0.001);
     else offset_ns = hclk_ns - uniform(0.001, NEAR_EDGE_NS);
 
     // the low pulse runs from the fall to DRIVE_NS after its last low edge
@@ -683,6 +721,16 @@ module cdc_stress_tb;
     else between_placed[placement] = 1;
     between_width[width]++;
 
+    if (placement == FALL_WRITE_DATA && width == 0 && !short_data) begin
+      write_data_short++;
+    end else if (placement == FALL_WRITE_DATA) begin
+      if (data_slot == write_slot) write_data_in_cycle[write_cycle]++;
+      else write_data_after_phase++;
+      data_zero = chance(50);
+      if (data_zero) write_data_zero++;
+      data_changed = 1'b1;
+    end
+
     idle_ns = fall_ns + master_ns;
     if (idle_ns < edge_ns + DRIVE_NS + 0.001) idle_ns = edge_ns + DRIVE_NS + 0.001;
     if (idle_ns > next_edge_ns - 0.002 && idle_ns < next_edge_ns + 0.002)
@@ -690,8 +738,17 @@ module cdc_stress_tb;
     episode_scenario[episode_number] = {episode_scenario[episode_number],
       $sformatf("; hresetn falls at %.3f ns, %.3f ns before an edge (%s), low at %0d edges%s, the master idle at %.3f ns",
                 fall_ns, next_edge_ns - fall_ns,
-                choose(placement == FALL_AIMED, "aimed at a compute access", choose(placement == FALL_NEAR_EDGE, "near an edge", "anywhere")),
+                choose(placement == FALL_AIMED, "aimed at a compute access", choose(placement == FALL_NEAR_EDGE, "near an edge",
+                       choose(placement == FALL_WRITE_DATA, "in a compute write's data phase", "anywhere"))),
                 edges, choose(width == 0, ", below the minimum", ""), idle_ns)};
+    if (placement == FALL_WRITE_DATA) episode_scenario[episode_number] = {episode_scenario[episode_number],
+      $sformatf(", in cycle %0d of the data phase of #%0d%s, the write data %s at the fall", write_cycle, write_slot,
+                choose(data_slot == write_slot, "", " (which had ended)"),
+                choose(data_changed, choose(data_zero, "cleared", "randomized"), "kept"))};
+    // the master's drive from the last edge lands DRIVE_NS after it, so a change at a fall before then
+    // follows that drive
+    data_ns = fall_ns;
+    if (data_ns < edge_ns + DRIVE_NS + 0.001) data_ns = edge_ns + DRIVE_NS + 0.001;
 
     fork
       begin
@@ -703,6 +760,10 @@ module cdc_stress_tb;
       begin
         #(idle_ns - fall_ns);
         if (!hresetn) ahb_htrans = 2'b00;
+      end
+      if (data_changed) begin
+        #(data_ns - fall_ns);
+        if (!hresetn) ahb_hwdata = data_zero ? 32'h0 : next_random();
       end
     join_none
     @(hresetn_released);
@@ -1232,7 +1293,8 @@ module cdc_stress_tb;
     bit hreset_first = chance(60);
     bit between = use_hresetn && chance(70);
     int placement_pick = below(10);
-    fall_t placement = placement_pick < 4 ? FALL_AIMED : placement_pick < 7 ? FALL_NEAR_EDGE : FALL_ANYWHERE;
+    fall_t placement = placement_pick < 3 ? FALL_AIMED : placement_pick < 5 ? FALL_NEAR_EDGE : placement_pick < 7 ? FALL_ANYWHERE
+                       : FALL_WRITE_DATA;
     int between_pick = below(100);
     int between_width = between_pick < 30 ? 0 : between_pick < 65 ? 1 : 2;
     real master_ns = master_lag ? uniform(0.01, 0.3) : 0.0;
@@ -1295,11 +1357,18 @@ module cdc_stress_tb;
              longest_wait, latest_error_ns);
     $display("hresetn between edges: %0d episodes, %0d split at an edge, %0d split among the groups that read the pin",
              between_episodes, between_split, between_used_split);
-    $display("hresetn falls between edges: %0d aimed at a compute access, %0d near an edge, %0d anywhere; %0d pulses below the minimum, %0d of the minimum, %0d longer; %0d split edges in the run, %0d among the groups that read the pin",
+    $display("hresetn falls between edges: %0d aimed at a compute access, %0d near an edge, %0d anywhere, %0d in a compute write's data phase; %0d pulses below the minimum, %0d of the minimum, %0d longer; %0d split edges in the run, %0d among the groups that read the pin",
              between_placed.exists(FALL_AIMED) ? between_placed[FALL_AIMED] : 0,
              between_placed.exists(FALL_NEAR_EDGE) ? between_placed[FALL_NEAR_EDGE] : 0,
              between_placed.exists(FALL_ANYWHERE) ? between_placed[FALL_ANYWHERE] : 0,
+             between_placed.exists(FALL_WRITE_DATA) ? between_placed[FALL_WRITE_DATA] : 0,
              between_width[0], between_width[1], between_width[2], split_edges, used_split_edges);
+    begin
+      string cycles = "";
+      for (int i = 0; i < WRITE_DATA_CYCLES; i++) cycles = {cycles, $sformatf(" %0d", write_data_in_cycle[i])};
+      $display("write data changed at the fall: falls in data phase cycles 0 to %0d:%s; %0d after the phase ended, %0d with no write found, %0d cleared, the rest randomized; %0d pulses below the minimum kept the data",
+               WRITE_DATA_CYCLES - 1, cycles, write_data_after_phase, write_data_no_write, write_data_zero, write_data_short);
+    end
     $display("compute side: %0d accesses performed, %0d address phases on the bus at the first edge after hresetn fell (%0d writes)",
              performed_count, presented_low_count, presented_low_writes);
     $display("longest register access outside the rst_n windows %.1f hclk cycles from its address phase, first register access after hresetn at most %.1f hclk cycles %s its bound",
@@ -1325,6 +1394,7 @@ module cdc_stress_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("episodes=%d", episodes)) episodes = 200;
     master_lag = $test$plusargs("master_lag");
+    short_data = $test$plusargs("short_data");
     random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
     if (random_state == 0) random_state = 1;
     repeat (4) void'(next_random());
