@@ -35,7 +35,13 @@ CDC_HRESETN_FAULT_REV ?= edd7e8b
 CDC_HRESETN_DIR := $(CDC_DIR)/hresetn_fault
 CDC_HRESETN_RTL = $(patsubst rtl/regs.sv,$(CDC_HRESETN_DIR)/split/regs.sv,$(CDC_RTL))
 
-.PHONY: cdc-stress cdc-stress-fault cdc-fault-sources cdc-hresetn-fault cdc-hresetn-fault-source
+# the register block from before the request waited an edge for the pin, with the rest of the current RTL
+CDC_WDATA_FAULT_REV ?= 565757c
+CDC_WDATA_DIR := $(CDC_DIR)/wdata_fault
+CDC_WDATA_RTL = $(patsubst rtl/regs.sv,$(CDC_WDATA_DIR)/split/regs.sv,$(CDC_RTL))
+
+.PHONY: cdc-stress cdc-stress-fault cdc-fault-sources cdc-hresetn-fault cdc-hresetn-fault-source \
+  cdc-wdata-fault cdc-wdata-fault-source
 
 # the clock gate model comes from the simulator include's own rule, built in this folder
 $(CDC_CELLS): tools/sim.mk
@@ -86,6 +92,21 @@ $(CDC_HRESETN_DIR)/split/regs.sv: $(CDC_HRESETN_DIR)/regs.sv $(CDC_SPLIT)
 $(CDC_HRESETN_DIR)/cdc_stress_tb: $(CDC_SOURCES) $(CDC_HRESETN_RTL) rtl/files.f tools/cdc.mk
 	$(call cdc_build,$(CDC_HRESETN_DIR),$(CDC_HRESETN_RTL))
 
+cdc-wdata-fault-source:
+	@mkdir -p $(CDC_WDATA_DIR)
+	@git show $(CDC_WDATA_FAULT_REV):rtl/regs.sv > $(CDC_WDATA_DIR)/regs.sv.new || exit 1; \
+	cmp -s $(CDC_WDATA_DIR)/regs.sv.new $(CDC_WDATA_DIR)/regs.sv || cp $(CDC_WDATA_DIR)/regs.sv.new $(CDC_WDATA_DIR)/regs.sv; \
+	rm -f $(CDC_WDATA_DIR)/regs.sv.new
+
+$(CDC_WDATA_DIR)/regs.sv: cdc-wdata-fault-source
+
+$(CDC_WDATA_DIR)/split/regs.sv: $(CDC_WDATA_DIR)/regs.sv $(CDC_SPLIT)
+	@mkdir -p $(dir $@)
+	$(CDC_PYTHON) $(CDC_SPLIT) $< $@ --name "rtl/regs.sv of $(CDC_WDATA_FAULT_REV)"
+
+$(CDC_WDATA_DIR)/cdc_stress_tb: $(CDC_SOURCES) $(CDC_WDATA_RTL) rtl/files.f tools/cdc.mk
+	$(call cdc_build,$(CDC_WDATA_DIR),$(CDC_WDATA_RTL))
+
 # every seed runs on its own, CDC_THREADS at a time; a seed passes when its last line is CDC PASS,
 # and lines starting "- " are the simulator's. $(1) is the build folder, $(2) extra arguments and
 # $(3) a suffix of the runs folder
@@ -109,8 +130,12 @@ define cdc_run
 	  else failed=$$((failed + 1)); grep -E '^FAIL' $(1)/runs$(3)/seed_$$seed.log | head -3 | sed 's/^/  /'; fi; \
 	done; \
 	cat $(1)/runs$(3)/seed_*.log | awk '/^hresetn between edges:/ { episodes += $$4; split_views += $$6; split_used += $$11 } \
+	  /^write data changed at the fall:/ { line = $$0; sub(/^[^:]*:[^:]*:/, "", line); sub(/;.*/, "", line); \
+	    cycles = split(line, count, " "); for (i = 1; i <= cycles; i++) in_cycle[i - 1] += count[i] } \
 	  END { printf "hresetn falls between edges: %d episodes, %d with the groups split at an edge, %d of them among the groups that read the pin\n", \
-	        episodes, split_views, split_used }'; \
+	        episodes, split_views, split_used; \
+	        if (cycles > 0) { printf "falls with the write data changed, by cycle of a compute write'"'"'s data phase:"; \
+	          for (i = 0; i < cycles; i++) printf " %d", in_cycle[i]; printf "\n" } }'; \
 	echo "cdc: $$passed passed, $$failed failed"
 endef
 
@@ -142,6 +167,35 @@ cdc-hresetn-fault: $(CDC_HRESETN_DIR)/cdc_stress_tb
 	  grep -h '^FAIL performed_as_issued' $(CDC_HRESETN_DIR)/runs/seed_*.log | head -2; \
 	  echo "cdc stress test failed on the register block of $(CDC_HRESETN_FAULT_REV), performed_as_issued in $$seeds of $(words $(CDC_SEEDS)) seeds, as it must"; \
 	fi
+
+# the register block of CDC_WDATA_FAULT_REV raises a request on an edge at which the pin may already
+# be low, with the write data then on the bus, so a fall in a compute-side write's data phase with
+# the write data changed at the fall makes it perform a write that no access issued. the run must
+# fail on the check of performed accesses, and the line of that failure must name a fall placed in a
+# write's data phase
+cdc-wdata-fault: $(CDC_WDATA_DIR)/cdc_stress_tb
+	@$(call cdc_run,$(CDC_WDATA_DIR)) > $(CDC_WDATA_DIR)/summary.txt
+	@cat $(CDC_WDATA_DIR)/summary.txt
+	@seeds=0; for log in $(CDC_WDATA_DIR)/runs/seed_*.log; do \
+	  awk '/^FAIL performed_as_issued/ { failed = 1; next } failed && /^  scenario: .*of the data phase of #/ { found = 1 } { failed = 0 } \
+	       END { exit !found }' $$log 2>/dev/null && seeds=$$((seeds + 1)); \
+	done; \
+	if grep -q 'cdc: [0-9]* passed, 0 failed' $(CDC_WDATA_DIR)/summary.txt; then \
+	  echo "cdc stress test passed the register block of $(CDC_WDATA_FAULT_REV), which it must fail" >&2; exit 1; \
+	elif [ $$seeds -eq 0 ]; then \
+	  echo "cdc stress test failed on the register block of $(CDC_WDATA_FAULT_REV), but no seed failed performed_as_issued on a fall in a write's data phase" >&2; exit 1; \
+	else \
+	  grep -h -A1 '^FAIL performed_as_issued' $(CDC_WDATA_DIR)/runs/seed_*.log | grep -B1 'of the data phase of #' | head -2 | cut -c1-400; \
+	  echo "cdc stress test failed on the register block of $(CDC_WDATA_FAULT_REV), performed_as_issued on a fall in a write's data phase in $$seeds of $(words $(CDC_SEEDS)) seeds, as it must"; \
+	fi
+
+# the same test with the write data also changed at falls that make pulses below the minimum, where the
+# interface's rule on performed data does not hold; it fails (a listed weakness) and is not part of
+# signoff or ci
+.PHONY: cdc-stress-short-data
+cdc-stress-short-data: $(CDC_DIR)/work/cdc_stress_tb
+	@$(call cdc_run,$(CDC_DIR)/work,+short_data,_short_data) | tee $(CDC_DIR)/work/summary_short_data.txt
+	@grep -q 'cdc: [0-9]* passed, 0 failed' $(CDC_DIR)/work/summary_short_data.txt
 
 # the same test with a master that keeps its transfer on the bus for 10 to 300 ps after hresetn
 # falls. the block may then perform a write whose data phase the master never drove, so this run
