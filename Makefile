@@ -27,7 +27,7 @@ flow: place floorplan-ir placed-timing check-floorplan
 SIGNOFF_CONFIG ?= signoff/bromo_pec$(if $(GRADE),-$(GRADE))$(if $(DERIVATIVE),-$(DERIVATIVE)).toml
 CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early \
             ci-compact-floorplan ci-compact-early \
-            ci-cdc ci-cdc-fault ci-cdc-hresetn-fault ci-reset-window ci-reset-window-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
+            ci-cdc ci-cdc-fault ci-cdc-hresetn-fault ci-cdc-wdata-fault ci-reset-window ci-reset-window-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
 
 # the ECO level's steps run beside these in two background lines of four
 # cores each, the function checks in one and the rest in the other, and are
@@ -80,6 +80,7 @@ ci-compact-early:
 ci-cdc: cdc-stress
 ci-cdc-fault: cdc-stress-fault
 ci-cdc-hresetn-fault: cdc-hresetn-fault
+ci-cdc-wdata-fault: cdc-wdata-fault
 ci-reset-window: reset-window
 ci-reset-window-fault: reset-window-fault
 ci-requant: requant-test
@@ -107,7 +108,7 @@ routed-checks: check-grade-design check-floorplan clock-report routed-clock-repo
 fault-checks: check-grade-design-fault check-floorplan-fault clock-report-fault loop-slack-fault check-m7-fault check-vt-fault check-boundary-fault \
               scan-shift-fault check-lef-fault check-liberty-fault check-chains-fault check-spares-fault pin-file-fault \
               $(if $(GRADE),check-grade-lef-fault) \
-              $(if $(GRADE)$(DERIVATIVE),,cdc-stress-fault cdc-hresetn-fault requant-test-fault bench-fault bench-checks-fault)
+              $(if $(GRADE)$(DERIVATIVE),,cdc-stress-fault cdc-hresetn-fault cdc-wdata-fault requant-test-fault bench-fault bench-checks-fault)
 
 # the GDS and the abstract end exactly at the die, since the chip abuts the
 # block on every side
@@ -210,8 +211,8 @@ endif
 
 # the register crossing's stress test comes from tools/cdc.mk
 ifeq ($(wildcard tools/cdc.mk),)
-.PHONY: cdc-stress cdc-stress-fault cdc-hresetn-fault reset-window reset-window-fault
-cdc-stress cdc-stress-fault cdc-hresetn-fault reset-window reset-window-fault:
+.PHONY: cdc-stress cdc-stress-fault cdc-hresetn-fault cdc-wdata-fault reset-window reset-window-fault
+cdc-stress cdc-stress-fault cdc-hresetn-fault cdc-wdata-fault reset-window reset-window-fault:
 	@echo "$@: tools/cdc.mk is missing, so the crossing cannot be stressed" >&2
 	@exit 1
 endif
