@@ -302,8 +302,7 @@ either may be applied alone.
    * - ``hresetn``
      - Asynchronous at the pin, may fall at any time. Rises on an ``hclk``
        edge and at the pin within 0.9 ns of it, then stays high for at
-       least three ``hclk`` cycles. The AHB master drives IDLE from the
-       fall on. The chip keeps the bound above in its own constraints, so
+       least three ``hclk`` cycles. The chip keeps the bound above in its own constraints, so
        that the rise reaches the block's registers before the next ``hclk``
        edge.
      - 5 ``hclk`` periods. A shorter pulse acts in full or not at all,
@@ -994,6 +993,23 @@ run r38:
 The signature's registers switch on every accepted beat, and the
 workload's beats carry few toggles, so the figures are a low bound like
 the block's.
+
+Changes since release 1.6
+-------------------------
+
+The register block passes a compute-side access on only if ``hresetn`` is
+high at the ``hclk`` edge after the one at which it takes the access's
+address and write data. For the chip:
+
+- The AHB master need no longer drive IDLE from the fall of ``hresetn``,
+  and may change its write data at the fall; a pulse of the minimum or
+  longer never has an access performed with what the bus carried after the
+  fall. A pulse below the minimum gives no such guarantee.
+- Every compute-side access takes one ``hclk`` cycle more (at most 14 wait
+  states for a register and 16 for a gain in the 1.0 GHz block, 12 and 14
+  in the 1.1 GHz grade).
+- No level has been built from this register block yet: the netlists,
+  layouts, views and figures in these notes are still those of release 1.6.
 
 Changes since release 1.5
 -------------------------

@@ -12,7 +12,9 @@ Ports
 -----
 
 All ports are synchronous to the clock named in the table. Every output is
-driven from a register.
+driven from a register, except that ``hresetn`` low also forces
+``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` to their reset values through a
+gate (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -491,10 +493,11 @@ passed to the ``clk`` domain through a request and acknowledge handshake
 and completes after it returns. Each of the handshake's crossings takes up
 to the crossing bound B and is seen on the second or third receiving edge
 after it arrives. The request waits for the previous access's acknowledge
-to fall, and a gain access then takes five ``clk`` cycles more than a
+to fall, the request rises one ``hclk`` edge after the access is taken
+from the bus, and a gain access then takes five ``clk`` cycles more than a
 register access for its read and write, so an access that directly follows
-another compute-side access has at most 13 wait states for a register and
-15 for a gain in the 1.0 GHz block (11 and 13 in the 1.1 GHz grade). The
+another compute-side access has at most 14 wait states for a register and
+16 for a gain in the 1.0 GHz block (12 and 14 in the 1.1 GHz grade). The
 first compute-side access after a reset has the bound under Resets. A gain
 access also waits while the pipeline reads the same bank (about 256 cycles
 of each band per bank) unless the pipeline is frozen. Only one access is
@@ -632,10 +635,13 @@ synchronizer, up to 1 ns after the pin, while ``hreadyout``, ``hresp`` and
 ``hclk`` edge, which ends the reset at once, and must then stay high for at
 least three ``hclk`` cycles. A shorter low pulse resets the fabric side in
 full or not at all, possibly after it has risen, and then cuts an access
-that started after the rise. While ``hresetn`` is low the bus must carry no
-transfer: the fabric side takes a transfer presented at an edge before the
-reset acts, and performs a write with the data then on the bus. The compute
-side keeps streaming throughout.
+that started after the rise. A compute-side access is passed on only if
+``hresetn`` is high at the ``hclk`` edge after the one at which its address
+and write data are taken, so for a pulse of the minimum or longer no access
+is performed with an address, direction or write data that the bus carried
+at an edge at which ``hresetn`` was already low, whatever the master drives
+from the fall. A pulse shorter than the minimum gives no such guarantee.
+The compute side keeps streaming throughout.
 Events that occur before ``hresetn`` rises are not recorded in
 ``IRQ_STATUS``, and events in the first 10 ns after it rises may not be.
 

@@ -515,16 +515,22 @@ second. A fall in that time would reach the fabric registers unsynchronized,
 which is why the pin must stay high for three ``hclk`` cycles, one cycle
 more than the synchronizer needs.
 
-The fabric side stays live for up to four edges after the fall. A transfer
-that the bus still presents then is taken, and a write is performed with the
-data then on the bus, so the master must drive IDLE from the fall, as
-AHB-Lite asks of a master in reset. A master whose transfer lags the fall
-can have a write performed with data that it never drove for it; the
-crossing stress test shows this with ``make cdc-stress-lagging-master``. A
-confirmation from the synchronizer before each request would close it, at a
-cost of two ``hclk`` cycles on every compute-side access, and the locked
-bench's gain timing does not allow that (one gain write's timing falls open
-in its ``kernel_writes`` run).
+The fabric side stays live for up to four edges after the fall, and may
+take a transfer or write data that the bus carries then. The request
+registers load at the edge at which the access is raised, without the pin,
+and ``request_h_q`` rises at the next edge only if the pin itself is high
+there. The pin reaches that register within B, 1 ns, less than the 2 ns
+``hclk`` period, so a pin that was low at the loading edge is low at the
+next one for any pulse of the minimum, and nothing that the bus carried at
+an edge at which the pin was already low is performed, whatever the master
+drives from the fall. This costs one ``hclk`` cycle on every compute-side
+access; the locked bench passes with it. A request that the pin keeps from
+rising leaves the state in its wait with no request, and the wait ends with
+ERROR at the edge after, which matters only for a pulse below the minimum
+that the synchronizer misses. For such a pulse the pin may be high again at
+the second edge, so an access may then be performed with what the bus
+carried during the pulse; the crossing stress test shows this with ``make
+cdc-stress-short-data`` and ``make cdc-stress-lagging-master``.
 
 Timing budgets
 --------------

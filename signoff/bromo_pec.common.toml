@@ -103,7 +103,7 @@ reason = "the fabric reset may fall at any time, and its fall acts only through 
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-reason = "the fabric reset's rise, made on an hclk edge and bounded like a crossing, ends the fabric reset at once through fabric_in_reset_h. Its fall reaches these registers only from the edge after the synchronized copy has put the fabric side into reset until that copy shows the release, so a fall between edges changes none of them. The request registers and request_h_q take the synchronized copy alone. The crossing stress test drops the pin between edges with its arrival at each group of registers modelled apart"
+reason = "the fabric reset's rise, made on an hclk edge and bounded like a crossing, ends the fabric reset at once through fabric_in_reset_h. Its fall reaches these registers only from the edge after the synchronized copy has put the fabric side into reset until that copy shows the release, so a fall between edges changes none of them. The request registers take the synchronized copy alone; request_h_q also reads the pin, at the edge after the access is raised, so that no access is passed on with what the bus carried after the fall, and is read only by the request synchronizer in clk and, a whole hclk period later, by the fabric state. The crossing stress test drops the pin between edges with its arrival at each group of registers modelled apart"
 
 [[crossing]]
 scheme = "synchroniser"
