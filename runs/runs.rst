@@ -397,4 +397,5 @@ involves a macro is an estimate.
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,
-:doc:`r17_hold_cause`.
+:doc:`r17_hold_cause`. Runs of RTL checks alone, with no layout, have a
+record but no row: :doc:`r40_request_edge`.
