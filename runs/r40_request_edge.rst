@@ -41,12 +41,14 @@ Results
                                 fall in cycle 3 of its data phase, a pulse of 32 edges)
    make cdc-stress-lagging-master   cdc: 1 passed, 7 failed (41 failing writes in run r38);
                                 all 11 printed failures on pulses below the minimum
+   make cdc-stress-short-data   cdc: 0 passed, 8 failed; each of the 39 printed failures
+                                on a pulse below the minimum (the listed weakness)
    make eco1-src                the ECO's patch applies to the new register block
 
 Not run
 -------
 
-``make cdc-stress-short-data``, ``make ci``, the sign-off command's RTL and
+``make ci``, the sign-off command's RTL and
 bench checks (mutants, coverage), ``make reset-window``, the ECO level's
 patched bench, and every layout: the 1.0 GHz block, the 1.1 GHz grade, the
 compact derivative and ``bromo_pec-eco1`` were not rebuilt or signed off,
