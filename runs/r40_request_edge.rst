@@ -43,13 +43,17 @@ Results
                                 all 11 printed failures on pulses below the minimum
    make cdc-stress-short-data   cdc: 0 passed, 8 failed; each of the 39 printed failures
                                 on a pulse below the minimum (the listed weakness)
+   make reset-window            both grades PASS: 1.0 GHz block refused under 17.000 ns and
+                                performed from 23.000 ns with 0 misses (measured 17.111 and
+                                22.978 ns), 1.1 GHz grade 15.800 and 21.500 ns with 0 misses
+                                (15.956 and 21.378 ns), as in run r38
    make eco1-src                the ECO's patch applies to the new register block
 
 Not run
 -------
 
 ``make ci``, the sign-off command's RTL and
-bench checks (mutants, coverage), ``make reset-window``, the ECO level's
+bench checks (mutants, coverage), the ECO level's
 patched bench, and every layout: the 1.0 GHz block, the 1.1 GHz grade, the
 compact derivative and ``bromo_pec-eco1`` were not rebuilt or signed off,
 for want of time in the session.
