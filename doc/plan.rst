@@ -493,8 +493,15 @@ always acts.
 After ``hresetn``, ``fabric_hold_q`` falls 6 ns after the releasing edge
 and the clk end's copy by 10 ns. The request synchronizer shows the idle
 request within three cycles and the clk end lowers its acknowledge by 14
-ns, which the fabric sees by 20 ns. A register access whose request rises
-at 22 ns completes at 38 ns, 19 ``hclk`` cycles after the release.
+ns, which the fabric sees by 20 ns. A register access is then raised at 22
+ns, its request rises at 24 ns, the next edge, and it completes 16 ns later
+(B and four ``clk`` cycles until the clk end acknowledges, B and three
+``hclk`` cycles until the fabric sees it, and two edges until the data
+phase ends) at 40 ns, 20 ``hclk`` cycles after the release, which is the
+bound that the interface states, with no cycle to spare. An access whose
+address phase ends at 20 ns or later is raised on the edge after it, its
+request rises an edge later and it completes 20 ns after its address phase,
+with 9 wait states, one under that bound.
 Interrupt events are dropped while the copy of ``hresetn`` is active in
 ``clk``, that is until at most 10 ns after the release.
 
