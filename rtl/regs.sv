@@ -223,6 +223,8 @@ module regs #(
 
   logic        err_c_q;
   logic [15:0] rdata_c_q;
+  logic        err_h_q;
+  logic        answer_okay;
 
   logic        transfer;
   logic        aligned;
@@ -236,6 +238,8 @@ module regs #(
   logic        accepting;
   logic        raise_request;
   logic        raised_q;
+  logic        confirmed_q;
+  logic        answered_q;
 
   assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign aligned = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
@@ -276,16 +280,30 @@ module regs #(
     endcase
   end
 
+  // a compute-side access that ends OKAY does so in the cycle in which the
+  // synchronized acknowledge is first high: hreadyout rises through a gate
+  // from registers of this domain, and hrdata_q and err_h_q hold the
+  // response, which they copy in every cycle of the wait. the response and
+  // the acknowledge leave the clk end at one edge and arrive within the
+  // crossing bound (1 ns), and the synchronized acknowledge rises at least an
+  // hclk period (2 ns) after the acknowledge reached the first stage, so the
+  // copy taken at the edge at which it rises is the held response
+  assign answer_okay = (ahb_state_q == COMPUTE_WAIT) & request_h_q & ack_h & ~err_h_q & ~compute_reset_h;
+
   assign accepting = (ahb_state_q == IDLE) | (ahb_state_q == FABRIC_WRITE)
-                     | (ahb_state_q == RESPOND) | (ahb_state_q == ERROR_SECOND);
+                     | (ahb_state_q == RESPOND) | (ahb_state_q == ERROR_SECOND) | answer_okay;
 
   assign irq_clear = (ahb_state_q == FABRIC_WRITE) & (address_q[1:0] == 2'd1)
                      ? ahb_hwdata[EVENTS-1:0] : '0;
 
   // an access is raised on the synchronized copy: the request registers load
   // and the state moves on. the request itself rises at the next edge, and
-  // only if the pin is still high there (raised_q)
-  assign raise_request = hresetn_h & (ahb_state_q == COMPUTE_FREE) & ~compute_reset_h & ~ack_h;
+  // only if the pin is still high there (raised_q), or later once the
+  // acknowledge of the access before it has fallen (confirmed_q). the request
+  // registers may load while that acknowledge is still high only if the access
+  // before was answered and no reset came since (answered_q): the clk end then
+  // waits for a new request before it reads them again
+  assign raise_request = hresetn_h & (ahb_state_q == COMPUTE_FREE) & ~compute_reset_h & (~ack_h | answered_q);
 
   always_ff @(posedge hclk) begin
     if (fabric_in_reset_h) begin
@@ -293,6 +311,8 @@ module regs #(
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
       hrdata_q <= '0;
+      err_h_q <= 1'b0;
+      answered_q <= 1'b0;
       irq_status_q <= '0;
       irq_enable_q <= '0;
       event_seen_h_q <= '0;
@@ -324,19 +344,23 @@ module regs #(
         // does a request that the pin kept from rising, which only a pulse
         // shorter than the minimum leaves without resetting the fabric side
         COMPUTE_WAIT: begin
-          if (compute_reset_h | (~raised_q & ~request_h_q)) begin
+          if (compute_reset_h | (~raised_q & ~confirmed_q & ~request_h_q)) begin
             ahb_state_q <= ERROR_FIRST;
             hresp_q <= 1'b1;
-          end else if (ack_h) begin
-            if (err_c_q) begin
-              ahb_state_q <= ERROR_FIRST;
-              hresp_q <= 1'b1;
-            end else begin
-              ahb_state_q <= RESPOND;
-              hreadyout_q <= 1'b1;
-              hrdata_q <= 32'(rdata_c_q);
-            end
+          end else if (answer_okay) begin
+            ahb_state_q <= address_next;
+            hreadyout_q <= ~((address_next == FABRIC_READ) | (address_next == ERROR_FIRST)
+                             | (address_next == COMPUTE_FREE));
+            hresp_q <= address_next == ERROR_FIRST;
+          end else if (ack_h & request_h_q) begin
+            ahb_state_q <= ERROR_FIRST;
+            hresp_q <= 1'b1;
           end
+          if (ack_h & request_h_q) begin
+            answered_q <= 1'b1;
+          end
+          hrdata_q <= 32'(rdata_c_q);
+          err_h_q <= err_c_q;
         end
 
         // IDLE, FABRIC_WRITE, RESPOND and ERROR_SECOND end a data phase
@@ -358,12 +382,14 @@ module regs #(
     end
   end
 
-  // the request rises one edge after the access is raised, and only if the
-  // pin is high at that edge. the pin then was high at the edge at which the
-  // request registers loaded, since its path is shorter than an hclk period,
-  // so no access is performed with an address, direction or data that the
-  // bus carried after hresetn fell. the request falls on the acknowledge, on
-  // a compute reset and while the synchronized hresetn is low
+  // the request rises no sooner than one edge after the access is raised, and
+  // only if the pin is high at that edge. the pin then was high at the edge at
+  // which the request registers loaded, since its path is shorter than an hclk
+  // period, so no access is performed with an address, direction or data that
+  // the bus carried after hresetn fell. it rises at that edge if the
+  // acknowledge is low, or else at the first edge at which it is. the request
+  // falls on the acknowledge, on a compute reset and while the synchronized
+  // hresetn is low
   always_ff @(posedge hclk) begin
     raised_q <= raise_request;
   end
@@ -371,10 +397,14 @@ module regs #(
   always_ff @(posedge hclk) begin
     if (~hresetn_h | compute_reset_h) begin
       request_h_q <= 1'b0;
-    end else if (raised_q & hresetn) begin
-      request_h_q <= 1'b1;
-    end else if ((ahb_state_q == COMPUTE_WAIT) & ack_h) begin
-      request_h_q <= 1'b0;
+      confirmed_q <= 1'b0;
+    end else begin
+      if ((ahb_state_q == COMPUTE_WAIT) & ~request_h_q & ~ack_h & ((raised_q & hresetn) | confirmed_q)) begin
+        request_h_q <= 1'b1;
+      end else if ((ahb_state_q == COMPUTE_WAIT) & ack_h) begin
+        request_h_q <= 1'b0;
+      end
+      confirmed_q <= (ahb_state_q == COMPUTE_WAIT) & ~request_h_q & (raised_q ? hresetn : confirmed_q);
     end
   end
 
@@ -396,7 +426,7 @@ module regs #(
   // the bus sees hreadyout 1, OKAY and no interrupt as soon as the pin is
   // low, as AHB-Lite asks of a slave in reset, although the registers behind
   // them reset only when the synchronized copy arrives
-  assign ahb_hreadyout = hreadyout_q | ~hresetn;
+  assign ahb_hreadyout = hreadyout_q | answer_okay | ~hresetn;
   assign ahb_hresp = hresp_q & hresetn;
   assign ahb_hrdata = hrdata_q;
   assign irq = irq_q & hresetn;
