@@ -1005,9 +1005,12 @@ address and write data. For the chip:
   and may change its write data at the fall; a pulse of the minimum or
   longer never has an access performed with what the bus carried after the
   fall. A pulse below the minimum gives no such guarantee.
-- Every compute-side access takes one ``hclk`` cycle more (at most 14 wait
-  states for a register and 16 for a gain in the 1.0 GHz block, 12 and 14
-  in the 1.1 GHz grade).
+- ``ahb_hreadyout`` rises through a gate from ``hclk`` registers in the
+  cycle that ends a compute-side access with OKAY, and ``ahb_hrdata`` may
+  change in the wait states of a compute-side access. The wait states are
+  as in release 1.6: at most 13 for a register and 15 for a gain after
+  another compute-side access in the 1.0 GHz block, 11 and 13 in the
+  1.1 GHz grade.
 - No level has been built from this register block yet: the netlists,
   layouts, views and figures in these notes are still those of release 1.6.
 

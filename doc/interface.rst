@@ -14,7 +14,9 @@ Ports
 All ports are synchronous to the clock named in the table. Every output is
 driven from a register, except that ``hresetn`` low also forces
 ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` to their reset values through a
-gate (see Resets).
+gate (see Resets), and that ``ahb_hreadyout`` rises through a gate from
+``hclk`` registers in the cycle that ends a compute-side access with OKAY
+(see Access timing).
 
 .. list-table::
    :header-rows: 1
@@ -492,12 +494,15 @@ of a fabric-side register has one wait state. A compute-side access is
 passed to the ``clk`` domain through a request and acknowledge handshake
 and completes after it returns. Each of the handshake's crossings takes up
 to the crossing bound B and is seen on the second or third receiving edge
-after it arrives. The request waits for the previous access's acknowledge
-to fall, the request rises one ``hclk`` edge after the access is taken
-from the bus, and a gain access then takes five ``clk`` cycles more than a
-register access for its read and write, so an access that directly follows
-another compute-side access has at most 14 wait states for a register and
-16 for a gain in the 1.0 GHz block (12 and 14 in the 1.1 GHz grade). The
+after it arrives. The request rises no sooner than one ``hclk`` edge
+after the access is taken from the bus and waits for the previous access's
+acknowledge to fall, an OKAY ends the transfer in the cycle in which the
+acknowledge is seen, and a gain access takes five ``clk`` cycles more than
+a register access for its read and write. An access that directly follows
+another compute-side access thus has at most 13 wait states for a register
+and 15 for a gain in the 1.0 GHz block (11 and 13 in the 1.1 GHz grade),
+and one that follows no access in the handshake's round trip at most 8 for
+a register. The
 first compute-side access after a reset has the bound under Resets. A gain
 access also waits while the pipeline reads the same bank (about 256 cycles
 of each band per bank) unless the pipeline is frozen. Only one access is

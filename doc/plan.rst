@@ -399,16 +399,29 @@ test enable is the scan enable.
 Register handshake
 ~~~~~~~~~~~~~~~~~~
 
-The handshake has four phases. The fabric end raises ``request_h_q`` only
-while the synchronized acknowledge is low, and copies the access (address,
-direction and write data) into the request registers as it does. The clk
-end performs the access once on a high request, raises ``ack_c_q`` with the
-read data and the error flag, and waits for the request to drop before it
-lowers the acknowledge. The request registers are stable from the rising
-request until the acknowledge returns, and the response from the rising
-acknowledge until the next request, so they cross without synchronizers.
-A new address phase may follow a reset at once, which is why the request
-registers are separate from the address phase registers.
+The handshake has four phases. The fabric end takes an access from the bus
+into the request registers (address, direction and write data) while the
+synchronized acknowledge is low, or while it is still high from an access
+that was answered with no reset since, and raises ``request_h_q`` no sooner
+than the next edge and only while the synchronized acknowledge is low. The
+clk end performs the access once on a high request, raises ``ack_c_q`` with
+the read data and the error flag, and waits for the request to drop before
+it lowers the acknowledge. It reads the request registers only at the edge
+at which it performs, on a request that rose after they loaded, so they are
+stable from the rising request until the acknowledge returns; the response
+is stable from the rising acknowledge until the next request. Both cross
+without synchronizers. The fabric end copies the response into ``hrdata_q``
+and ``err_h_q`` in every cycle of its wait, and an OKAY ends the transfer
+in the cycle in which the synchronized acknowledge is first high, with
+``hreadyout`` raised through a gate: the response and the acknowledge
+arrive within B of one ``clk`` edge, and the synchronized acknowledge rises
+at least an ``hclk`` period after the acknowledge reached its first stage,
+so the copy taken at that edge is the held response. An ERROR takes its two
+cycles from the edge after. A new address phase may follow a reset at once,
+which is why the request registers are separate from the address phase
+registers, and after a reset of either side the fabric end takes no access
+before it sees the acknowledge low, since the clk end may still act on a
+request from before it.
 
 Each side holds its end idle around the other's reset, from a copy that it
 takes from the other side's own stretched reset register:
@@ -493,15 +506,14 @@ always acts.
 After ``hresetn``, ``fabric_hold_q`` falls 6 ns after the releasing edge
 and the clk end's copy by 10 ns. The request synchronizer shows the idle
 request within three cycles and the clk end lowers its acknowledge by 14
-ns, which the fabric sees by 20 ns. A register access is then raised at 22
-ns, its request rises at 24 ns, the next edge, and it completes 16 ns later
+ns, which the fabric sees by 20 ns. A register access is then taken at 22
+ns and its request rises at 24 ns, the next edge. It completes 14 ns later
 (B and four ``clk`` cycles until the clk end acknowledges, B and three
-``hclk`` cycles until the fabric sees it, and two edges until the data
-phase ends) at 40 ns, 20 ``hclk`` cycles after the release, which is the
-bound that the interface states, with no cycle to spare. An access whose
-address phase ends at 20 ns or later is raised on the edge after it, its
-request rises an edge later and it completes 20 ns after its address phase,
-with 9 wait states, one under that bound.
+``hclk`` cycles until the fabric sees it, and the edge that ends the data
+phase) at 38 ns, 19 ``hclk`` cycles after the release, one under the bound
+that the interface states. An access whose address phase ends at 20 ns or
+later is taken on the edge after it, its request rises an edge later and it
+completes 18 ns after its address phase, with 8 wait states.
 Interrupt events are dropped while the copy of ``hresetn`` is active in
 ``clk``, that is until at most 10 ns after the release.
 
@@ -524,20 +536,26 @@ more than the synchronizer needs.
 
 The fabric side stays live for up to four edges after the fall, and may
 take a transfer or write data that the bus carries then. The request
-registers load at the edge at which the access is raised, without the pin,
-and ``request_h_q`` rises at the next edge only if the pin itself is high
-there. The pin reaches that register within B, 1 ns, less than the 2 ns
-``hclk`` period, so a pin that was low at the loading edge is low at the
-next one for any pulse of the minimum, and nothing that the bus carried at
-an edge at which the pin was already low is performed, whatever the master
-drives from the fall. This costs one ``hclk`` cycle on every compute-side
-access; the locked bench passes with it. A request that the pin keeps from
-rising leaves the state in its wait with no request, and the wait ends with
-ERROR at the edge after, which matters only for a pulse below the minimum
-that the synchronizer misses. For such a pulse the pin may be high again at
-the second edge, so an access may then be performed with what the bus
-carried during the pulse; the crossing stress test shows this with ``make
-cdc-stress-short-data`` and ``make cdc-stress-lagging-master``.
+registers load at the edge at which the access is taken, without the pin,
+and ``request_h_q`` rises at the next edge, or later while the previous
+acknowledge is high, only if the pin itself was high at that next edge. The
+pin reaches that register within B, 1 ns, less than the 2 ns ``hclk``
+period, so a pin that was low at the loading edge is low at the next one
+for any pulse of the minimum, and nothing that the bus carried at an edge
+at which the pin was already low is performed, whatever the master drives
+from the fall. The edge between taking and requesting is hidden in the two
+rules above: an access that follows another is taken while the previous
+acknowledge is still high, and an OKAY ends in the cycle in which the
+acknowledge is seen. The wait states are 13 for a register access that
+follows another and 8 after an idle handshake in the 1.0 GHz block (11 and 7 in
+the 1.1 GHz grade), and the locked bench passes in both grades. A request
+that the pin keeps from rising leaves the state in its wait with no
+request, and the wait ends with ERROR at the edge after, which matters only
+for a pulse below the minimum that the synchronizer misses. For such a
+pulse the pin may be high again at the second edge, so an access may then
+be performed with what the bus carried during the pulse; the crossing
+stress test shows this with ``make cdc-stress-short-data`` and ``make
+cdc-stress-lagging-master``.
 
 Timing budgets
 --------------
