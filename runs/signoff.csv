@@ -2,21 +2,21 @@ name,figure,value
 bromo_pec,bench_band_cycles,1056
 bromo_pec,bench_band_cycles_frame_seam,1056
 bromo_pec,bench_band_cycles_in_frame,1040
-bromo_pec,bench_stream_end_ns,192576
-bromo_pec,bench_stream_start_ns,180487
-bromo_pec,cell_area_um2,9710.95
+bromo_pec,bench_stream_end_ns,176075
+bromo_pec,bench_stream_start_ns,163986
+bromo_pec,cell_area_um2,9740.77
 bromo_pec,core_area_um2,30315.2
 bromo_pec,die_area_um2,30430.9
-bromo_pec,excepted_endpoints,1298
+bromo_pec,excepted_endpoints,1230
 bromo_pec,exceptions,17
-bromo_pec,hold_slack_ns,0.008211
+bromo_pec,hold_slack_ns,0.008729
 bromo_pec,max_delays_ns,1
 bromo_pec,period_ns,1
-bromo_pec,power_mw,86.7175
-bromo_pec,setup_slack_ns,0.076136
-bromo_pec,synth_cells,54498
-bromo_pec,timed_endpoints,63042
-bromo_pec,wire_length_um,377291
+bromo_pec,power_mw,86.6349
+bromo_pec,setup_slack_ns,0.087908
+bromo_pec,synth_cells,54715
+bromo_pec,timed_endpoints,63057
+bromo_pec,wire_length_um,372781
 bromo_pec-1100,bench_band_cycles,1056
 bromo_pec-1100,bench_band_cycles_frame_seam,1056
 bromo_pec-1100,bench_band_cycles_in_frame,1040
