@@ -26,6 +26,8 @@ module cdc_stress_tb;
   // inputs change this long after the edge, so that no register behind a clock gate races with the bench
   localparam real DRIVE_NS = 0.1;
   localparam int WAIT_LIMIT = 32;
+  // the interface's largest wait states of a compute-side register access (Access timing, 1.0 GHz block)
+  localparam int REGISTER_WAIT_STATES = 13;
   localparam int STUCK_LIMIT = 2000;
   localparam logic [31:0] ID_VALUE = 32'h42504543;
 
@@ -39,7 +41,22 @@ module cdc_stress_tb;
   // the interface's rule holds for pulses of the minimum or longer. +short_data changes it there too,
   // which the block does not tolerate (a listed weakness)
   bit short_data;
+  // +worst_handshake gives the request and acknowledge synchronizers the crossing bound's path delay and
+  // a first stage that always resolves one edge late, so that register accesses take the derived
+  // worst case of the handshake, which the wait-state check then sees
+  bit worst_handshake;
   int unsigned random_state;
+
+  // after the synchronizers have drawn their own delays at time 0
+  initial begin
+    #0.002;
+    if ($test$plusargs("worst_handshake")) begin
+      dut.u_regs.u_request_sync.path_ps = 1000;
+      dut.u_regs.u_request_sync.late_mode = 1;
+      dut.u_regs.u_ack_sync.path_ps = 1000;
+      dut.u_regs.u_ack_sync.late_mode = 1;
+    end
+  end
   real hclk_ns;
   real hclk_phase_ns;
 
@@ -325,6 +342,7 @@ module cdc_stress_tb;
   int longest_wait = 0;
   real latest_error_ns = 0.0;
   real longest_register_ns = 0.0;
+  int longest_checked_waits = 0;
   real worst_margin_ns = -1000.0;
   logic previous_ready = 1'b1;
   logic previous_response = 1'b0;
@@ -954,6 +972,31 @@ module cdc_stress_tb;
     end
   endfunction
 
+  // a compute-side register access that ends OKAY with no reset near it has at most the interface's
+  // wait states, whatever access it follows. accesses from the fall of a fabric reset in the episode to
+  // 40 hclk cycles after its rise, in a compute reset's windows, after a cut gain access or in the first
+  // cycle after a reset have their own bounds and are left out
+  function automatic void check_register_waits(int first_access, int first_fabric_pulse);
+    for (int i = first_access; i < accesses.size(); i++) begin
+      access_t entry = accesses[i];
+      bit near_fabric_reset = 1'b0;
+      if (registers[entry.register_index].side != SIDE_COMPUTE || entry.outcome != OKAY) continue;
+      if (entry.after != AFTER_NONE || gain_cut_ns > 0.0 || reset_window(entry) != WINDOW_NONE) continue;
+      for (int p = first_fabric_pulse; p < fabric_pulses.size(); p++) begin
+        if (entry.response_ns >= fabric_pulses[p].fall_ns
+            && (fabric_pulses[p].rise_ns == 0.0 || entry.address_ns < fabric_pulses[p].rise_ns + 40.0 * hclk_ns)) begin
+          near_fabric_reset = 1'b1;
+        end
+      end
+      if (near_fabric_reset) continue;
+      count("compute-side register access: wait states checked");
+      if (entry.waits > longest_checked_waits) longest_checked_waits = entry.waits;
+      if (entry.waits > REGISTER_WAIT_STATES) begin
+        fail("access_timing", $sformatf("%0d wait states, more than %0d: %s", entry.waits, REGISTER_WAIT_STATES, describe(i)));
+      end
+    end
+  endfunction
+
   function automatic void check_response(int index);
     access_t entry = accesses[index];
     register_t target = registers[entry.register_index];
@@ -1235,6 +1278,7 @@ module cdc_stress_tb;
     end
 
     for (int i = first_fabric_pulse; i < fabric_pulses.size(); i++) check_first_after_hresetn(fabric_pulses[i], first_access);
+    check_register_waits(first_access, first_fabric_pulse);
     for (int i = first_access; i < accesses.size(); i++) begin
       if (registers[accesses[i].register_index].side == SIDE_FABRIC) continue;
       if (accesses[i].presented_low) count({"address phase on the bus at the first edge after hresetn fell, ", choose(accesses[i].write, "write", "read"),
@@ -1374,6 +1418,8 @@ module cdc_stress_tb;
     $display("longest register access outside the rst_n windows %.1f hclk cycles from its address phase, first register access after hresetn at most %.1f hclk cycles %s its bound",
              longest_register_ns / hclk_ns, (worst_margin_ns < 0.0 ? -worst_margin_ns : worst_margin_ns) / hclk_ns,
              choose(worst_margin_ns > 0.0, "past", "inside"));
+    $display("compute-side register accesses away from resets: at most %0d wait states, against the interface's %0d",
+             longest_checked_waits, REGISTER_WAIT_STATES);
     foreach (counts[name]) $display("outcome %s: %0d", name, counts[name]);
     foreach (property_names[i]) begin
       string name = property_names[i];
@@ -1395,6 +1441,7 @@ module cdc_stress_tb;
     if (!$value$plusargs("episodes=%d", episodes)) episodes = 200;
     master_lag = $test$plusargs("master_lag");
     short_data = $test$plusargs("short_data");
+    worst_handshake = $test$plusargs("worst_handshake");
     random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
     if (random_state == 0) random_state = 1;
     repeat (4) void'(next_random());
