@@ -292,3 +292,48 @@ reset-window-fault: $(RESET_WINDOW_BIN)
 	$(call reset_window_fault_run,$(RESET_WINDOW_DIR)/fault_performed,+move_performed_cycles=-1,performed from,P one clk cycle earlier) \
 	echo "reset window fault runs: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# the stress test with the handshake's synchronizers at their worst (the crossing bound's delay and a
+# late first stage), where register accesses take the interface's largest wait states
+.PHONY: cdc-stress-worst
+cdc-stress-worst: $(CDC_DIR)/work/cdc_stress_tb
+	@$(call cdc_run,$(CDC_DIR)/work,+worst_handshake,_worst) | tee $(CDC_DIR)/work/summary_worst.txt
+	@grep -h 'wait states, against' $(CDC_DIR)/work/runs_worst/seed_*.log | sort | uniq -c
+	@grep -q 'cdc: [0-9]* passed, 0 failed' $(CDC_DIR)/work/summary_worst.txt
+
+# two mutants of the register block that sign-off's mutant run leaves alive (drawn as 99 and 109 on
+# 7345df8): the take of an access after an answered one reads answered_q inverted, and answered_q takes
+# the inverse of its next value in the wait. both slow a register access that follows another past the
+# interface's wait states, so the stress test with the worst handshake must fail each on access_timing
+CDC_WAIT_DIR := $(CDC_DIR)/wait_fault
+CDC_WAIT_MUTANTS := answered_inverted answered_next_inverted
+CDC_WAIT_EDIT_answered_inverted := s/\(~ack_h \| answered_q\)/(~ack_h | ~answered_q)/
+CDC_WAIT_EDIT_answered_next_inverted := s/if \(ack_h & request_h_q\) begin\n\s*answered_q <= 1.b1;\n\s*end/answered_q <= ~((ack_h \& request_h_q) | answered_q);/
+
+$(CDC_WAIT_DIR)/%/mutant.sv: rtl/regs.sv tools/cdc.mk
+	@mkdir -p $(dir $@)
+	perl -0pe '$(CDC_WAIT_EDIT_$*)' rtl/regs.sv > $@.new
+	@if cmp -s rtl/regs.sv $@.new; then echo "the mutant $* does not apply to rtl/regs.sv" >&2; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+
+$(CDC_WAIT_DIR)/%/split/regs.sv: $(CDC_WAIT_DIR)/%/mutant.sv $(CDC_SPLIT)
+	@mkdir -p $(dir $@)
+	$(CDC_PYTHON) $(CDC_SPLIT) $< $@ --name "rtl/regs.sv with the mutant $*"
+
+$(CDC_WAIT_DIR)/%/cdc_stress_tb: $(CDC_SOURCES) $(CDC_WAIT_DIR)/%/split/regs.sv $(CDC_RTL) rtl/files.f tools/cdc.mk
+	$(call cdc_build,$(CDC_WAIT_DIR)/$*,$(patsubst rtl/regs.sv,$(CDC_WAIT_DIR)/$*/split/regs.sv,$(CDC_RTL)))
+
+.PRECIOUS: $(CDC_WAIT_DIR)/%/mutant.sv $(CDC_WAIT_DIR)/%/split/regs.sv
+.PHONY: cdc-wait-fault
+cdc-wait-fault: $(foreach mutant,$(CDC_WAIT_MUTANTS),$(CDC_WAIT_DIR)/$(mutant)/cdc_stress_tb)
+	@status=0; for mutant in $(CDC_WAIT_MUTANTS); do \
+	  export dir=$(CDC_WAIT_DIR)/$$mutant; \
+	  ( $(call cdc_run,$$dir,+worst_handshake) ) > $$dir/summary.txt; \
+	  seeds=$$(grep -l '^FAIL access_timing: .* wait states, more than' $$dir/runs/seed_*.log 2>/dev/null | wc -l); \
+	  if grep -q 'cdc: [0-9]* passed, 0 failed' $$dir/summary.txt || [ $$seeds -eq 0 ]; then \
+	    echo "cdc stress test did not fail the mutant $$mutant on access_timing" >&2; status=1; \
+	  else \
+	    grep -h '^FAIL access_timing: .* wait states, more than' $$dir/runs/seed_*.log | head -1 | cut -c1-300; \
+	    echo "cdc stress test failed the mutant $$mutant on the wait states in $$seeds of $(words $(CDC_SEEDS)) seeds, as it must"; \
+	  fi; \
+	done; exit $$status
