@@ -33,9 +33,9 @@ layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 # this list.
 except = [
   "u_out_signature.*",
-  "_082840_", "_082841_", "_083365_", "_091716_", "_091718_", "_091735_",
-  "_091759_", "_091760_", "_091762_", "_091763_", "_091765_", "_091766_",
-  "_096977_", "_100991_", "_100992_", "_101058_", "_101059_",
+  "_091070_", "_091071_", "_091072_", "_096299_", "_096301_", "_096319_",
+  "_096320_", "_096331_", "_096333_", "_096340_", "_096386_", "_096387_",
+  "_099678_", "_099679_",
 ]
 reason = "removed dead gates of the changed registers' old cones, and the new sinks and clock gate of the output signature"
 
