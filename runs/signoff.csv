@@ -20,21 +20,21 @@ bromo_pec,wire_length_um,372781
 bromo_pec-1100,bench_band_cycles,1056
 bromo_pec-1100,bench_band_cycles_frame_seam,1056
 bromo_pec-1100,bench_band_cycles_in_frame,1040
-bromo_pec-1100,bench_stream_end_ns,174075
-bromo_pec-1100,bench_stream_start_ns,163074
-bromo_pec-1100,cell_area_um2,10038.1
+bromo_pec-1100,bench_stream_end_ns,174073
+bromo_pec-1100,bench_stream_start_ns,163072
+bromo_pec-1100,cell_area_um2,9937.39
 bromo_pec-1100,core_area_um2,30315.2
 bromo_pec-1100,die_area_um2,30430.9
-bromo_pec-1100,excepted_endpoints,1294
+bromo_pec-1100,excepted_endpoints,1230
 bromo_pec-1100,exceptions,17
-bromo_pec-1100,hold_slack_ns,0.003736
+bromo_pec-1100,hold_slack_ns,0.008254
 bromo_pec-1100,max_delays_ns,0.909
 bromo_pec-1100,period_ns,0.909
-bromo_pec-1100,power_mw,95.4688
-bromo_pec-1100,setup_slack_ns,0.069012
-bromo_pec-1100,synth_cells,57139
-bromo_pec-1100,timed_endpoints,63037
-bromo_pec-1100,wire_length_um,389513
+bromo_pec-1100,power_mw,95.5098
+bromo_pec-1100,setup_slack_ns,0.066822
+bromo_pec-1100,synth_cells,56648
+bromo_pec-1100,timed_endpoints,63057
+bromo_pec-1100,wire_length_um,387305
 bromo_pec-compact,bench_band_cycles,1056
 bromo_pec-compact,bench_band_cycles_frame_seam,1056
 bromo_pec-compact,bench_band_cycles_in_frame,1040
