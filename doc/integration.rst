@@ -159,32 +159,32 @@ grade's is under Speed grades.
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 185.11
-     - 228.36
-     - 229.97
-     - 209.31
-     - 250.62
+     - 196.53
+     - 240.97
+     - 243.93
+     - 225.14
+     - 262.71
    * - ``clk``
      - FF
-     - 114.07
-     - 147.07
-     - 140.64
-     - 130.03
-     - 151.24
+     - 119.56
+     - 151.96
+     - 145.7
+     - 134.72
+     - 156.67
    * - ``hclk``
      - SS
-     - 49.57
-     - 54.01
-     - 62.13
-     - 56.7
-     - 67.59
+     - 51.79
+     - 56.8
+     - 64.76
+     - 59.2
+     - 70.33
    * - ``hclk``
      - FF
-     - 31.54
-     - 34.68
-     - 38.13
-     - 35.06
-     - 41.19
+     - 33.49
+     - 37.38
+     - 40.36
+     - 37.04
+     - 43.67
 
 To time the ports of a copy against the views with the specification's
 budgets, the chip must constrain them as follows:
@@ -473,32 +473,32 @@ the same chip floorplan. What differs for the chip:
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 176.2
-     - 221.01
-     - 226.22
-     - 205.86
-     - 246.59
+     - 186.32
+     - 221.07
+     - 225.38
+     - 205.7
+     - 245.05
    * - ``clk``
      - FF
-     - 112.7
-     - 142.88
-     - 136.35
-     - 126.37
-     - 146.32
+     - 114.2
+     - 140.58
+     - 134.69
+     - 123.87
+     - 145.5
    * - ``hclk``
      - SS
-     - 46.95
-     - 52.51
-     - 62.94
-     - 57.21
-     - 68.68
+     - 45.75
+     - 50.86
+     - 60.7
+     - 55.06
+     - 66.34
    * - ``hclk``
      - FF
-     - 29.83
-     - 33.2
-     - 37.67
-     - 34.56
-     - 40.78
+     - 29.03
+     - 32.52
+     - 36.62
+     - 33.51
+     - 39.73
 
 Power and the drop of each grade, on the stream window at TT, from the
 sign-off runs of run r38:
@@ -788,32 +788,32 @@ under Clocks:
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 175.71
-     - 213.16
-     - 219.56
-     - 199.49
-     - 239.63
+     - 181.19
+     - 227.72
+     - 232.63
+     - 213.14
+     - 252.13
    * - ``clk``
      - FF
-     - 109.71
-     - 136.04
-     - 132.12
-     - 121.99
-     - 142.24
+     - 111.68
+     - 140.59
+     - 138.72
+     - 126.23
+     - 151.22
    * - ``hclk``
      - SS
-     - 50.43
-     - 55.09
-     - 63.81
-     - 58.26
-     - 69.35
+     - 46.8
+     - 51.98
+     - 58.94
+     - 53.36
+     - 64.52
    * - ``hclk``
      - FF
-     - 32.3
-     - 35.8
-     - 39.38
-     - 36.18
-     - 42.58
+     - 29.07
+     - 32.81
+     - 35.64
+     - 32.64
+     - 38.64
 
 Power and the drop on the stream window at TT, from the sign-off runs of
 run r38:
@@ -909,32 +909,32 @@ clock table of its own for the chip's port constraints:
      - Budget edge, late (ps)
    * - ``clk``
      - SS
-     - 185.95
-     - 229
-     - 232.14
-     - 212.84
-     - 251.44
+     - 199.34
+     - 242.84
+     - 248.18
+     - 229.88
+     - 266.48
    * - ``clk``
      - FF
-     - 115.61
-     - 147.7
-     - 141.8
-     - 130.45
-     - 153.15
+     - 122.04
+     - 153.44
+     - 148.33
+     - 137.13
+     - 159.52
    * - ``hclk``
      - SS
-     - 49.58
-     - 54.01
-     - 62.26
-     - 56.82
-     - 67.69
+     - 51.79
+     - 56.94
+     - 64.88
+     - 59.25
+     - 70.5
    * - ``hclk``
      - FF
-     - 31.65
-     - 34.68
-     - 38.19
-     - 35.16
-     - 41.22
+     - 33.5
+     - 37.46
+     - 40.42
+     - 37.11
+     - 43.73
 
 What the change touched
 ~~~~~~~~~~~~~~~~~~~~~~~
