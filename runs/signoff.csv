@@ -40,19 +40,19 @@ bromo_pec-compact,bench_band_cycles_frame_seam,1056
 bromo_pec-compact,bench_band_cycles_in_frame,1040
 bromo_pec-compact,bench_stream_end_ns,176075
 bromo_pec-compact,bench_stream_start_ns,163986
-bromo_pec-compact,cell_area_um2,9724.15
+bromo_pec-compact,cell_area_um2,9734.79
 bromo_pec-compact,core_area_um2,25030
 bromo_pec-compact,die_area_um2,25134.5
-bromo_pec-compact,excepted_endpoints,1294
+bromo_pec-compact,excepted_endpoints,1230
 bromo_pec-compact,exceptions,17
-bromo_pec-compact,hold_slack_ns,0.008209
+bromo_pec-compact,hold_slack_ns,0.007601
 bromo_pec-compact,max_delays_ns,1
 bromo_pec-compact,period_ns,1
-bromo_pec-compact,power_mw,86.4883
-bromo_pec-compact,setup_slack_ns,0.085947
-bromo_pec-compact,synth_cells,54843
-bromo_pec-compact,timed_endpoints,63025
-bromo_pec-compact,wire_length_um,355072
+bromo_pec-compact,power_mw,86.4073
+bromo_pec-compact,setup_slack_ns,0.057449
+bromo_pec-compact,synth_cells,54715
+bromo_pec-compact,timed_endpoints,63045
+bromo_pec-compact,wire_length_um,351259
 bromo_pec-drill,bench_band_cycles,1056
 bromo_pec-drill,bench_band_cycles_frame_seam,1056
 bromo_pec-drill,bench_band_cycles_in_frame,1040
