@@ -18,16 +18,16 @@ flow: place floorplan-ir placed-timing check-floorplan
 # floorplan check and that check's fault run, the placed netlist against the
 # RTL, the early sign-off run on the placed design, the compact derivative's
 # placement with its floorplan check and early sign-off run, the register
-# crossing's stress test and the reset windows of both grades, the
-# requantizer's unit test and the bench's bound checks, each with its fault
-# run. the ECO level bromo_pec-eco1 adds its function checks, its early run on
-# its synthesis, the signature test's fault runs and the locked bench on its
-# RTL. every step runs, and the last line counts the steps that passed and
-# failed.
+# crossing's stress test (also with the worst handshake) and the reset
+# windows of both grades, the requantizer's unit test and the bench's bound
+# checks, each with its fault run. the ECO level bromo_pec-eco1 adds its
+# function checks, its early run on its synthesis, the signature test's fault
+# runs and the locked bench on its RTL. every step runs, and the last line
+# counts the steps that passed and failed.
 SIGNOFF_CONFIG ?= signoff/bromo_pec$(if $(GRADE),-$(GRADE))$(if $(DERIVATIVE),-$(DERIVATIVE)).toml
 CI_STEPS := ci-function ci-model ci-place ci-floorplan ci-floorplan-fault ci-equivalence ci-early \
             ci-compact-floorplan ci-compact-early \
-            ci-cdc ci-cdc-fault ci-cdc-hresetn-fault ci-cdc-wdata-fault ci-reset-window ci-reset-window-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
+            ci-cdc ci-cdc-worst ci-cdc-fault ci-cdc-hresetn-fault ci-cdc-wdata-fault ci-reset-window ci-reset-window-fault ci-requant ci-requant-fault ci-checks ci-checks-fault
 
 # the ECO level's steps run beside these in two background lines of four
 # cores each, the function checks in one and the rest in the other, and are
@@ -78,6 +78,7 @@ ci-compact-early:
 	$(MAKE) --no-print-directory DERIVATIVE=compact place
 	signoff run signoff/bromo_pec-compact.toml --early build/compact/flow/4_detail_place.def --out build/signoff/ci-compact-early
 ci-cdc: cdc-stress
+ci-cdc-worst: cdc-stress-worst
 ci-cdc-fault: cdc-stress-fault
 ci-cdc-hresetn-fault: cdc-hresetn-fault
 ci-cdc-wdata-fault: cdc-wdata-fault
