@@ -76,16 +76,16 @@ bromo_pec-eco1,bench_band_cycles_frame_seam,1056
 bromo_pec-eco1,bench_band_cycles_in_frame,1040
 bromo_pec-eco1,bench_stream_end_ns,176075
 bromo_pec-eco1,bench_stream_start_ns,163986
-bromo_pec-eco1,cell_area_um2,9865.53
+bromo_pec-eco1,cell_area_um2,9792.34
 bromo_pec-eco1,core_area_um2,30315.2
 bromo_pec-eco1,die_area_um2,30430.9
-bromo_pec-eco1,excepted_endpoints,1426
+bromo_pec-eco1,excepted_endpoints,1362
 bromo_pec-eco1,exceptions,17
-bromo_pec-eco1,hold_slack_ns,0.002797
+bromo_pec-eco1,hold_slack_ns,0.007845
 bromo_pec-eco1,max_delays_ns,1
 bromo_pec-eco1,period_ns,1
-bromo_pec-eco1,power_mw,86.9458
-bromo_pec-eco1,setup_slack_ns,0.051444
-bromo_pec-eco1,synth_cells,54751
-bromo_pec-eco1,timed_endpoints,63200
-bromo_pec-eco1,wire_length_um,394437
+bromo_pec-eco1,power_mw,86.9705
+bromo_pec-eco1,setup_slack_ns,0.083107
+bromo_pec-eco1,synth_cells,54712
+bromo_pec-eco1,timed_endpoints,63220
+bromo_pec-eco1,wire_length_um,389166
