@@ -209,7 +209,10 @@ budgets, the chip must constrain them as follows:
 Timed this way, the views give the slack of the routed block within 6 ps
 at every port group, at SS and FF and in both modes (``make
 check-liberty``; the tolerance is derived in
-*Bromo-PEC implementation plan*, section Timing budgets). The block's own
+*Bromo-PEC implementation plan*, section Timing budgets), but one: the
+input setup of ``s_axis`` at SS, which the view asks 7.1 ps later than the
+block in the 1.0 GHz block, 6.4 ps in the derivative and 7.8 ps on the ECO
+level (run r41), so the chip reads it pessimistic there. The block's own
 output slacks include a clock reconvergence credit between the launching
 register and the register that names the budget edge, up to 19.0 ps,
 which a virtual clock can't receive. The chip reading the views is
@@ -341,13 +344,13 @@ straps under each pad. The chip's grid must feed the block at least that
 densely. The limit of 3% of the supply (21 mV at 0.7 V) covers the whole
 path from the bump, so the chip grid's share on each rail is what remains
 of 3% after the block's own drop. The block's drop is taken at its power while density
-streams at the full rate, 86.6 mW at the typical corner (run r38).
+streams at the full rate, 86.6 mW at the typical corner (run r41).
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's static drop (r38)
+     - Block's static drop (r41)
      - Chip grid's share
    * - VDD
      - 1.89% (13.2 mV)
@@ -399,7 +402,7 @@ are made can be made in metal alone. Gate groups of eleven cells
 about 18 um, flip-flop groups of two ``SDFHx1`` and two hold buffers on
 every other tile of every other row, and four ``SDFHx1`` on ``hclk`` at the
 register block. No standard cell is more than 18.0 um from a spare gate or
-38.2 um from a spare flip-flop (run r38). The spare flip-flops are sinks of
+38.7 um from a spare flip-flop (run r41). The spare flip-flops are sinks of
 the clock trees and stand in the scan chains, so a used one changes
 neither. The inventory in the views gives every spare with its place.
 
@@ -429,7 +432,7 @@ These need base layers, and a metal-only fix cannot make them:
 - more logic in one place than the spares within reach hold, or a cell
   stronger than the spares (``x1`` and ``x2`` gates and ``BUFx4f``)
 - a change inside the diffusion loop that costs more than the loop's
-  slack (56.2 ps at least, run r38)
+  slack (102.0 ps at least, run r41)
 - a fix that would take a pin off a net that reaches it over M7
 
 Speed grades
@@ -501,7 +504,7 @@ the same chip floorplan. What differs for the chip:
      - 39.73
 
 Power and the drop of each grade, on the stream window at TT, from the
-sign-off runs of run r38:
+sign-off runs of run r41:
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +519,8 @@ sign-off runs of run r38:
      - 66.8 mW
      - 73.4 mW
    * - Clock and leakage
-     - 5.14 and 1.00 mW
-     - 5.73 and 1.04 mW
+     - 5.15 and 1.04 mW
+     - 5.68 and 1.08 mW
    * - Block's static drop, VDD and VSS
      - 1.89% and 1.07%
      - 2.07% and 1.18%
@@ -532,13 +535,13 @@ M7 tracks, and the M1 and M2 rails follow the rows (*Bromo-PEC
 implementation plan*, section The 1.1 GHz grade).
 
 The diffusion loop sets how far the compute clock can go. In the grade's
-layout every lane's worst loop path at SS holds 17 to 22 cells, of which 4
-to 9 are SLVT, with 605 to 668 ps in cells, under 6 ps in wires and 81
-to 111 ps of clock-to-output (run r38, on the flow's extraction). The
-worst, lane 4 at 79.4 ps of slack, keeps the 45 ps margin down to a period
-of 874.6 ps, about 1.14 GHz, if the clock tree and the uncertainty stay as
-they are; the rest of the block keeps 69.0 ps at 909 ps in sign-off, so it
-would reach about 885 ps with the same margin. The next steps for the loop would be SLVT on its remaining LVT
+layout every lane's worst loop path at SS holds 18 to 20 cells, of which 7
+to 15 are SLVT, with 609 to 664 ps in cells, under 7 ps in wires and 71
+to 108 ps of clock-to-output (run r41, on the flow's extraction). The
+worst, lane 1 at 80.4 ps of slack, keeps the 45 ps margin down to a period
+of 873.6 ps, about 1.14 GHz, if the clock tree and the uncertainty stay as
+they are; the rest of the block keeps 66.8 ps at 909 ps in sign-off, so it
+would reach about 887 ps with the same margin. The next steps for the loop would be SLVT on its remaining LVT
 full adders, a faster adder for the carried-error sum, and a shared clock
 leaf for each lane's loop registers and its neighbour's, which would win
 back the clock OCV that the neighbour path pays (19 ps in release 1.2's
@@ -816,7 +819,7 @@ under Clocks:
      - 38.64
 
 Power and the drop on the stream window at TT, from the sign-off runs of
-run r38:
+run r41:
 
 .. list-table::
    :header-rows: 1
@@ -826,13 +829,13 @@ run r38:
      - Compact derivative
    * - Power
      - 86.6 mW
-     - 86.5 mW
+     - 86.4 mW
    * - of which SRAMs (fixed figures)
      - 66.8 mW
      - 66.8 mW
    * - Clock and leakage
-     - 5.14 and 1.00 mW
-     - 5.05 and 1.02 mW
+     - 5.15 and 1.04 mW
+     - 5.03 and 1.00 mW
    * - Block's static drop, VDD and VSS
      - 1.89% and 1.07%
      - 1.54% and 1.48%
@@ -939,15 +942,15 @@ clock table of its own for the chip's port constraints:
 What the change touched
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The change added 405 cells (32 scan flip-flops, one clock gate, the
-signature's and the read path's gates, 21 buffers where released nets
-that cross the block on M7 give the new logic its inputs, and 41 buffers
-from the repair of the new nets) and removed 17 gates of the released read
+The change added 404 cells (32 scan flip-flops, one clock gate, the
+signature's and the read path's gates, 36 buffers where released nets
+that cross the block on M7 give the new logic its inputs, and 34 buffers
+from the repair of the new nets) and removed 14 gates of the released read
 path. No released cell moved or changed its size. The new cells took free
 sites, mostly beside the output register and along the read path to the
-register block, and the fillers were placed again around them. About 920
+register block, and the fillers were placed again around them. About 930
 nets were routed again on M2 to M6 with every other net held, among them
-about 175 whose M2 wire lay over a new cell's pins (run r38).
+193 whose M2 wire lay over a new cell's pins (run r41).
 
 For a chip that takes the ECO level in place of the 1.0 GHz block:
 
@@ -957,10 +960,11 @@ For a chip that takes the ECO level in place of the 1.0 GHz block:
   tracks among them.
 - The LEF abstract equals the 1.0 GHz block's in size, pins and
   obstructions, and the pins are those of the pin file.
-- The Liberty views keep every port group within 6 ps of the block, but
-  the clock table above replaces the 1.0 GHz block's for the chip's port
+- The Liberty views keep every port group but one within 6 ps of the
+  block (the input setup of ``s_axis`` at SS, 7.8 ps, run r41), and the
+  clock table above replaces the 1.0 GHz block's for the chip's port
   constraints, because the new sinks and wires moved the tree's arrivals
-  by up to 2.2 ps on the mean.
+  by up to 4.3 ps on the mean.
 - The netlist and SPEF hold the new cells and nets, and the scan chain
   order gains the 32 signature flip-flops in chain 5, between
   ``m_axis_tdata[19]`` and ``m_axis_tdata[14]`` (1,554 flip-flops there,
@@ -969,7 +973,7 @@ For a chip that takes the ECO level in place of the 1.0 GHz block:
   the same.
 
 Power and the drop on the stream window at TT, from the sign-off runs of
-run r38:
+run r41:
 
 .. list-table::
    :header-rows: 1
@@ -979,10 +983,10 @@ run r38:
      - ECO 1
    * - Power
      - 86.6 mW
-     - 86.9 mW
+     - 87.0 mW
    * - Clock and leakage
-     - 5.14 and 1.00 mW
-     - 5.20 and 1.00 mW
+     - 5.15 and 1.04 mW
+     - 5.21 and 1.04 mW
    * - Block's static drop, VDD and VSS
      - 1.89% and 1.07%
      - 1.89% and 1.07%
@@ -1011,8 +1015,12 @@ address and write data. For the chip:
   as in release 1.6: at most 13 for a register and 15 for a gain after
   another compute-side access in the 1.0 GHz block, 11 and 13 in the
   1.1 GHz grade.
-- No level has been built from this register block yet: the netlists,
-  layouts, views and figures in these notes are still those of release 1.6.
+- Every level is built anew from this register block (run r41): the
+  netlists, SPEF, GDS, views and clock tables are new, and so are the
+  power, drop and loop figures above. The scan chain on ``hclk`` holds 129
+  flip-flops (125 before). These layouts are signed off by
+  their record runs but not released, so ``make handoff`` gives them from
+  a build of the current sources.
 
 Changes since release 1.5
 -------------------------
