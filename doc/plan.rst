@@ -137,6 +137,13 @@ its commit that gave the same 61,277 cells).
        synchronizer and its release flag, 1,067 spare cells, 1,356 hold
        buffers, 1,717 setup, slew and port buffers and 576 clock tree
        buffers
+   * - Pin check on the request, hidden in the handshake
+     - 58,979
+     - 7345df8, r41
+     - 54,600 synthesized cells with the four new ``hclk`` flip-flops of
+       the take and the response copy, 1,067 spare cells, 935 hold
+       buffers, 1,738 setup, slew and port buffers, 632 clock tree buffers
+       and 7 scan cells
 
 Units
 -----
