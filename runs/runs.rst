@@ -394,6 +394,19 @@ involves a macro is an estimate.
      - 0
      - 59,506, 61,573, 59,009
      - 30,431 (die), 25,135 (derivative)
+   * - :doc:`r41_hidden_edge`
+     - 7345df8 (records faa268f to cbd1e1b)
+     - The pin check's edge hidden in the handshake; every level built anew
+       and recorded: SIGNOFF PASS for the 1.0 GHz block, the grade and the
+       derivative, and SIGNOFF OPEN for the ECO level (equivalence open as
+       a tool item); no release run
+     - +87.9, +66.8 (grade), +57.4 (derivative), +83.1 (ECO)
+     - 0
+     - +8.7 (FF), +8.3 (FF, grade), +7.6 (FF, derivative), +7.8 (FF, ECO)
+     - 1 track on 1 gcell edge, 12 on 12 (grade), 2 on 2 (derivative)
+     - 0
+     - 58,979, 60,741, 58,581, 59,369 (ECO, 404 added, 14 removed)
+     - 30,431 (die), 25,135 (derivative)
 
 Runs of the checks alone, on a routed block that they did not rebuild,
 have a record but no row: :doc:`r10_liberty_views`, :doc:`r15_stream_power`,
